@@ -1,0 +1,43 @@
+include = "signoff/xbar.limits.toml"
+name = "xbar-$rev"
+design = "design.json"
+
+[vars]
+rev = "a"
+
+[files]
+synth = "build/flow/results/asap7/xbar/$rev/1_2_yosys.v"
+odb = "build/flow/results/asap7/xbar/$rev/6_final.odb"
+gds = "build/flow/results/asap7/xbar/$rev/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_func.sdc"]
+vars = { XBAR_REV = "$rev" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_shift.sdc"]
+vars = { XBAR_REV = "$rev" }
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "AXI4-Lite protection attributes are accepted and ignored, since every register is open to every access type"
+
+[power]
+workload = "test=workload"
