@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had
+only the requirements and the plan. A second review of the plan added the SR rows. The F
+rows were found while the specification was written, by working the same kind of
+concrete cases through it. Every row gives the case that failed, and run names refer to
+the verification plan in the Erriapus-XBAR specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 28 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With 64 entries split evenly (10 per VC), a credit came back after 10 to 11 cycles
+       even with no link delay, so one stream on one VC got at most 10/11 of a flit per
+       cycle.
+     - Serious
+     - One pool with 2 entries reserved per VC and the rest shared, accounting at the
+       sender, credits returned at grant. One VC holds 54 entries, a loop of 10 + 2 x 20
+       cycles.
+     - ``workload`` with a real partner loop and link delay, ``routing`` (one VN),
+       ``backpressure``
+   * - DR-2
+     - Seven register stages gave 7 cycles from ``rxP_flit`` to ``txP_flit``, and the two
+       planned repeater stages would have made 9, over the limit of 8.
+     - Serious
+     - SRAM data goes through the crossbar multiplexer straight into the transmit input
+       register, 6 stages, latency defined at the pins.
+     - ``latency``
+   * - DR-3
+     - Socket snoops on VC 1 were read as dateline class 1, so two-hop snoops took
+       class-1 VCs without crossing the dateline and could close a cycle of waits.
+     - Serious
+     - On socket links the VC is the message class, socket packets start in class 0 with
+       their VN from REMAP, ring packets keep the VN and class of their VC.
+     - ``routing``
+   * - DR-4
+     - The receiver repeated its nak on every later good flit, each nak restarted the
+       replay without progress, and one CRC error failed the link at a low retry limit.
+     - Serious
+     - One nak per error, duplicates acked again, a nak for the running replay's start
+       ignored, ack timeout for a lost nak, replay counter cleared on progress.
+     - ``errors`` at retry limit 1, link retry model
+   * - DR-5
+     - After one switch was reset alone, it announced fresh credits and nak'ed sequence 0
+       while its neighbour held unacknowledged flits, so freed entries could be replayed
+       as new packets.
+     - Serious
+     - Protocol errors fail the link, a failed transmit half drops what it is granted, a
+       failed receive half closes open packets with abort tails, software restarts the
+       port.
+     - ``partner_restart``
+   * - DR-6
+     - All four nodes carry one netlist, so after a core reset the default routes suited
+       node 0 at most and traffic was misrouted as soon as credits were announced.
+     - Serious
+     - Every port is OFF after a core reset until software has programmed the tables
+       and enabled it. There is no credit announcement.
+     - ``reset_core``
+   * - DR-7
+     - ``tx_ready`` fell at seven free entries, which covered five flits in flight, so
+       with two repeater stages 256 flits could be unacknowledged.
+     - Serious
+     - The threshold follows the parameter ``GRANT_TO_WRITE``, derived from the pipeline
+       depth.
+     - ``retry_limit``, 255 assertion in every run
+   * - DR-8
+     - A partner that spent its first credit at once had it returned while the credit
+       announcement held the credit port.
+     - Minor
+     - No announcement, as for DR-6.
+     - partner checks in every run, ``backpressure``
+   * - DR-9
+     - A synchronizer of plain flops left ``txP_valid``, the credits, BVALID and RVALID
+       high for two edges after the reset pin fell, which AXI forbids.
+     - Minor
+     - ``reset_sync`` asserts at once and releases on the clock.
+     - ``reset_core``, ``reset_axi``, check in every run
+   * - DR-10
+     - The dense part of the mesh was planned over the retry buffers (4.3 W/mm2) instead
+       of the VC buffers (12.8 W/mm2), and M8 met M6 only where they overlapped.
+     - Minor
+     - Mesh densest over the west band, sparse M7 straps join M6 to M8, pitches derived
+       in the specification.
+     - sign-off ``ir`` check at 3% per rail
+   * - DR-11
+     - One check bit covers 64 data bits, so the CRC tree has 7 levels plus a 16-bit
+       compare, about 390 ps against 250 ps planned.
+     - Minor
+     - Budgeted at 400 ps for check and generation.
+     - placed timing of the check path, run record
+   * - SR-1
+     - After a one-sided reset the reset end expected sequence 0 while its neighbour
+       replayed old numbers, which it took as duplicates, acknowledged and dropped, so
+       flits were lost.
+     - Serious
+     - Start exchange of start flits with a SEEN bit before UP, and a start with SEEN = 0
+       or a data flit out of turn fails the port.
+     - ``partner_restart``
+   * - SR-2
+     - A failed output could not drain, because its grants still needed credits that
+       never came back, so the inputs behind it blocked.
+     - Serious
+     - A FAILED output is ready with credit in the allocator, counts frozen, ownership
+       still updated.
+     - ``partner_restart``
+   * - SR-3
+     - One corrupted control flit drew a nak for the next number, or a repeated ack fell
+       outside the window, and either failed a healthy link.
+     - Serious
+     - An ack of the last freed number is ignored, and a nak for N acks everything
+       without a replay.
+     - ``errors``
+   * - SR-4
+     - A restart in mid-packet let the rest of an old packet go out without its head.
+     - Serious
+     - Output VCs owned at the restart get DISCARD, and their flits are dropped up to the
+       packet's tail or abort tail.
+     - ``partner_restart``
+   * - SR-5
+     - A restart gave the partner full credit while the input buffer still held old
+       flits, so the partner could overflow it.
+     - Serious
+     - WAIT holds the port until its buffer is empty, and no credit is returned except in
+       UP.
+     - ``partner_restart``
+   * - SR-6
+     - A core reset cleared the ``clk`` side of an accepted AXI access, and the slave
+       waited for ever for its acknowledge.
+     - Serious
+     - The access completes with SLVERR and the slave returns to idle.
+     - ``reset_core``
+   * - F-1
+     - A ``clk`` register that drives an AXI pin, such as the core reset synchronizer
+       gating AWREADY or the acknowledge register driving RDATA, launches on the edge
+       between two ``axi_clk`` edges and gets 0.1 x 1,176.5 - 35 = 83 ps at 850 MHz, less
+       than its clock-to-output and wire.
+     - Serious
+     - Every AXI pin is launched or captured by an ``axi_clk`` register. An access
+       handshaked at the first ``axi_clk`` edge after ``rst_n`` falls completes with
+       SLVERR.
+     - sign-off timing of the AXI ports, ``reset_core``
+   * - F-2
+     - With shared use at 51 of 52 and every other VC holding its 2 reserved entries, a
+       shared-room flag computed from last cycle's counts still shows room after the
+       grant that used the last entry, and a second grant sends a 65th flit, which fails
+       the partner with OVERFLOW.
+     - Serious
+     - Both credit flags are computed for the next cycle with this cycle's grant folded
+       in by a final select.
+     - ``backpressure``
+   * - F-3
+     - Ports 2 and 3 fail together with route-through packets in each input for the
+       other output. Both are restarted before they drain, and since an output in WAIT
+       takes no flit, neither input empties and both stay in WAIT.
+     - Serious
+     - Restart procedure: software restarts failed ports only when every failed port
+       shows RX_EMPTY. The hardware is unchanged, because draining into a WAIT output
+       would drop flits of a link that is coming up.
+     - ``partner_restart`` with both ring partners restarting together
+   * - F-4
+     - A port that fails alone while its partner stays UP and streaming fails again with
+       NOT_UP as soon as it is restarted, from the partner's flits in flight. It comes up
+       only after the partner has failed by retry limit (about 9 x 512 cycles at reset
+       values) and both ends are restarted.
+     - Minor
+     - None. NOT_UP is how a port learns that its partner believes the link is UP. The
+       restart procedure restarts the port again.
+     - ``partner_restart``
+   * - F-5
+     - A port goes UP after sending one start with SEEN = 1. If that start has a bad CRC,
+       the partner, still STARTING, sees the first data flit and fails with NOT_UP, and
+       the first port later fails by retry limit.
+     - Minor
+     - Fixed. A port in STARTING that has SEEN = 1 and has sent a start with SEEN = 1
+       goes UP on any good non-start flit from its partner, which is safe because the
+       partner sends one only once UP and a link keeps order.
+     - Link model; ``errors`` with a corrupted start flit

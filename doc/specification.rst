@@ -1,0 +1,788 @@
+Erriapus-XBAR specification
+===========================
+
+Erriapus-XBAR is the four-port switch inside our node controller. The node controller
+joins four two-socket boards into one coherent eight-socket server. Each board has its
+own node controller, and the four node controllers form a ring over cables. The switch
+connects the two sockets of its board (ports 0 and 1) and the two ring neighbours (port
+2 toward node n+1, port 3 toward node n-1). A flit from a socket either goes to the
+other socket or onto the ring, and a flit from the ring either comes home to a socket
+or passes through to the next node. Every route takes at most two ring hops.
+
+Each port is a link of 128-bit flits with a 16-bit CRC, one flit per cycle in each
+direction, with go-back-N retry and credit flow control per virtual channel (VC). The
+receive halves of the four links sit on our west edge and the transmit halves on the
+east edge, because the link layers flank us that way. So every flit crosses the block
+from west to east exactly once, and the floorplan follows that flow.
+
+The block is one flat level, ``xbar``, in the ASAP7 PDK, implemented with
+OpenROAD-flow-scripts. We sign off revision A at 820 MHz first. Revision B at 850 MHz
+is then made by timing ECO on revision A's routed database, with macros, pins, power
+grid and clock tree frozen and no more than 4% of instances touched. The 850 MHz grade
+belongs to the B stepping, and both revisions ship.
+
+What is seen at the pins and registers, including every rule of the link protocol, is
+given in the Erriapus-XBAR interface document. This document explains how the block is
+built and derives its sizes and margins.
+
+Block diagram
+-------------
+
+A flit arrives at ``rxP_flit`` and is captured in the input register of its
+``rx_port``. The receive port checks the CRC and sequence number, works out the output
+port and output VC of a head flit, and writes the flit into its ``vc_buffer``. It also
+tells the ``allocator`` that the flit is there. The allocator keeps, for every input VC,
+a linked list of the flits waiting in that input's buffer. Every cycle it grants at most
+one flit per input and one per output. A grant reads the flit's entry from the VC
+buffer, returns a credit to the upstream partner, and steers the ``crossbar``
+multiplexer for the output. The flit lands in the transmit input register of the
+``tx_port``, which gives it a sequence number, writes it to its ``retry_buffer``, adds
+the ack fields and a fresh CRC, and drives it onto ``txP_flit``.
+
+Acks and naks travel the other way inside the block. A receive port that accepts or
+drops a flit passes the ack fields of that flit, and its own ack or nak to send, to the
+transmit port of the same link, which sits on the far side of the block. The transmit
+port frees retry entries on acks and replays on naks. Credits that the downstream
+partner returns on ``txP_credit_valid`` enter the allocator through the transmit port.
+
+The register file (``axi_regs``) holds the route and remap tables, link control and
+counters. It runs on ``clk``, and its AXI4-Lite slave runs on ``axi_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Unit
+     - Copies
+     - Contents
+   * - ``rx_port``
+     - 4
+     - input register, CRC check, sequence and ack decode, route and remap lookup,
+       dateline class, buffer write, credit return, abort tails for a failed link
+   * - ``vc_buffer``
+     - 4
+     - two ``fakeregfile_64x64`` macros side by side for 64 entries of 128 bits shared by
+       all VCs, and the free list
+   * - ``allocator``
+     - 1
+     - per input VC the list of entries with the kind and route of each, per output VC the
+       owner, DISCARD flag and credit count, round-robin state, buffer read addresses
+   * - ``crossbar``
+     - 1
+     - four 4:1 multiplexers of 128 bits plus sideband, registered at the transmit input
+   * - ``tx_port``
+     - 4
+     - link state, sequence numbers, ack and nak handling, replay, ack timeout, CRC
+       generation, idle control and start flits, credit intake
+   * - ``retry_buffer``
+     - 4
+     - one ``fakeram_256x128`` macro
+   * - ``axi_regs``
+     - 1
+     - AXI4-Lite slave on ``axi_clk``, register file and counters on ``clk``
+
+The link state of a port lives in its ``tx_port``. The other units get registered copies
+of it. That keeps the decisions of one link in one place, next to the retry buffer that
+most of them concern.
+
+Pipeline and latency
+--------------------
+
+The pipeline has six register stages, E0 to E5, counted as edges of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Edge
+     - Where
+     - Work done before the edge
+   * - E0
+     - west
+     - flit captured in the input register next to the pins
+   * - E1
+     - west, centre
+     - CRC and sequence check, route and VC lookup, free entry taken, SRAM write, flit
+       appended to its VC's list (append registered in the receive port)
+   * - E2
+     - centre
+     - allocation, grant registered, credit sent toward the west pins
+   * - E3
+     - west
+     - read address at the VC buffer, credit register next to the pins
+   * - E4
+     - east
+     - SRAM data through the crossbar multiplexer into the transmit input register
+   * - E5
+     - east
+     - sequence number, ack fields, CRC, output register at the pins
+
+A flit on ``rxP_flit`` in cycle t therefore leaves on ``txP_flit`` in cycle t + 6 when
+nothing stands in its way. Latency at the pins is defined and limited in the interface
+document. The two cycles between 6 and the limit of 8 are kept for repeater stages that
+placement may ask for on the long west-to-east buses. The first plan had a separate
+crossbar register and came to 7, which two repeater stages would have taken past the
+limit, so the SRAM read data now goes through the multiplexer straight into the transmit
+input register.
+
+Acks travel west to east in two registered stages. The receive port registers its ack
+outputs once, and the transmit port registers them again on entry.
+
+For E2 to allocate a flit that was appended at E1, the allocator takes the newly
+appended flit of an empty VC from the append register as well as from its lists. That
+bypass adds the wire from the west band to the allocator's loop, which the timing budget
+below covers.
+
+Link protocol
+-------------
+
+The protocol itself is in the interface document. Two of its sizes are set by the
+pipeline.
+
+Retry window. A sequence number has 8 bits, so at most 255 flits may be unacknowledged
+at a transmit port. Otherwise an ack number could mean two different flits in the 256
+entry retry buffer. Grants to a port stop (``tx_ready`` low) once
+N - O + ``GRANT_TO_WRITE`` would reach 256. ``GRANT_TO_WRITE`` is a parameter of
+``tx_port`` equal to the most flits that can be granted but not yet written to the retry
+buffer. At the planned depth it is 5: three flits in the E2, E3 and E4 registers, the
+grant made in the cycle in which the count is recomputed, and one cycle for ``tx_ready``
+to reach the allocator. Each repeater stage on that path adds one, so a repeater stage
+added later keeps the bound if the parameter follows it.
+
+Ack round trip. With d cycles of link delay each way, a flit sent in cycle s is accepted
+by a partner like ours at about s + d + 2, its ack leaves the partner at about s + d + 5
+and reaches our retry logic at about s + 2d + 9. At d = 20 that is about 50 cycles,
+far inside the window, so the window never limits throughput. The reset ack timeout of
+512 cycles is ten times that round trip.
+
+Virtual channels and deadlock freedom
+-------------------------------------
+
+The coherence protocol has four message classes (request, snoop, response, data), and
+the ring carries them on three virtual networks: VN0 requests, VN1 snoops, VN2 responses
+and data. A class must never wait behind another class that it depends on, so each VN
+has VCs of its own. Where a VN has two VCs of one dateline class (at 7 or 8 VCs), bit 0 of
+the source socket picks one, so the packets of one flow stay in one VC and stay in order.
+
+The ring itself is a cycle, so each VN has two dateline classes. A packet enters the
+ring in class 0 and moves to class 1 when it leaves through a port whose link crosses
+the dateline (a DATELINE bit of CTRL, one per fabric port). Software sets the bit on
+exactly one link of the ring in each direction. Class-1 VCs never wait for class-0 VCs
+across the dateline, so no cycle of waits closes around the ring. Routes take at most two
+hops, so a packet crosses the dateline at most once.
+
+On the socket links the VC is the message class, because that is how the sockets number
+them. A packet from a socket takes its VN from the REMAP table and starts in class 0. A
+packet from a ring port keeps the VN and class of its input VC, so a REMAP write never
+moves a packet already on the ring. In the first plan the socket VC number was read as VN
+and class, which put two-hop snoops into class 1 before they reached the dateline.
+
+The VC count ``NUM_VC`` (6 to 8, planned 6) is the one sizing parameter. It sets the
+allocator's size and therefore our speed, and any count from 6 to 8 is acceptable after
+trial synthesis.
+
+Allocator
+---------
+
+The allocator is one combined VC and switch allocator. Every cycle each input picks one
+requesting VC by round robin, and each output picks one of the inputs that picked it by
+round robin. A grant consumes a credit, moves the VC's list head, updates ownership of
+the output VC (a head takes it and a tail, single or abort tail frees it), and advances
+both round-robin pointers. All of that state is read again in the next cycle, so the
+allocator is a one-cycle loop across 24 input VCs and 24 output VCs at 6 VCs. This loop
+sets the clock of the block.
+
+We keep the loop short as follows:
+
+- All its state is in the allocator's own flops, and the allocator is placed as one
+  compact region.
+- The kind, output port and output VC of the next flit of every input VC are held in
+  registers, so the loop never reads an array. They are refilled from the entry list
+  after each grant.
+- The credit test is two registered flags per output VC: below RESERVED, and shared
+  room left. They are computed for the next cycle from the current counts, for both
+  outcomes of this cycle's grant, and a final 2:1 select on the grant picks one. The
+  adder over all VCs of an output is therefore outside the loop. A credit that comes
+  back is added to the counts and shows in the flags one cycle later, which only makes
+  the test conservative.
+- SLVT cells are used in the loop only.
+
+A flit granted to a FAILED output, or to an output VC with DISCARD set, still reads its
+entry and passes the crossbar with a discard bit, and the transmit port drops it. Such a
+grant takes no credit and no sequence number. For a FAILED output the credit flags and
+ready are forced true and the counts frozen, while ownership is still updated, so whole
+packets drain through and the inputs behind the failed link do not block.
+
+Credits and the credit loop
+---------------------------
+
+Each input's 64 entries are one pool. Every VC has 2 reserved entries, and the rest is
+shared. The sender keeps the accounting, per output VC, and may send while the VC is
+below its reserved count or the shared part has room. The receiver returns one credit for
+each flit as soon as it is granted, since its entry is read in the next cycle, long before
+a new flit can land in it.
+
+A single VC can therefore fill 64 - 2 x (``NUM_VC`` - 1) entries, which is 54 at 6 VCs,
+while every other VC keeps its 2 reserved entries free.
+
+The credit loop between two switches like ours, with d cycles of link delay each way,
+runs as follows. The sender grants a flit in cycle g, and it is on its pins in cycle
+g + 4. It reaches the receiver at g + 4 + d, is granted there at g + 6 + d, and its credit
+is on the receiver's pins at g + 8 + d. The credit reaches the sender's pins at
+g + 8 + 2d, and the sender can grant with it at g + 10 + 2d. The loop is 10 + 2d cycles,
+and a VC streams at one flit per cycle when it can hold that many flits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_VC``
+     - Entries one VC can hold
+     - Loop it covers (cycles)
+     - Link delay each way (cycles)
+   * - 6
+     - 54
+     - 54
+     - 22
+   * - 7
+     - 52
+     - 52
+     - 21
+   * - 8
+     - 50
+     - 50
+     - 20
+
+So one VC streams at full rate up to 20 cycles of link delay each way at any planned VC
+count. The first plan split the 64 entries evenly, 10 per VC at 6 VCs, and a single
+stream got at most 10 flits per 10 to 11 cycles with no link delay at all.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 18 20
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Wrapper
+   * - ``fakeregfile_64x64``
+     - VC buffer, two per input for 128 bits
+     - 8
+     - 8.36 x 28.0
+     - ``sram_2p_64x64``
+   * - ``fakeram_256x128``
+     - retry buffer, one per output
+     - 4
+     - 16.72 x 84.0
+     - ``sram_1p_256x128``
+
+Every macro sits behind a wrapper, and simulation uses our own models of the macros.
+The kit's models have the wrong ports, and the single-port model ORs write data into the
+array, where ours overwrites it. Both macros come with typical Liberty only, so we derate
+them by 10% and count their 218 ps clock-to-output as 240 ps. Figures that rest on these
+models are estimates. All macro pins are on M4 on the macro's left edge.
+
+The VC buffer is written at E1 and read at E3 at the earliest, so it never reads an entry
+in the cycle in which it is written. The retry buffer is single-port. A replay never
+overlaps a write, because grants to the port are stopped and the flits in flight are
+written before the replay reads.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 18 30
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Source
+   * - ``clk``
+     - 1219.5 ps (820 MHz), 1176.5 ps in revision B (850 MHz)
+     - 10 ns
+     - port
+   * - ``axi_clk``
+     - twice the ``clk`` period, rising edges aligned
+     - 10 ns
+     - port, declared as ``clk`` divided by 2
+
+There are no asynchronous crossings. The register file runs on ``clk``, and the AXI
+slave passes each access across by a four-phase handshake of registers. The slave raises
+a request register with address, data and kind. The ``clk`` side performs the access in
+one cycle and raises an acknowledge register with read data and response. The slave
+then drops the request and responds, and the ``clk`` side drops the acknowledge. Every
+path between the two clocks is a single-cycle synchronous path, and no synchronizer is
+used. Every AXI pin is launched or captured by an ``axi_clk`` register only, because a
+``clk`` register launching on the edge between two ``axi_clk`` edges would leave 10% of a
+``clk`` period for the path to an AXI pin.
+
+Each reset enters its domain through a ``reset_sync`` of two ``DFFASRHQNx1`` flops, kept
+out of scan, that asserts at once and releases on the second clock edge. All other logic
+uses synchronous reset from the synchronizer output, because no ASAP7 scan flop has an
+asynchronous reset. Every valid output is therefore low from the first clock edge after
+its reset pin falls. What each reset clears, and what happens to an access that meets
+it, is in the interface document.
+
+The minimum reset lengths follow from what each reset must clear:
+
+- ``rst_n``, 8 ``clk`` cycles. The ``clk`` logic clears at the first edge. The AXI slave
+  must then see the core reset at an ``axi_clk`` edge, which takes up to 2 ``clk``
+  cycles, and finish an access in flight with SLVERR, which takes one more ``axi_clk``
+  cycle. That makes 4 ``clk`` cycles, and we ask for twice that so that the slave sees
+  the reset on at least three of its edges.
+- ``axi_rst_n``, 4 ``axi_clk`` cycles. The slave clears at its first edge and drops its
+  request, and the ``clk`` side drops its acknowledge one ``clk`` cycle later. Two
+  ``axi_clk`` cycles clear the handshake, and the synchronizer's release needs two more
+  edges.
+
+Scan and clock gating
+---------------------
+
+Full scan uses ``SDFHx1`` flops, swapped in after floorplan, with chains stitched by
+location after global placement. There are 8 chains. The ``clk`` and ``axi_clk`` flops are
+in separate chains, so no chain needs a lockup latch. In shift mode both clocks come
+from their ports at 10 ns.
+
+Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` on
+the test enable. Every register group of 8 bits or more that has an enable is gated: the
+pipeline data registers, the allocator's entry sideband and the configuration registers.
+A gated register with a synchronous reset is gated with its enable ORed with reset, so
+the reset value still gets in.
+
+Flops and clock buffers are LVT. SLVT is kept for the allocator loop and the ECO rounds,
+and must stay at or below 25% of cells.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.4 times as tall as it is wide, at a starting utilization of 48%
+counted as standard cells plus macros over the core area. The crossbar is wire-bound, so
+the utilization is kept low on purpose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Macros, 8 x 8.36 x 28.0 + 4 x 16.72 x 84.0
+     - 7,490 um2
+   * - Standard cells, plan estimate
+     - 7,000 um2
+   * - Standard cells, first synthesis
+     - not yet available
+   * - Core area at 48%, (7,000 + 7,490) / 0.48
+     - 30,190 um2
+   * - Width, sqrt(30,190 / 1.4)
+     - 146.8 um, taken as 147 um
+   * - Height, 1.4 x width
+     - 205.6 um, taken as 206 um
+   * - Utilization at 147 x 206 um
+     - 47.9%
+
+The outline is recomputed from the cell area of the first synthesis, snapped to the row
+height (0.27 um) and the site width (0.054 um), and fixed at RTL freeze. The sizes below
+are for the plan's 147 x 206 um and scale with it.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Region
+     - x (um)
+     - Contents
+   * - west band
+     - 0 to 48
+     - For each port, in its quarter of the height from south to north: the input
+       pipeline in a 14 um band at the pins, then the two VC buffer macros with their pin
+       edges facing each other across a 15 um channel
+   * - centre
+     - 48 to 83.56
+     - the allocator as one compact region at mid-height, the AXI slave and register file
+       at the north edge
+   * - east band
+     - 83.56 to 147
+     - two columns of retry buffers with their pin edges facing across a 15 um channel,
+       ports 0 and 1 flush with the south edge and ports 2 and 3 flush with the north
+       edge, then a 15 um band of transmit output registers at the pins. The crossbar
+       and the transmit input registers sit in the 38 um gap between the south and north
+       pairs, next to the allocator.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macro pins are on the left edge, so a macro whose pins must face east is mirrored about
+its vertical axis (orientation FN), and one whose pins face west is placed unrotated (N).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 16 40
+
+   * - Macros
+     - x (um)
+     - Orientation
+     - y
+   * - VC buffer, first half
+     - 14.0 to 22.36
+     - FN
+     - centred in the port's quarter (51.5 um), so 23.5 um between ports
+   * - VC buffer, second half
+     - 37.36 to 45.72
+     - N
+     - as the first half
+   * - retry buffer, west column
+     - 83.56 to 100.28
+     - FN
+     - 0 to 84 (one of ports 0 and 1), 122 to 206 (one of ports 2 and 3)
+   * - retry buffer, east column
+     - 115.28 to 132.0
+     - N
+     - as the west column, for the other port of each pair
+
+Every channel between macros is at least 14 um wide, so every standard-cell row keeps a
+well tap within reach and the hold buffers that the macro inputs need have room. The
+floorplan script finds the macros by master and port number and computes these places
+from the outline.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - Edge
+     - Pins
+     - Average pitch
+     - Contents and order
+   * - west
+     - 532
+     - 0.39 um
+     - ``rxP_*`` of ports 0 to 3 from south to north, 133 pins per port in its 51.5 um
+       quarter, on M4 (every eighth track)
+   * - east
+     - 532
+     - 0.39 um
+     - ``txP_*`` of ports 0 to 3 from south to north, as on the west edge
+   * - north
+     - 133
+     - 1.1 um
+     - AXI4-Lite pins grouped over the AXI slave in the centre, clocks and resets next
+       to them, scan pins toward the two ends, on M5
+
+The pins of each port sit next to that port's input or output registers, which is why
+the west and east I/O budgets are easy to meet.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Layer
+     - Direction
+     - Width, pitch (um)
+     - Role
+   * - M1, M2
+     - rails
+     - 0.018, 0.54
+     - standard-cell rails on the rows
+   * - M5
+     - vertical
+     - 0.12, 2.16 over macros, 5.4 over cells
+     - reaches the macros' M4 supply pins (every 1.536 um) and the M2 rails
+   * - M6
+     - horizontal
+     - 0.288, 5.4
+     - joins the M5 straps, over macros too
+   * - M7
+     - vertical
+     - 0.4, 10.8 over the west band, 21.6 elsewhere
+     - sparse straps that join M6 to M8, since M6 and M8 are both horizontal
+   * - M8
+     - horizontal
+     - 0.8, 10.8
+     - main mesh
+   * - M9
+     - vertical
+     - 0.8, 10.8 over the west band, 21.6 elsewhere
+     - main mesh and the block's supply pins
+
+Pitches are from one VDD strap to the next, with VSS midway. Signals use M1 to M7, so the
+straps on M5 to M7 are kept narrow and take 6 to 14% of those layers' tracks.
+
+The drop budget is 3% of 0.63 V, 18.9 mV, for each of VDD and VSS, measured from the
+block's M9 pins. Drop in the chip grid above those pins belongs to the chip's share of
+the supply budget. The block draws about 100 mW, 159 mA, and 3.3 W/mm2 on average. The
+macros are assumed at 3 mW per VC buffer macro and 6 mW per retry buffer macro, which is
+12.8 W/mm2 over a VC buffer and 4.3 W/mm2 over a retry buffer. Standard cells are taken
+at 5 W/mm2 where they are densest. The west band has the highest density, so the mesh is
+densest there.
+
+Estimate. Each strap segment is treated as a line fed at both ends by the layer above,
+carrying the current of the area it serves, so its worst drop is J x Rs x p x L\ :sup:`2`
+/ (8 w). J is the current density, Rs the sheet resistance, p the strap pitch, L the
+segment length (the pitch of the layer above) and w the width. Sheet resistances come
+from the kit's RC table (M5 0.46, M6 0.38, M7 0.40 ohm per square). The table has no M8
+and M9 values, so we take 0.38 ohm per square for them too. Via drops use the kit's
+resistance per cut and the cut count at each crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Drop per rail (mV)
+     - West band, at the planned pitches
+     - West band, at the sparse pitches
+     - Centre and east band
+   * - Current density (uA/um2)
+     - 20.3
+     - 20.3
+     - 7.9
+   * - M8 between M9 straps
+     - 1.5
+     - 6.1
+     - 2.4
+   * - M7 between M8 straps
+     - 3.2
+     - 6.4
+     - 2.5
+   * - M6 between M7 straps
+     - 2.1
+     - 8.4
+     - 3.3
+   * - M5 between M6 straps, and rails
+     - 0.7
+     - 0.7
+     - 0.8
+   * - Vias
+     - 7.1
+     - 
+     - 6.3
+   * - Total
+     - 14.6
+     - 21.6 before vias
+     - 15.3
+
+The sparse pitches over the west band would exceed 18.9 mV on the wires alone, which is
+why M9 and M7 are twice as dense there. At the planned pitches the estimate leaves
+4.3 mV of margin in the west band and 3.6 mV elsewhere. These figures are an estimate on
+assumed sheet resistances and macro power. The sign-off static drop analysis decides, and
+the grid script's pitches are adjusted to it before the floorplan is frozen.
+
+Timing budget
+-------------
+
+Setup is checked at SS, 0.63 V, 100 C, with 5% derate on the standard-cell paths,
+35 ps setup and 8 ps hold uncertainty, and extracted parasitics. An LVT flop's
+clock-to-output is about 80 ps and its setup about 30 ps at SS, and a NAND2 is about
+30 ps. A register-to-register path may use the period less 35 ps uncertainty and 30 ps
+setup after derating: 1,154 ps at 820 MHz and 1,111 ps at 850 MHz. Macro delays are
+counted at their derated 240 ps and not derated again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 12 14 14
+
+   * - Path
+     - Estimate (ps)
+     - Derated
+     - Slack at 820 MHz
+     - Slack at 850 MHz
+   * - allocator loop
+     - 80 + 24 levels x 30 + 50 wire = 850
+     - 893
+     - 262
+     - 219
+   * - append into allocation (E1 to E2)
+     - loop + 80 west-to-centre wire = 930
+     - 977
+     - 178
+     - 135
+   * - CRC and sequence check to SRAM write (E0 to E1)
+     - 80 + 400 CRC and compare + 150 accept + 25 macro setup = 655
+     - 690
+     - 465
+     - 422
+   * - SRAM read through the crossbar (E3 to E4)
+     - 240 + 150 wire + 150 multiplexer and select
+     - 555
+     - 600
+     - 557
+   * - replay read (in ``tx_port``)
+     - 240 + 400 CRC + 60 select
+     - 723
+     - 432
+     - 389
+   * - CRC generation (E4 to E5)
+     - 80 + 400 + 60 = 540
+     - 567
+     - 588
+     - 545
+   * - grant to read address (E2 to E3)
+     - 80 + 120 wire = 200
+     - 210
+     - 944
+     - 902
+
+The CRC is an XOR tree of 7 levels, since one check bit covers 64 data bits, plus a 16-bit
+compare at the receiver, about 390 ps. It is budgeted at 400 ps for both the check and the
+generation. The allocator loop is planned at 24 logic levels or fewer and is the path
+that the ECO rounds will work on.
+
+I/O budgets are the part of the period left outside the block. The ports' registers sit
+next to their pins, so the internal part is mostly wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 14 14 13 13
+
+   * - Interface
+     - Budget
+     - Outside at 820 MHz (ps)
+     - Outside at 850 MHz (ps)
+     - Inside at 820 MHz (ps)
+     - Inside at 850 MHz (ps)
+   * - west flits in
+     - 40%
+     - 488
+     - 470
+     - 667
+     - 641
+   * - west credits out
+     - 40%
+     - 488
+     - 470
+     - 697
+     - 671
+   * - east flits out
+     - 45%
+     - 549
+     - 529
+     - 636
+     - 612
+   * - east credits in
+     - 45%
+     - 549
+     - 529
+     - 606
+     - 582
+   * - AXI4-Lite inputs
+     - 45% of 2T
+     - 1,098
+     - 1,059
+     - 1,276
+     - 1,229
+   * - AXI4-Lite outputs
+     - 45% of 2T
+     - 1,098
+     - 1,059
+     - 1,306
+     - 1,259
+
+Inside budgets are after uncertainty, and for inputs after setup. Paths between ``clk``
+and ``axi_clk`` get one ``clk`` period, the worst pairing of their edges, which the
+register file's read multiplexer (about 450 ps derated) meets easily. If a ``clk``
+register drove an AXI pin, its path would get 0.1 x 1,176.5 - 35 = 83 ps at 850 MHz,
+which is why every AXI pin belongs to an ``axi_clk`` register. The scan ports get 40% of
+the 10 ns shift period.
+
+Model checking
+--------------
+
+The link retry protocol and the transmit pipeline are model-checked with Murphi (``make
+model``), at the smallest sizes at which requests collide. The findings of the models,
+the decisions their writer had to make, and what each model leaves out are recorded
+here.
+
+Verification plan
+-----------------
+
+The reference model and this specification come before the RTL. The self-checking
+top-level testbench is written from the interface document by an engineer other than
+the RTL's author. Its runs are selected by plusarg and take under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - sustained permutation traffic on all four ports, with partner models that return
+       credits with a real partner's loop plus a stated link delay. Prints ``FIGURE
+       flits_per_cycle`` (at least 4.0) and gives the switching activity for power.
+   * - ``+test=latency``
+     - one single flit into an idle switch with every link UP. Prints ``FIGURE
+       latency_cycles`` (at most 8).
+   * - ``+test=routing``
+     - all four classes from both sockets to one- and two-hop destinations in both
+       directions with dateline bits set, and all traffic on one VN. Asserts that a flit
+       leaves on class 1 only after crossing a dateline port.
+   * - ``+test=errors``
+     - single CRC errors, bursts, a lost nak and a lost ack, each at retry limit 1, with
+       in-order delivery of every flit exactly once and no failure. Also a corrupted
+       control flit and repeated acks.
+   * - ``+test=retry_limit``
+     - acks withheld until the retry buffer fills (at most 255 unacknowledged), then the
+       retry limit is reached and the port fails, then restart.
+   * - ``+test=backpressure``
+     - credit back-pressure from the partners, with reserved entries always usable and no
+       input holding more than 64 flits.
+   * - ``+test=partner_restart``
+     - a partner restarts alone in mid-traffic and mid-packet. The port fails without
+       delivering a wrong flit, the other ports keep running, the failed output drains
+       its inputs, the port restarts with old flits in its buffer, and traffic resumes
+       after restart and enable.
+   * - ``+test=axi``
+     - AXI accesses colliding with traffic and with each other: read and write of one
+       register, counter increment against clear, table write against a head flit, bad
+       strobes and addresses.
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic, at its minimum length, from a random start state
+       and in each cycle of an AXI transfer (SLVERR), and an access and a flit in the
+       first cycle after it. Nothing is accepted and no credit returned before enable.
+   * - ``+test=reset_axi``
+     - AXI reset alone in mid-traffic and in each cycle of a transfer, both resets
+       together at minimum length, and an access in the first cycle after it.
+
+Every run also checks, throughout: the scoreboard against the reference model, at most
+255 unacknowledged flits per transmit port, credits returned never more than the flits
+outstanding at the partner, no input holding more than 64 flits, and every valid output
+low from the first edge after its reset pin falls.
+
+Beyond the testbench, the project's own scripts run a scan shift simulation through
+every chain and a short four-state simulation in which no control output is unknown
+after reset. The sign-off command covers the rest.
+
+Implementation names
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Name
+     - Meaning
+   * - ``xbar``
+     - the level, its top module and its locked limits
+   * - ``xbar-a``, ``xbar-b``
+     - revision A at 820 MHz and revision B at 850 MHz, one configuration with a variable
+   * - ``func``, ``shift``
+     - the two modes
+   * - ``bench_flits_per_cycle``
+     - ``FIGURE flits_per_cycle`` from the workload run, at least 4.0
+   * - ``bench_latency_cycles``
+     - ``FIGURE latency_cycles`` from the latency run, at most 8
