@@ -806,11 +806,14 @@ Collisions and ordering
        restart`_ avoids this. A port in WAIT whose input holds flits for an OFF output
        also waits until that output is enabled and UP.
    * - Core reset against an AXI access in progress
-     - A response already presented (BVALID or RVALID high) stays unchanged until its
-       handshake, as AXI requires. Any other access handshaked before the core reset, or
-       at the first ``axi_clk`` edge after ``rst_n`` falls, completes with SLVERR, and a
-       read returns 0. A write that was performed is undone by the reset. The slave then
-       returns to idle and accepts nothing until the core reset has ended.
+     - The slave learns of the core reset through a ``clk`` register, so it acts at edge
+       S, the first ``axi_clk`` edge after the first ``clk`` edge after ``rst_n`` falls
+       (the first or the second ``axi_clk`` edge after ``rst_n`` falls). A response
+       presented before S (BVALID or RVALID high) stays unchanged until its handshake, as
+       AXI requires, and may be OKAY. Every access whose response would be presented at S
+       or later completes with SLVERR, and a read returns 0. A write that was performed
+       is undone by the reset. A handshake can still happen at S, and AWREADY, WREADY and
+       ARREADY are low from S until the core reset has ended.
    * - AXI reset against an access in progress
      - The response is dropped, and BVALID and RVALID are low from the first ``axi_clk``
        edge after ``axi_rst_n`` falls. A write whose handshake completed before

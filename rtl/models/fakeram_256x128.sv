@@ -1,0 +1,27 @@
+// Simulation model of the kit's 256x128 single-port RAM
+module fakeram_256x128 (
+    input  logic         clk,
+    input  logic         ce_in,
+    input  logic         we_in,
+    input  logic [7:0]   addr_in,
+    input  logic [127:0] wd_in,
+    output logic [127:0] rd_out
+);
+
+    logic [127:0] memory [256];
+
+    // A write replaces the word. The kit's own model ORs the data into it.
+    always_ff @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+    // read data holds between reads
+    always_ff @(posedge clk) begin
+        if (ce_in && !we_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+endmodule

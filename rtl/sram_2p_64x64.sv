@@ -1,0 +1,24 @@
+// 64 x 64 two-port register file macro, one write and one read port on one clock
+module sram_2p_64x64 (
+    input  logic        clk,
+    input  logic        write,
+    input  logic [5:0]  write_addr,
+    input  logic [63:0] write_data,
+    input  logic        read,
+    input  logic [5:0]  read_addr,
+    output logic [63:0] read_data
+);
+
+    fakeregfile_64x64 u_macro (
+        .wclk     (clk),
+        .rclk     (clk),
+        .wen_in   (write),
+        .ren_in   (read),
+        .waddr_in (write_addr),
+        .raddr_in (read_addr),
+        .wdata_in (write_data),
+        .wmask_in ({64{1'b1}}),
+        .rdata_out(read_data)
+    );
+
+endmodule
