@@ -97,11 +97,8 @@ module rx_port
     logic draining;
     logic receiving;
 
-    // The receive side counts as up from the first good start with SEEN = 1 in STARTING.
-    // The partner may send data right behind that start, before our own state reaches UP.
     assign listening = (state_q == LINK_WAIT) || (state_q == LINK_STARTING) || (state_q == LINK_UP);
     assign draining = (state_q == LINK_OFF) || (state_q == LINK_WAIT) || (state_q == LINK_FAILED);
-    assign receiving = seen_ready_q && ((state_q == LINK_STARTING) || (state_q == LINK_UP));
 
     // flit fields
     logic [15:0]      flit_crc;
@@ -144,6 +141,15 @@ module rx_port
 
     assign is_control = (flit_kind == KIND_CONTROL);
     assign is_start = is_control && (flit_ack_kind == ACK_START);
+
+    // The receive side counts as up from the first good start with SEEN = 1 in STARTING.
+    // The partner may send data right behind that start, before our own state reaches UP.
+    // If that start was corrupted, the partner's first other flit stands in for it, since
+    // the partner sends one only once it is UP, after it has seen our SEEN = 1 start.
+    logic promote;
+
+    assign promote = (state_q == LINK_STARTING) && seen_start_q && !seen_ready_q && good && !is_start;
+    assign receiving = (seen_ready_q || promote) && ((state_q == LINK_STARTING) || (state_q == LINK_UP));
     assign kind_invalid = flit_kind[2] && flit_kind[1];
     assign is_head = (flit_kind == KIND_HEAD);
     assign is_single = (flit_kind == KIND_SINGLE);
@@ -420,6 +426,8 @@ module rx_port
         end else if (good && is_start) begin
             seen_start_q <= 1'b1;
             seen_ready_q <= seen_ready_q || flit_seen;
+        end else if (promote) begin
+            seen_ready_q <= 1'b1;
         end
     end
 

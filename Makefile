@@ -1,0 +1,129 @@
+# Erriapus-XBAR build
+
+SHELL := /bin/bash
+
+XBAR_REV ?= a
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
+
+# The platform list of barred cells is replaced whole here, because the
+# platform overwrites DONT_USE_CELLS. DFFHQx4 is added since it has no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+WORK_HOME = build/flow
+RESULTS = $(WORK_HOME)/results/asap7/xbar/$(XBAR_REV)
+REPORTS = $(WORK_HOME)/reports/asap7/xbar/$(XBAR_REV)
+STAMPS = $(WORK_HOME)/stamps/$(XBAR_REV)
+CHECKS = build/checks/$(XBAR_REV)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK_HOME) \
+    XBAR_REV=$(XBAR_REV) FLOW_VARIANT=$(XBAR_REV) NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# Stage inputs
+RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sdc
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/post_place.tcl
+CTS_INPUTS = flow/post_cts.tcl
+FINAL_INPUTS = flow/layer_rc.tcl
+
+# A stage runs again when the content of its inputs, or the stamp of the stage
+# before it, has changed. Dates are not used, because every checkout is laid
+# anew. Arguments: stage, flow targets, inputs, stage before, result.
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(if $(4),$(STAMPS)/$(4).hash) $(3); echo '$(XBAR_REV) $(DONT_USE_CELLS)'; } | sha1sum | cut -c1-40 ); \
+	if [ -f $(5) ] && [ -f $(STAMPS)/$(1).hash ] && [ "$$(cat $(STAMPS)/$(1).hash)" = "$$hash" ]; then \
+	    echo "$(1): inputs unchanged, $(5) kept"; \
+	else \
+	    rm -f $(STAMPS)/$(1).hash && $(ORFS) $(2) && echo $$hash > $(STAMPS)/$(1).hash; \
+	fi
+endef
+
+.PHONY: all synth floorplan place cts route final gds signoff model bench
+.PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow
+
+all: place
+
+# Flow stages
+synth:
+	$(call stage,synth,do-yosys-canonicalize do-yosys do-1_synth,$(SYNTH_INPUTS),,$(RESULTS)/1_synth.odb)
+
+floorplan: synth
+	$(call stage,floorplan,do-floorplan,$(FLOORPLAN_INPUTS),synth,$(RESULTS)/2_floorplan.odb)
+
+place: floorplan
+	$(call stage,place,do-place,$(PLACE_INPUTS),floorplan,$(RESULTS)/3_place.odb)
+
+cts: place
+	$(call stage,cts,do-cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb)
+
+route: cts
+	$(call stage,route,do-route,,cts,$(RESULTS)/5_route.odb)
+
+final: route
+	$(call stage,final,do-finish,$(FINAL_INPUTS),route,$(RESULTS)/6_final.odb)
+
+gds: final
+	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)
+
+# Sign-off
+signoff: gds
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV)
+
+early: place
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --early $(RESULTS)/3_place.odb --out build/signoff_early
+
+bench:
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) --only design,bench --out build/signoff_bench
+
+model:
+	$(MAKE) -C model
+
+# Continuous integration
+ci: ci-signoff ci-flow early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) --only lock,design,bench
+
+ci-flow: place check-flow check-floorplan
+
+# Constraints, legal macros and supplies on the placed design, in the flow's
+# session and in each sign-off mode
+check-flow: place
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=flow/xbar_flow.sdc CHECK_MODE=flow \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_flow
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/xbar_func.sdc CHECK_MODE=func \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_SDC=constraints/xbar_shift.sdc CHECK_MODE=shift \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift
+
+# Floorplan and scan targets on the placed design, then on a damaged copy,
+# which the check must reject
+check-floorplan: place
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CHECKS)/damaged.odb \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan_bad.tcl > $(CHECKS)/damaged.log 2>&1
+	@if CHECK_ODB=$(CHECKS)/damaged.odb CHECK_CONFIG=flow/config.mk \
+	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECKS)/check_damaged.log 2>&1; then \
+	    echo "check_floorplan passed a damaged database"; exit 1; \
+	fi
+	@grep -q "FAIL VC buffers in the west band" $(CHECKS)/check_damaged.log && \
+	    grep -q "rx0_flit\[5\] on the east edge" $(CHECKS)/check_damaged.log && \
+	    echo "check_floorplan rejects the damaged copy (flipped macro, moved pin)"
+
+# Picture of the placed design
+image: place
+	@mkdir -p $(CHECKS)
+	IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_PNG=$(CHECKS)/xbar_placed.png \
+	    $(ORFS) run RUN_SCRIPT=flow/layout_image.tcl RUN_LOG_NAME_STEM=layout_image
+
+clean-flow:
+	rm -rf $(WORK_HOME)/*/asap7/xbar/$(XBAR_REV) $(STAMPS)

@@ -1,0 +1,79 @@
+# OpenROAD-flow-scripts settings for xbar on ASAP7
+
+export DESIGN_NAME = xbar
+export DESIGN_NICKNAME = xbar
+export PLATFORM = asap7
+
+XBAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export XBAR_ROOT
+export XBAR_REV ?= a
+export FLOW_VARIANT ?= $(XBAR_REV)
+export FLOW_DIR = $(XBAR_ROOT)/flow
+
+# Sources
+# The file list is the one in design.json, so that the flow, the testbench and
+# sign-off read the same RTL. The SRAM models stay out: synthesis reads the
+# macros' Liberty as black boxes.
+DESIGN_FILES := $(shell $(or $(PYTHON_EXE),python3) -c 'import json; print(" ".join(json.load(open("$(XBAR_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES ?= $(addprefix $(XBAR_ROOT)/,$(DESIGN_FILES))
+export SDC_FILE = $(FLOW_DIR)/xbar_flow.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Synthesis maps at the slow corner. Later stages time and repair the slow and
+# fast corners together, and the macros' typical Liberty stands in at both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threshold voltages
+# The first flavour gives the flops, clock buffers, ties and fill.
+export ASAP7_USE_VT = LVT SLVT
+
+# Synthesis
+ifeq ($(XBAR_REV),b)
+export ABC_CLOCK_PERIOD_IN_PS = 1176.4
+else
+export ABC_CLOCK_PERIOD_IN_PS = 1219.5
+endif
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+# The outline is sized in the floorplan hook from the synthesized area.
+export CORE_UTILIZATION_TARGET = 48
+export CORE_ASPECT_TARGET = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Timing repair after the tree runs in our own hook, after the SDC is read
+# again so that port budgets count from the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/layer_rc.tcl
