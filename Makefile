@@ -27,7 +27,7 @@ RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("desi
 SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/post_place.tcl
-CTS_INPUTS = flow/post_cts.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/macro_clock.tcl flow/post_cts.tcl
 FINAL_INPUTS = flow/layer_rc.tcl
 
 # A stage runs again when the content of its inputs, or the stamp of the stage
@@ -127,3 +127,13 @@ image: place
 
 clean-flow:
 	rm -rf $(WORK_HOME)/*/asap7/xbar/$(XBAR_REV) $(STAMPS)
+
+# Slow-corner timing of a stage's database in functional mode
+timing-%:
+	@mkdir -p $(CHECKS)
+	REPORT_ODB=$(RESULTS)/$(TIMING_ODB_$*) REPORT_FILE=$(CHECKS)/timing_$*.rpt \
+	    $(ORFS) run RUN_SCRIPT=flow/timing_report.tcl RUN_LOG_NAME_STEM=timing_$*
+
+TIMING_ODB_placed = 3_place.odb
+TIMING_ODB_cts = 4_cts.odb
+TIMING_ODB_routed = 5_route.odb

@@ -715,8 +715,10 @@ Every access is carried across to the ``clk`` register file and performed there 
 take effect in the order of their address handshakes at the pins. Counters and status
 are sampled in that cycle.
 
-AWREADY, WREADY and ARREADY are low while the slave is in reset, while the core is in
-reset and while an access is in progress.
+AWREADY, WREADY and ARREADY are low while an access is in progress, from the first
+``axi_clk`` edge after ``axi_rst_n`` falls until the AXI reset has ended, and from edge S
+of a core reset (see `Collisions and ordering`_) until the core reset has ended. A handshake
+at that first edge is dropped like any other access in progress.
 
 Resets
 ------

@@ -178,8 +178,12 @@ moves a packet already on the ring. In the first plan the socket VC number was r
 and class, which put two-hop snoops into class 1 before they reached the dateline.
 
 The VC count ``NUM_VC`` (6 to 8, planned 6) is the one sizing parameter. It sets the
-allocator's size and therefore our speed, and any count from 6 to 8 is acceptable after
-trial synthesis.
+allocator's size and therefore our speed. We set it to 8, the count whose first
+synthesis came nearest 50,000 cells (43,942 cells at 6, 46,397 at 7 and 49,420 at 8,
+runs synth-vc6, synth-vc7 and synth-vc8). The two extra VCs are the class-0 and class-1
+VCs of VN2, picked by the source socket's low bit. At 8 VCs the loop spans 32 input VCs
+and 32 output VCs, and it still met 820 MHz after placement with 29 ps to spare (run
+place-vc8).
 
 Allocator
 ---------
@@ -377,8 +381,8 @@ the utilization is kept low on purpose.
      - 7,490 um2
    * - Standard cells, plan estimate
      - 7,000 um2
-   * - Standard cells, first synthesis
-     - not yet available
+   * - Standard cells, first synthesis at 8 VCs, flops counted as scan flops
+     - 7,283 um2 (run place-vc8)
    * - Core area at 48%, (7,000 + 7,490) / 0.48
      - 30,190 um2
    * - Width, sqrt(30,190 / 1.4)

@@ -68,6 +68,8 @@ export HOLD_SLACK_MARGIN = 10
 # Clock tree
 # Timing repair after the tree runs in our own hook, after the SDC is read
 # again so that port budgets count from the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 

@@ -1,10 +1,16 @@
-# Timing repair on the built clock tree
+# Clock tree completion and timing repair
 
-# The SDC is read again with the tree in place, so that port budgets count
-# from the registers' mean clock arrival.
+set_wire_rc -clock -layer M5
+source $::env(FLOW_DIR)/axi_clock_align.tcl
+source $::env(FLOW_DIR)/macro_clock.tcl
+
+# Port budgets count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
 estimate_parasitics -placement
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
 
 repair_timing_helper
 
@@ -14,4 +20,5 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-global_connect
+report_worst_slack -max
+report_worst_slack -min

@@ -128,7 +128,7 @@ module axi_regs
     assign accept_address = request_write ? axi_awaddr : axi_araddr;
     assign table_listed   = accept_address[7:6] == 2'd0 && (accept_address[5] || accept_address[3:2] == 2'd0);
     assign port_listed    = ~accept_address[5] && accept_address[4:2] != 3'd7;
-    assign address_listed = accept_address[11:9] == 3'd0 && accept_address[1:0] == 2'd0 && (accept_address[8] ? port_listed : table_listed);
+    assign address_listed = accept_address[11:9] == 3'd0 && (accept_address[8] ? port_listed : table_listed);
 
     // A raised ready always completes a handshake at the next edge, because ready is raised
     // only for a valid that AXI requires to stay high until then.

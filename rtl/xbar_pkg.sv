@@ -2,7 +2,7 @@
 package xbar_pkg;
 
   localparam int NUM_PORTS = 4;
-  localparam int NUM_VC    = 6;
+  localparam int NUM_VC    = 8;
   localparam int VC_W      = 3;
   localparam int ENTRY_W   = 6;
   localparam int SEQ_W     = 8;

@@ -51,3 +51,8 @@ reason = "no register has a field in bit 15"
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, whose low bits are both 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[1:0]", "axi_araddr[1:0]"]
+reason = "registers are word-addressed and address bits 1:0 are ignored"
