@@ -24,10 +24,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Stage inputs
 RTL = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_INPUTS = design.json $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sdc
+SYNTH_INPUTS = $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sdc
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/post_place.tcl
-CTS_INPUTS = flow/pre_cts.tcl flow/macro_clock.tcl flow/post_cts.tcl
+CTS_INPUTS = flow/pre_cts.tcl flow/axi_clock_align.tcl flow/macro_clock.tcl flow/post_cts.tcl
+GRT_INPUTS =
 FINAL_INPUTS = flow/layer_rc.tcl
 
 # A stage runs again when the content of its inputs, or the stamp of the stage
@@ -43,7 +44,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts route final gds signoff model bench
+.PHONY: all synth floorplan place cts grt route final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow
 
 all: place
@@ -61,8 +62,11 @@ place: floorplan
 cts: place
 	$(call stage,cts,do-cts,$(CTS_INPUTS),place,$(RESULTS)/4_cts.odb)
 
-route: cts
-	$(call stage,route,do-route,,cts,$(RESULTS)/5_route.odb)
+grt: cts
+	$(call stage,grt,do-grt,$(GRT_INPUTS),cts,$(RESULTS)/5_1_grt.odb)
+
+route: grt
+	$(call stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,grt,$(RESULTS)/5_route.odb)
 
 final: route
 	$(call stage,final,do-finish,$(FINAL_INPUTS),route,$(RESULTS)/6_final.odb)
@@ -71,8 +75,12 @@ gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)
 
 # Sign-off
+# The own checks run whatever the verdict, and either failing fails the target.
 signoff: gds
-	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV)
+	@status=0; \
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 early: place
 	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --early $(RESULTS)/3_place.odb --out build/signoff_early
@@ -136,4 +144,8 @@ timing-%:
 
 TIMING_ODB_placed = 3_place.odb
 TIMING_ODB_cts = 4_cts.odb
+TIMING_ODB_grt = 5_1_grt.odb
 TIMING_ODB_routed = 5_route.odb
+
+# Own checks beyond sign-off
+include scripts/checks.mk

@@ -25,11 +25,24 @@
   "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "xbar_tb",
-    "files": ["tb/xbar_ref.sv", "tb/xbar_tb.sv"],
+    "files": ["tb/xbar_ref.sv", "tb/link_partner.sv", "tb/axi_master.sv", "tb/xbar_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=routing",
+      "+test=errors",
+      "+test=retry_limit",
+      "+test=backpressure",
+      "+test=partner_restart",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=protocol_errors",
+      "+test=start_races"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/xbar_ref.sv",

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had
 only the requirements and the plan. A second review of the plan added the SR rows. The F
 rows were found while the specification was written, by working the same kind of
-concrete cases through it. Every row gives the case that failed, and run names refer to
+concrete cases through it, and the M rows by the Murphi models and the testbench. Every row gives the case that failed, and run names refer to
 the verification plan in the Erriapus-XBAR specification.
 
 .. list-table::
@@ -182,3 +182,31 @@ the verification plan in the Erriapus-XBAR specification.
        goes UP on any good non-start flit from its partner, which is safe because the
        partner sends one only once UP and a link keeps order.
      - Link model; ``errors`` with a corrupted start flit
+   * - M-1
+     - One side has nothing to send. Its SEEN = 1 start is corrupted on the link, so the
+       partner stays in STARTING and keeps sending SEEN = 1 starts, which the UP side
+       ignored, and the link never comes up in that direction.
+     - Serious
+     - Fixed. An UP port answers a good SEEN = 1 start with a control flit carrying its
+       ack, on which the partner goes UP by the F-5 rule.
+     - link model (idle side), ``errors``
+   * - M-2
+     - A core reset falls within about one link round trip of the link coming UP. The
+       partner's SEEN = 1 starts from before the reset are still on the link, so the
+       reset port goes UP again without ever sending SEEN = 0 to the partner, which
+       then takes the new sequence number 0 for a duplicate. The flit is acknowledged
+       and lost.
+     - Serious
+     - Open. A start carries no session, so an old start cannot be told from a new one.
+       The proposed fix is a quiet period of one ack timeout after entering STARTING,
+       in which received starts are ignored while SEEN = 0 starts go out, so that a
+       partner that is still UP fails with START. It is not yet in the RTL or the models.
+     - link model (reset runs), ``start_races`` (fails)
+   * - M-3
+     - A port in STARTING that had received the partner's first SEEN = 0 start went UP
+       on a data flit right behind it, before it had sent its own SEEN = 1 start, and
+       accepted the flit instead of failing with NOT_UP.
+     - Minor
+     - Fixed. The receive half promotes on a non-start flit only once the transmit half
+       has sent its SEEN = 1 start.
+     - ``protocol_errors``

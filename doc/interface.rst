@@ -270,7 +270,7 @@ good start flit with SEEN = 1 and has itself sent at least one start flit with S
 
 For example, with both ends enabled, end A reaches STARTING first and sends starts with
 SEEN = 0. End B receives one and sends starts with SEEN = 1 from then on. A receives
-B's SEEN = 1 start, sends one start with SEEN = 1 and goes UP in the next cycle, and its
+B's SEEN = 1 start, sends one or two starts with SEEN = 1 and then goes UP, and its
 data follows that start on the link. B goes UP when that start arrives, so no data flit
 from A reaches B before B is UP.
 
@@ -286,8 +286,12 @@ cycle. The partner sends such a flit only once it is UP itself, which it reaches
 after it has received our SEEN = 1 start, and the link keeps order, so the flit is the
 partner's first after its exchange.
 
-While the port is UP, a good start flit with SEEN = 1 is ignored, since the partner may
-still be finishing its exchange, and a good start flit with SEEN = 0 means that the
+While the port is UP, a good start flit with SEEN = 1 does not change its state, since
+the partner may still be finishing its exchange. The port answers it with a control flit
+carrying an ack of its last accepted number (255 before any flit was accepted), on which
+the partner goes UP as above. Without that answer, a partner whose SEEN = 1 start from us
+was corrupted would stay in STARTING for as long as we have no data to send. A good start
+flit with SEEN = 0 means that the
 partner has restarted, so the port fails (START). A good flit of any kind other than 0
 received in WAIT, or in STARTING before the port may go UP as above, fails the port
 (NOT_UP). In OFF and FAILED every received flit is ignored.
@@ -693,6 +697,8 @@ Access rules:
 - A write to CTRL with ENABLE = 0 to a port in WAIT, STARTING or UP fails it (DISABLED).
   RESTART is judged against the state before the write, so ENABLE = 0 with RESTART = 1 to
   an UP port leaves it FAILED.
+- CTRL takes effect on the link in the second ``clk`` cycle after the write is
+  performed. A flit on ``rxP_flit`` before that cycle is handled in the old state.
 - RESERVED, SHARED, the retry limit and TIMEOUT take effect at once. Software changes
   RESERVED and SHARED only while the port is OFF, and keeps RESERVED x ``NUM_VC`` +
   SHARED within the partner's buffer.
@@ -805,14 +811,17 @@ Collisions and ordering
    * - Two restarted ports whose inputs hold flits for each other
      - Both stay in WAIT, because an output in WAIT takes no flit, until software fails
        one of them by clearing its ENABLE. The restart procedure under `Failure and
-       restart`_ avoids this. A port in WAIT whose input holds flits for an OFF output
+       restart`_ avoids this. A restarted port whose own input holds flits routed back
+       to its own output also stays in WAIT, until software fails it again by clearing
+       ENABLE, which lets the input drain. A port in WAIT whose input holds flits for an OFF output
        also waits until that output is enabled and UP.
    * - Core reset against an AXI access in progress
      - The slave learns of the core reset through a ``clk`` register, so it acts at edge
        S, the first ``axi_clk`` edge after the first ``clk`` edge after ``rst_n`` falls
        (the first or the second ``axi_clk`` edge after ``rst_n`` falls). A response
-       presented before S (BVALID or RVALID high) stays unchanged until its handshake, as
-       AXI requires, and may be OKAY. Every access whose response would be presented at S
+       presented before S (BVALID or RVALID high) is the access's normal response (OKAY,
+       or SLVERR for an access in error) and stays unchanged until its handshake, as AXI
+       requires. Every access whose response would be presented at S
        or later completes with SLVERR, and a read returns 0. A write that was performed
        is undone by the reset. A handshake can still happen at S, and AWREADY, WREADY and
        ARREADY are low from S until the core reset has ended.

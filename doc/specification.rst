@@ -706,10 +706,107 @@ the 10 ns shift period.
 Model checking
 --------------
 
-The link retry protocol and the transmit pipeline are model-checked with Murphi (``make
-model``), at the smallest sizes at which requests collide. The findings of the models,
-the decisions their writer had to make, and what each model leaves out are recorded
-here.
+The link retry protocol and the transmit pipeline of one port are model-checked with
+Murphi (``make model``, rumur at 2 threads, 300 s per run). The link model sends every
+message of the protocol between two ports over two ordered channels, with CRC errors,
+early timeouts, restarts and a core reset of one port. It runs at 2-bit sequence numbers
+with 3 flits in flight, where an ack of F and a nak for N meet on one value at a full
+window. The pipeline model steps one output cycle by cycle with its grant registers,
+``tx_ready``, credit flags, retry buffer and replay, at 3-bit sequence numbers and at 3
+and 5 grant-to-write stages. Both check ownership of sequence numbers and retry entries,
+that every flit is delivered once and in order, that no ack frees a flit the partner has
+not accepted, and that the link neither deadlocks nor stalls for ever. Sizes and results
+of every run are kept with the models.
+
+What the models confirm
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With CRC errors and early timeouts up to the retry limit, no port fails, every flit is
+delivered exactly once and in order, and at most the window is unacknowledged. Past the
+limit the port fails by RETRY_LIMIT and nothing is lost or delivered twice. One nak per
+error is needed. With a receiver that naks every bad or out-of-sequence flit, as in the
+first plan, one CRC error costs two replays, and one CRC error and one early timeout fail
+the link at retry limit 2.
+
+``GRANT_TO_WRITE`` of the stage count plus 2 holds the window at 3 and at 5 stages, and
+one less lets the window overflow. The replay drain of exactly the stage count is enough
+with no slack, because the first replay read comes in the cycle after the last granted
+flit is written. A drain one cycle shorter reads and writes the retry buffer in one
+cycle. A replay that replaces a running one need not drain again, because grants are
+already stopped. The credit flags keep the shared use within SHARED, and returned credits
+never exceed the flits outstanding.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+A link with traffic in one direction only could stay down. The port without traffic
+sends its one start with SEEN = 1 and goes UP. If that start has a bad CRC, the partner
+stays in STARTING, and the F-5 rule does not help, because the UP port sends no data
+flit, and no control flit while no ack is due. That is why a port that is UP answers a
+good start with SEEN = 1 with an ack (of 255 before any flit was accepted), on which the
+partner goes UP by the F-5 rule. With the start ignored, as first written, the model
+finds the link stuck.
+
+A port that restarts soon after going UP can come up without its partner noticing, and
+then a flit is lost with no error. For example, port B goes UP and sends flit X with
+sequence 0, and is then reset and enabled again. Its partner A, still in STARTING, has
+more starts with SEEN = 1 on the link. B's new session receives one of them, so it never
+sends a start with SEEN = 0, and A never fails with START. A goes UP on B's old start and
+accepts X. B's new flit Y also has sequence 0, so A drops it as a duplicate, and its ack
+of 0 frees Y at B. A's starts keep arriving for roughly two link delays after B goes UP,
+and at 20 cycles of link delay a reset of 8 cycles followed by an enable, or a failure and
+a quick RESTART, fits into that time. A port that fails by retry limit and is restarted at
+once loses a flit in the same way.
+
+SEEN = 1 does not say which session's start was seen, and two simpler rules tried in the
+model do not close the hole: counting starts only after the port has sent one itself, and
+failing an UP port on a start that follows a data or control flit of its partner. Even
+with WAIT held until every flit sent before the restart has arrived, a start with SEEN = 1
+that the partner sends while still in its own exchange is taken as an answer to the new
+session.
+
+The exchange that the model passes in every run adds two rules:
+
+- Every start carries a session number of its sender, and a start with SEEN = 1 also
+  carries the number of the partner start that it answers. Software writes a new number
+  with every ENABLE and RESTART, because the number must change across a core reset. A
+  port counts a start with SEEN = 1 only if it carries the port's own number. A start with
+  a new partner number makes the port send a start with SEEN = 1 again before it goes UP,
+  and an UP port fails (START) on a start with another partner number.
+- The F-5 rule applies only while the partner's last start did not answer another
+  session. A data flit that arrives after such a start fails the port (NOT_UP).
+
+A start flit has room for both numbers in its sequence and payload fields. The interface
+document and the RTL do not have these rules yet, so the three runs of the restart cases
+fail, and the same runs with the two rules pass.
+
+Decisions in the models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The link model has no timing. The ack timeout fires freely once nothing that could
+  still bring an ack is in flight, which a TIMEOUT above the round trip ensures. An
+  earlier timeout counts as a fault, like a CRC error.
+- A corrupted flit is taken at the head of its channel, which gives the receiver the same
+  view as a corruption anywhere in flight.
+- A flit that brings a port UP by the F-5 rule is handled by the rules of UP in the same
+  step, including its ack fields.
+- Each flit carries its sender's session and stream index for the checks only. A wrong
+  session shows up as an ack for a flit that the partner never accepted.
+- The replay drains for a fixed count of cycles, as the RTL does. The Memories section
+  only says that the flits in flight are written before the replay reads.
+- ``tx_ready`` is computed from the count before the write of its cycle, as the Link
+  protocol section derives the margin.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link model has no credits, VCs, packets, framing, abort tails or DISCARD, and the
+buffer drain in WAIT is an arbitrary delay. ENABLE cleared by software is not modelled
+apart from restart. The pipeline model keeps its link UP, has no retry counter or limit,
+and never lets an ack, a nak and a timeout meet in one cycle. Its far end always acks its
+current last accepted number, and allocation among inputs is left out. Neither model
+covers the receive pipeline or the abort tails of a failed input. The testbench covers
+those.
 
 Verification plan
 -----------------
@@ -761,6 +858,14 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
    * - ``+test=reset_axi``
      - AXI reset alone in mid-traffic and in each cycle of a transfer, both resets
        together at minimum length, and an access in the first cycle after it.
+   * - ``+test=protocol_errors``
+     - every protocol error of the link state rules on every port (VC range, framing,
+       overflow, acks and naks outside the window, flits out of turn in WAIT and
+       STARTING), each followed by a restart.
+   * - ``+test=start_races``
+     - a core reset that falls within one link round trip of the link coming UP, while
+       the partner's starts are still on the link. This run fails on the current design
+       (see M-2 in the design review) and is kept as a listed miss.
 
 Every run also checks, throughout: the scoreboard against the reference model, at most
 255 unacknowledged flits per transmit port, credits returned never more than the flits

@@ -12,7 +12,13 @@ report_clock_min_period
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold repair may use the delay cells
+# The platform bars every xp cell, and with them the HB delay cells. A macro
+# input needs about 55 ps of hold at the fast corner, which is five plain
+# buffers or one or two delay cells.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+repair_timing_helper -max_buffer_percent 30
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -4,8 +4,19 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPORT_ODB)
+
+# Databases with a clock tree are timed with propagated clocks, and the port
+# budgets then count from the registers' mean clock arrival.
+set tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+if {$tree_built} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(XBAR_ROOT)/constraints/xbar_func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$tree_built} {
+    set_wire_rc -clock -layer M5
+    set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 set report $::env(REPORT_FILE)

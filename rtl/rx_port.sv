@@ -19,6 +19,7 @@ module rx_port
     output logic [VC_W-1:0]       rx_credit_vc,
 
     input  logic [2:0]            link_state,
+    input  logic                  tx_sent_ready,
     input  logic [15:0]           route_table,
     // the remap table is read on socket ports only
     // verilator lint_off UNUSEDSIGNAL
@@ -148,7 +149,16 @@ module rx_port
     // the partner sends one only once it is UP, after it has seen our SEEN = 1 start.
     logic promote;
 
-    assign promote = (state_q == LINK_STARTING) && seen_start_q && !seen_ready_q && good && !is_start;
+    // Our own SEEN = 1 start must have gone out first. The copy of the transmit side's
+    // flag is a cycle late, which is safe because the partner's first other flit can
+    // only follow that start across the link.
+    logic sent_ready_q;
+
+    always_ff @(posedge clk) begin
+        sent_ready_q <= tx_sent_ready;
+    end
+
+    assign promote = (state_q == LINK_STARTING) && seen_start_q && sent_ready_q && !seen_ready_q && good && !is_start;
     assign receiving = (seen_ready_q || promote) && ((state_q == LINK_STARTING) || (state_q == LINK_UP));
     assign kind_invalid = flit_kind[2] && flit_kind[1];
     assign is_head = (flit_kind == KIND_HEAD);
@@ -223,6 +233,13 @@ module rx_port
 
     // protocol errors
     logic [NUM_CAUSES-1:0] error;
+
+    // A start with SEEN = 1 while we are UP means that our own SEEN = 1 start was lost.
+    // It is answered with an ack, since a partner with nothing to send would otherwise
+    // wait for ever for a flit of ours to come up on.
+    logic start_answer;
+
+    assign start_answer = good && (state_q == LINK_UP) && is_start && flit_seen;
 
     always_comb begin
         error = '0;
@@ -450,7 +467,7 @@ module rx_port
             crc_error_q <= 1'b0;
         end else begin
             ack_valid_q <= ack_forward;
-            ack_due_q <= accept || duplicate;
+            ack_due_q <= accept || duplicate || start_answer;
             nak_due_q <= nak_request;
             error_q <= error;
             crc_error_q <= crc_bad && (state_q != LINK_OFF);

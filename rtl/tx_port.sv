@@ -58,6 +58,7 @@ module tx_port
     input  logic                  rx_abort_pending,
     input  logic [NUM_CAUSES-1:0] rx_error,
     input  logic                  rx_empty,
+    output logic                  tx_sent_ready,
 
     input  logic                  ctrl_enable,
     input  logic                  ctrl_restart,
@@ -184,6 +185,8 @@ module tx_port
             sent_ready_q <= 1'b1;
         end
     end
+
+    assign tx_sent_ready = sent_ready_q;
 
     always_comb begin
         state_next = state_q;

@@ -259,6 +259,7 @@ module xbar
         logic [SEQ_W-1:0]      rx_expected;
         logic                  rx_seen_start;
         logic                  rx_seen_ready;
+        logic                  tx_sent_ready;
         logic                  rx_abort_pending;
         logic [NUM_CAUSES-1:0] rx_error;
 
@@ -283,6 +284,7 @@ module xbar
             .rx_credit_valid (rx_credit_valid[p]),
             .rx_credit_vc    (rx_credit_vc[p]),
             .link_state      (link_state[p]),
+            .tx_sent_ready   (tx_sent_ready),
             .route_table     (route_table),
             .remap           (remap),
             .dateline        (ctrl_dateline),
@@ -364,6 +366,7 @@ module xbar
             .rx_abort_pending(rx_abort_pending),
             .rx_error        (rx_error),
             .rx_empty        (rx_empty[p]),
+            .tx_sent_ready   (tx_sent_ready),
             .ctrl_enable     (ctrl_enable[p]),
             .ctrl_restart    (ctrl_restart[p]),
             .retry_limit     (retry_limit[p]),
