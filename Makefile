@@ -95,7 +95,8 @@ model:
 ci: ci-signoff ci-flow early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) --only lock,design,bench
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
+	    --out build/signoff_ci
 
 ci-flow: place check-flow check-floorplan
 

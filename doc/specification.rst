@@ -344,6 +344,32 @@ The minimum reset lengths follow from what each reset must clear:
   ``axi_clk`` cycles clear the handshake, and the synchronizer's release needs two more
   edges.
 
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes one tree for ``clk`` and one for ``axi_clk``, with BUFx12, BUFx8
+and BUFx4 and clock wires estimated on M5, where the trunks are routed. Three steps of
+our own go around it:
+
+- The 20 macro clock pins are taken off ``clk`` before the tree is built. Left on, the
+  builder gives them a macro tree of their own that runs ahead of the flops. After the
+  tree, each pin joins the leaf net of its nearest flop on the ungated part of the tree,
+  so a macro is clocked within a few ps of the registers that feed it.
+- The builder balances each clock alone, and the 79 ``axi_clk`` registers get a tree of
+  two levels, about 300 ps ahead of ``clk`` at the slow corner. Every path between the
+  AXI slave and the register file would then need that much hold delay. A chain of
+  BUFx4 at the ``axi_clk`` pin brings the mean arrival of its registers to within 12 ps
+  of the ``clk`` registers' (12 stages, 147 ps to 457 ps in run cts-2).
+- The SDC is read again with the tree built, so that port budgets count from the mean
+  clock arrival, and setup and hold are repaired at both corners. Hold repair may use
+  the HB delay cells, which the platform otherwise bars. A macro input needs about
+  55 ps of hold at the fast corner, which is five plain buffers or one or two delay
+  cells.
+
+Clock gates sit early in the tree and their gated branches come late, so the enable of
+a gate has less time than a flop's data. In the allocator the enable is the grant, the
+end of the one-cycle loop, and it needs the repair after the tree to meet timing.
+
 Scan and clock gating
 ---------------------
 
@@ -393,7 +419,11 @@ the utilization is kept low on purpose.
      - 47.9%
 
 The outline is recomputed from the cell area of the first synthesis, snapped to the row
-height (0.27 um) and the site width (0.054 um), and fixed at RTL freeze. The sizes below
+height (0.27 um) and the site width (0.054 um), and fixed at RTL freeze. The frozen
+netlist (49,619 cells, 7,302.5 um2 of standard cells with the flops counted as scan
+flops) gives a core of 148.392 x 207.900 um (30,850.7 um2) at 47.95% utilization and a
+die of 152.712 x 212.220 um (32,408.5 um2), with a 2.16 um margin on every side (run
+freeze-a). The sizes below
 are for the plan's 147 x 206 um and scale with it.
 
 Regions
