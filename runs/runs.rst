@@ -54,3 +54,48 @@ means that the stage did not produce the figure.
      - \-
      - 14,152
      - `place-vc8 <place-vc8.rst>`_
+   * - cts-1
+     - clock tree, stopped
+     - \-
+     - \-
+     - -187
+     - \-
+     - \-
+     - \-
+     - `cts-1 to cts-3 <cts.rst>`_
+   * - cts-2
+     - clock tree, failed (RSZ-0060)
+     - \-
+     - \-
+     - -48
+     - \-
+     - \-
+     - \-
+     - `cts-1 to cts-3 <cts.rst>`_
+   * - cts-3
+     - global routing
+     - +0.7
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 16,226
+     - `cts-1 to cts-3 <cts.rst>`_
+   * - route-trial
+     - detailed routing, stopped in iteration 1
+     - \-
+     - \-
+     - \-
+     - 0
+     - 18,744 after iteration 0
+     - \-
+     - `freeze-a <freeze-a.rst>`_
+   * - freeze-a
+     - global routing
+     - +0.6
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 16,229
+     - `freeze-a <freeze-a.rst>`_

@@ -1,0 +1,69 @@
+freeze-a: the frozen RTL through the flow
+=========================================
+
+The RTL at the freeze commit, with the link start fixes M-1 and M-3, taken from
+synthesis through detailed routing in one run (``make route``, 8 threads up to global
+routing and 14 for detailed routing). The stage scripts are those of cts-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Area (um2)
+     - Other
+   * - synthesis
+     - \-
+     - \-
+     - 14,002
+     - 49,619 cells
+   * - floorplan
+     - \-
+     - \-
+     - 14,793
+     - 47.95% of a 148.392 x 207.900 um core
+   * - placement
+     - -6.1 (TNS -7.3)
+     - -13.2
+     - 15,004
+     - ideal clocks
+   * - clock tree
+     - +0.8
+     - +5.5
+     - 16,011
+     - 5,033 hold buffers
+   * - global routing
+     - +0.6
+     - +10.0
+     - 16,229
+     - no overflow, 503,874 um of wire
+
+Setup is at the slow corner and hold at the fast corner, both with the flow's own
+estimates (placement parasitics up to the tree, global-route parasitics after it).
+
+The worst placed path starts at ``g_port[2].u_tx.link_up`` on the east side and ends in
+``u_allocator.g_output[0].shared_use_q[5]``, a port's state reaching the allocator loop
+across half the die. The allocator loop itself had +14.8 ps and the CRC check +99.6 ps
+(DR-11). The repair after the tree and the one at global routing closed it, mostly by
+upsizing and moving loop cells to SLVT. The axi_clk chain needed 11 stages (147 ps to
+430 ps against 433 ps).
+
+Global routing used 17.7% of the routing resources, with M2 at 27% and M3 at 32% and
+no overflow on any layer::
+
+   Total          3956904        698889           17.66%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 503874 um
+
+The run before this one (route-trial, the RTL before M-1 and M-3, with the same
+scripts) showed what detailed routing costs here. Its first pass took 28 minutes at 6
+threads and left 18,744 violations, most of them end-of-line keep-outs and spacing on
+M2 and M3 at the cell pins::
+
+   [INFO DRT-0199]   Number of violations = 18744.
+   eolKeepOut           0   5916      0    594      0    292 ...
+
+We stopped it in its second pass to give the threads to this run.
+
+Detailed routing is recorded below once it has finished.
