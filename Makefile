@@ -2,6 +2,11 @@
 
 SHELL := /bin/bash
 
+# Tool locations of the machine image, for shells that do not set them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
 XBAR_REV ?= a
 NUM_CORES ?= 8
 PYTHON_EXE ?= python3
