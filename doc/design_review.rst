@@ -182,6 +182,22 @@ the verification plan in the Erriapus-XBAR specification.
        goes UP on any good non-start flit from its partner, which is safe because the
        partner sends one only once UP and a link keeps order.
      - Link model; ``errors`` with a corrupted start flit
+   * - F-6
+     - The tree builder balances each clock alone, so the 79 ``axi_clk`` registers came
+       out about 300 ps ahead of the ``clk`` registers at the slow corner. Every path
+       from the AXI slave into the register file then missed hold by up to 266 ps, and
+       hold repair could not finish.
+     - Serious
+     - A buffer chain at the ``axi_clk`` pin brings its registers' mean arrival to that
+       of ``clk`` after the tree is built.
+     - runs cts-1 and cts-2, sign-off timing of both clocks
+   * - F-7
+     - Every macro input needs 50 ps of hold. With plain buffers of about 10 ps at the
+       fast corner, hold repair after the tree ran out of buffers at 11,787.
+     - Minor
+     - The HB delay cells, which the platform bars, are freed for hold repair after the
+       tree. It then took 5,033 to 6,738 hold buffers.
+     - runs cts-2 and cts-3
    * - M-1
      - One side has nothing to send. Its SEEN = 1 start is corrupted on the link, so the
        partner stays in STARTING and keeps sending SEEN = 1 starts, which the UP side

@@ -902,9 +902,14 @@ Every run also checks, throughout: the scoreboard against the reference model, a
 outstanding at the partner, no input holding more than 64 flits, and every valid output
 low from the first edge after its reset pin falls.
 
-Beyond the testbench, the project's own scripts run a scan shift simulation through
-every chain and a short four-state simulation in which no control output is unknown
-after reset. The sign-off command covers the rest.
+Beyond the testbench, the project's own scripts (``make own-checks``) run a scan shift
+simulation through every chain of the placed or routed netlist, a short four-state
+simulation in which no control output is unknown after reset, and checks of the Vt mix
+(SLVT at most 25% of cells), the floorplan utilization (48% within one point) and the
+clock arrival at the port registers against the mean (within 5% of the period, 61 ps at
+820 MHz, read as the larger of the sign-off bounds of 5% and 30 ps). Each of them is
+also run on a damaged input, which it must reject. The block is one flat level, so
+timing across a hierarchy does not apply. The sign-off command covers the rest.
 
 Implementation names
 --------------------
