@@ -91,3 +91,6 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
+`.ci/run` calls `make ci`. In a fresh clone with an empty HOME and 2 threads it took
+20 minutes and ended with SIGNOFF PARTIAL on the placed database, every check that it
+runs passing except the open items below.
