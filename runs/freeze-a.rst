@@ -66,4 +66,14 @@ M2 and M3 at the cell pins::
 
 We stopped it in its second pass to give the threads to this run.
 
-Detailed routing is recorded below once it has finished.
+Detailed routing of freeze-a at 14 threads took 62 minutes and 26.7 GB and ended clean
+after seven passes::
+
+   Number of violations = 18429, 2507, 1883, 78, 13, 1, 0
+   Total wire length = 403239 um.
+   Total number of vias = 610816.
+   Elapsed time: 1:01:45[h:]min:sec. ... Peak memory: 26704468KB.
+
+The end-of-line and spacing misses of the first pass were all repaired, so the cell
+pins on M1 are reachable at this density, and the rows beside the macros, where the
+hold buffers sit, did not block the router.

@@ -91,11 +91,11 @@ means that the stage did not produce the figure.
      - \-
      - `freeze-a <freeze-a.rst>`_
    * - freeze-a
-     - global routing
-     - +0.6
+     - detailed routing
+     - +0.6 (global routing)
      - 0
-     - +10.0
+     - +10.0 (global routing)
      - 0
-     - \-
+     - 0
      - 16,229
      - `freeze-a <freeze-a.rst>`_

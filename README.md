@@ -20,8 +20,8 @@ record in [runs/](runs/runs.rst).
 ## Status
 
 The RTL is frozen at commit 29de329, with
-`NUM_VC` = 8. Revision A has been taken through global routing and into detailed
-routing (run freeze-a). It is **not signed off**: the full `signoff` run of `xbar-a`
+`NUM_VC` = 8. Revision A has been routed with no router violation and no global
+routing overflow (run freeze-a). It is **not signed off**: the full `signoff` run of `xbar-a`
 from a clean checkout has not been made yet, and revision B has not been started.
 
 RTL freeze: the outline for the frozen netlist (49,619 cells) at 48% utilization and
@@ -47,6 +47,7 @@ the flow's own estimate, not sign-off's.
 | Setup slack after global routing | 0 | +0.6 ps | [freeze-a](runs/freeze-a.rst) |
 | Hold slack after global routing | 0 | +10.0 ps | [freeze-a](runs/freeze-a.rst) |
 | Global routing overflow | none | none | [freeze-a](runs/freeze-a.rst) |
+| Detailed routing violations | none | 0, after 7 passes | [freeze-a](runs/freeze-a.rst) |
 | SLVT share | at most 25% of cells | 6.88% | freeze-a, global routing |
 | Static IR drop | at most 3% per rail | not measured yet | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 (before `start_races` was added) | [bench-mut](runs/bench.rst) |
@@ -63,8 +64,8 @@ the flow's own estimate, not sign-off's.
   start exchange with a software-written session number closes it (runs `*_proposed`).
   It is in `signoff/pending`, together with mutants and coverage, which are not judged
   while a bench run fails.
-- The detailed route, GDS, full sign-off in both modes at every corner, IR drop and
-  power of revision A are not done yet. `make signoff` runs all of them and the project's
+- The full sign-off of revision A from a clean checkout (`make signoff`) has not been
+  made yet. `make signoff` runs all of them and the project's
   own checks.
 - Revision B (850 MHz timing ECO) is not started.
 - The port-register skew check reads the sign-off limit "5% or 30 ps" as the larger of
