@@ -77,3 +77,20 @@ after seven passes::
 The end-of-line and spacing misses of the first pass were all repaired, so the cell
 pins on M1 are reachable at this density, and the rows beside the macros, where the
 hold buffers sit, did not block the router.
+
+The final stage's own report, on the routed database with the flow's parasitics, shows
+setup and hold misses that the router's detours brought back::
+
+   tns max -191.45
+   worst slack max -18.73
+   Endpoint: u_allocator.g_input[3].g_vc[0].u_second_gate.u_icg   -18.73 slack (VIOLATED)
+   Endpoint: u_regs.axi_rdata[16]$_DFF_P_                         -8.61 slack (VIOLATED)
+   Endpoint: g_port[0].u_buffer.u_sram_high.u_macro               -8.59 slack (VIOLATED)
+
+The worst setup path is again a clock-gate enable in the allocator, fed from a port's
+``link_failed`` on the east side, and the hold misses are at the register file's read
+data and at VC buffer inputs. They are for a repair stage on the routed database, which
+the flow does not have yet. Sign-off's own timing decides the figures.
+
+.. image:: route.png
+   :width: 420

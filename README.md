@@ -10,7 +10,7 @@ ASAP7, built with OpenROAD-flow-scripts and our own Tcl hooks. Revision A (`xbar
 runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is to be made from revision A's routed
 database by timing ECO.
 
-<img src="runs/place-vc8.png" width="300" alt="placed layout of xbar-a, run place-vc8">
+<img src="runs/route.png" width="300" alt="routed layout of xbar-a, run freeze-a">
 
 The design is described in [the specification](doc/specification.rst) and
 [the interface document](doc/interface.rst), and the review findings are in
