@@ -49,7 +49,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds signoff model bench
+.PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow
 
 all: place
@@ -73,8 +73,15 @@ grt: cts
 route: grt
 	$(call stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,grt,$(RESULTS)/5_route.odb)
 
-final: route
-	$(call stage,final,do-finish,$(FINAL_INPUTS),route,$(RESULTS)/6_final.odb)
+# Repair on the routed database. The result stands in for 5_route.odb, which
+# the final stage reads.
+eco: route
+	$(call stage,eco,run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco,flow/eco_route.tcl,route,$(RESULTS)/5_4_eco.odb)
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+final: eco
+	$(call stage,final,do-finish,$(FINAL_INPUTS),eco,$(RESULTS)/6_final.odb)
 
 gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)

@@ -54,5 +54,5 @@ reason = "the slave answers only OKAY or SLVERR, whose low bits are both 0"
 
 [[allow]]
 what = "unread_input"
-names = ["axi_awaddr[1:0]", "axi_araddr[1:0]"]
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are word-addressed and address bits 1:0 are ignored"

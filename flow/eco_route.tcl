@@ -1,0 +1,119 @@
+# Timing repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
+set_propagated_clock [all_clocks]
+
+# Parasitics of the routed wires
+# One set of RC rules serves both corners, and each corner reads the SPEF by
+# itself. Read once, the fast corner's hold comes out several ps off.
+proc extract_both_corners {name} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+extract_both_corners 5_4_eco_before
+puts "Before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Fill comes out to make room, and the router then takes only the nets
+# whose pins the repair moved or added.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# Cells as routed, to find what the repair touches
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Output ports driven straight by a flop
+# The chain ends are stitched after the flow has buffered the ports, so some
+# scan outputs come straight from their last flop.
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$name]
+    set port_net [odb::dbNet_create $block port_net_$name]
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $buffer setLocation $x [expr {$y - round(4.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts "Port buffer on [$bterm getName]"
+}
+
+repair_design -slew_margin 5 -cap_margin 5
+repair_clock_nets
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+detailed_placement
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell are rerouted
+set touched 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr touched
+        }
+    }
+}
+puts "Nets to reroute: $touched"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter 20 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_both_corners 5_4_eco_after
+puts "After repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
