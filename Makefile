@@ -74,14 +74,15 @@ route: grt
 	$(call stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,grt,$(RESULTS)/5_route.odb)
 
 # Repair on the routed database. The result stands in for 5_route.odb, which
-# the final stage reads.
+# the final stage reads. It is not yet part of the chain to GDS, because its
+# incremental detailed route does not work yet (run eco-1).
 eco: route
 	$(call stage,eco,run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco,flow/eco_route.tcl,route,$(RESULTS)/5_4_eco.odb)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
-final: eco
-	$(call stage,final,do-finish,$(FINAL_INPUTS),eco,$(RESULTS)/6_final.odb)
+final: route
+	$(call stage,final,do-finish,$(FINAL_INPUTS),route,$(RESULTS)/6_final.odb)
 
 gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)

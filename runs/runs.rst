@@ -99,3 +99,21 @@ means that the stage did not produce the figure.
      - 0
      - 16,229
      - `freeze-a <freeze-a.rst>`_
+   * - signoff-a1
+     - sign-off of freeze-a
+     - -18.7
+     - -191
+     - -4.6
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,032
+     - `signoff-a1 <signoff-a1.rst>`_
+   * - eco-1
+     - repair on the routed database, stopped in detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,152,581 at 60% of the first pass
+     - \-
+     - `eco-1 <eco-1.rst>`_

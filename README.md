@@ -20,9 +20,12 @@ record in [runs/](runs/runs.rst).
 ## Status
 
 The RTL is frozen at commit 29de329, with
-`NUM_VC` = 8. Revision A has been routed with no router violation and no global
-routing overflow (run freeze-a). It is **not signed off**: the full `signoff` run of `xbar-a`
-from a clean checkout has not been made yet, and revision B has not been started.
+`NUM_VC` = 8. Revision A has been routed with no router violation and judged by
+`signoff` (run signoff-a1). It is **not signed off**: setup misses by 18.7 ps and hold
+by 4.6 ps after routing, a few pins break the slew limits, and the stale-start hole M-2
+fails one bench run. The repair stage on the routed database does not work yet (run
+eco-1). The full `make signoff` run from a clean checkout has not been made, and
+revision B has not been started.
 
 RTL freeze: the outline for the frozen netlist (49,619 cells) at 48% utilization and
 aspect 1.4 is a core of 148.392 x 207.900 um (30,850.7 um2) inside a die of
@@ -46,13 +49,20 @@ the flow's own estimate, not sign-off's.
 | Placed setup slack at 820 MHz | no worse than -61 ps | -6.1 ps (allocator loop +14.8 ps, CRC check +99.6 ps) | [freeze-a](runs/freeze-a.rst) |
 | Setup slack after global routing | 0 | +0.6 ps | [freeze-a](runs/freeze-a.rst) |
 | Hold slack after global routing | 0 | +10.0 ps | [freeze-a](runs/freeze-a.rst) |
+| Setup slack, routed, sign-off | 0 | -18.7 ps at SS (TT +289 ps, FF +449 ps) | [signoff-a1](runs/signoff-a1.rst) |
+| Hold slack, routed, sign-off | 0 | -4.6 ps at FF, -0.2 ps at SS | [signoff-a1](runs/signoff-a1.rst) |
+| Shift mode, routed, sign-off | 0 | setup +5.6 ns, hold as in `func` | [signoff-a1](runs/signoff-a1.rst) |
+| Clock-pin slew at TT | at most 60 ps | 137 ps on 14 pins | [signoff-a1](runs/signoff-a1.rst) |
+| Port-register skew | 5% of the period or 30 ps | 40.8 ps | [signoff-a1](runs/signoff-a1.rst) |
+| DRC, LVS | clean | clean (LVS traces metal to pins; the kit has no device deck) | [signoff-a1](runs/signoff-a1.rst) |
+| Power on the workload | about 100 mW planned | 109.0 mW | [signoff-a1](runs/signoff-a1.rst) |
 | Global routing overflow | none | none | [freeze-a](runs/freeze-a.rst) |
 | Detailed routing violations | none | 0, after 7 passes | [freeze-a](runs/freeze-a.rst) |
 | SLVT share | at most 25% of cells | 6.88% | freeze-a, global routing |
-| Static IR drop | at most 3% per rail | not measured yet | |
+| Static IR drop | at most 3% per rail | 2.79% (19.5 mV) | [signoff-a1](runs/signoff-a1.rst) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 (before `start_races` was added) | [bench-mut](runs/bench.rst) |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% (before `start_races` was added) | [bench-cov](runs/bench.rst) |
-| Sign-off, revision A | SIGNOFF PASS | not run yet | |
+| Sign-off, revision A | SIGNOFF PASS | not signed off: slack, clocks and electrical fail, and M-2 fails the bench and gate simulation, all in `signoff/pending` | [signoff-a1](runs/signoff-a1.rst) |
 
 ## Open items
 
@@ -64,6 +74,12 @@ the flow's own estimate, not sign-off's.
   start exchange with a software-written session number closes it (runs `*_proposed`).
   It is in `signoff/pending`, together with mutants and coverage, which are not judged
   while a bench run fails.
+- Timing after routing: setup -18.7 ps at SS on 23 endpoints, all clock-gate enables
+  in the allocator fed from a transmit port's link state, and hold -4.6 ps at FF on 15.
+  29 pins are just over the 320 ps slew limit, 14 clock pins of one gated branch are
+  over 60 ps, and three scan outputs have no port buffer. The repair stage for these
+  (`make eco`) repairs them but its incremental detailed route does not work yet, so
+  it is not in the chain to GDS (run eco-1).
 - The full sign-off of revision A from a clean checkout (`make signoff`) has not been
   made yet. `make signoff` runs all of them and the project's
   own checks.
