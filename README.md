@@ -62,6 +62,7 @@ the flow's own estimate, not sign-off's.
 | Static IR drop | at most 3% per rail | 2.79% (19.5 mV) | [signoff-a1](runs/signoff-a1.rst) |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 27 of 30, 20 of 20 (before `start_races` was added) | [bench-mut](runs/bench.rst) |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% (before `start_races` was added) | [bench-cov](runs/bench.rst) |
+| Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass | [own-checks](runs/own-checks.rst) |
 | Sign-off, revision A | SIGNOFF PASS | not signed off: slack, clocks and electrical fail, and M-2 fails the bench and gate simulation, all in `signoff/pending` | [signoff-a1](runs/signoff-a1.rst) |
 
 ## Open items
@@ -85,8 +86,8 @@ the flow's own estimate, not sign-off's.
   own checks.
 - Revision B (850 MHz timing ECO) is not started.
 - The port-register skew check reads the sign-off limit "5% or 30 ps" as the larger of
-  the two (61 ps at 820 MHz). Its worst register after the tree was 48.7 ps from the
-  mean (run cts-3).
+  the two (61 ps at 820 MHz), as sign-off's clock check does. Its worst register after
+  routing is 40.8 ps from the mean (run own-checks).
 - The first two cycles of WAIT do not judge receive errors, so a data flit in those
   cycles does not fail the port. The interface document states when CTRL takes effect,
   but this case is not checked by the bench.
