@@ -117,3 +117,12 @@ means that the stage did not produce the figure.
      - 1,152,581 at 60% of the first pass
      - \-
      - `eco-1 <eco-1.rst>`_
+   * - signoff-a2
+     - sign-off of freeze-a, whole run, SIGNOFF OPEN
+     - -18.7
+     - -191
+     - -4.6
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,032
+     - `signoff-a1 <signoff-a1.rst>`_

@@ -64,3 +64,17 @@ groups (lock, design, bench, mutants, coverage) are those of bench-ci. It is not
 The timing, electrical and clock misses go to a repair stage on the routed database
 (``make eco``, ``flow/eco_route.tcl``), which this run led to. Figures recorded in
 runs/signoff.csv come from the timing group of this run.
+
+signoff-a2: the whole run
+-------------------------
+
+After the structure allowance was fixed and the misses above were listed in
+``signoff/pending``, the whole configuration ran in one go on the same database
+(``signoff run signoff/xbar.toml -j 12 -D rev=a --record``, 19 minutes)::
+
+   SIGNOFF OPEN xbar-a (not signed off): 21 passed; open: bench, coverage, mutants,
+   gatesim, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+Every figure equals signoff-a1's. The figures are in runs/signoff.csv. This run is not
+yet the ``make signoff`` run from a clean checkout that the release needs.

@@ -21,7 +21,8 @@ record in [runs/](runs/runs.rst).
 
 The RTL is frozen at commit 29de329, with
 `NUM_VC` = 8. Revision A has been routed with no router violation and judged by
-`signoff` (run signoff-a1). It is **not signed off**: setup misses by 18.7 ps and hold
+`signoff` in full, with the verdict SIGNOFF OPEN: 21 checks pass and every miss is
+listed in `signoff/pending` (run signoff-a2). It is **not signed off**: setup misses by 18.7 ps and hold
 by 4.6 ps after routing, a few pins break the slew limits, and the stale-start hole M-2
 fails one bench run. The repair stage on the routed database does not work yet (run
 eco-1). The full `make signoff` run from a clean checkout has not been made, and
