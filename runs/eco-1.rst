@@ -23,9 +23,12 @@ The incremental detailed route did not work. Its first pass had reached 60% with
    Completing 60% with 1152581 violations.
    elapsed time = 00:10:39, memory = 29239.52 (MB).
 
-The script calls ``detailed_route`` with none of the flow's router settings, so the
-router most likely worked on the whole design with the wrong layer range and pin
-access, rather than on the 247 nets. The next attempt will take the flow's own
-arguments and check the number of nets that the router works on before it starts.
+The memory (29 GB, more than the full route's 26.7 GB) and the count say that the
+router worked on every net while the old wires were still in place, rather than on the
+247 nets. The likely cause is that the session loaded a routed database with no global
+routes in the global router, so ``global_route -end_incremental`` made new guides for
+every net. The next attempt will load the global routes before the edits, check the
+number of nets with new guides before it starts the router, and take the flow's own
+router arguments.
 Until then the stage is not in the chain to GDS, and the routed database of freeze-a
 stands unrepaired.
