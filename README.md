@@ -19,12 +19,11 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-The RTL is frozen at commit 29de329, with
-`NUM_VC` = 8. Revision A has been routed with no router violation and judged by
-`signoff` in full, with the verdict SIGNOFF OPEN: 21 checks pass and every miss is
-listed in `signoff/pending` (run signoff-a2). It is **not signed off**: setup misses by 18.7 ps and hold
-by 4.6 ps after routing, a few pins break the slew limits, and the stale-start hole M-2
-fails one bench run. The repair stage on the routed database does not work yet (run
+The RTL is frozen at commit 29de329, with `NUM_VC` = 8. Revision A has been routed
+with no router violation and judged by `signoff` in full, with the verdict SIGNOFF
+OPEN: 21 checks pass and every miss is listed in `signoff/pending` (run signoff-a2).
+It is **not signed off**: setup misses by 18.7 ps and hold by 4.6 ps after routing, a
+few pins break the slew limits, and the stale-start hole M-2 fails one bench run. The repair stage on the routed database does not work yet (run
 eco-1). The full `make signoff` run from a clean checkout has not been made, and
 revision B has not been started.
 
@@ -35,7 +34,8 @@ report, a review or a failing test, and the outline stays as it is.
 
 ## Targets and results
 
-Figures come from the runs named, all on the frozen RTL unless the run says otherwise.
+Figures come from the runs named, built from the RTL and flow scripts of commit 29de329
+unless the run says otherwise.
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty. Slack after placement and the tree is
 the flow's own estimate, not sign-off's.
