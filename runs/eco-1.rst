@@ -25,10 +25,13 @@ The incremental detailed route did not work. Its first pass had reached 60% with
 
 The memory (29 GB, more than the full route's 26.7 GB) and the count say that the
 router worked on every net while the old wires were still in place, rather than on the
-247 nets. The likely cause is that the session loaded a routed database with no global
-routes in the global router, so ``global_route -end_incremental`` made new guides for
-every net. The next attempt will load the global routes before the edits, check the
-number of nets with new guides before it starts the router, and take the flow's own
-router arguments.
+247 nets. A second session, stopped right after ``global_route -end_incremental``,
+counted the nets that the router would take::
+
+   DIAG signal nets 60208, with guides 59945, without wires 306
+
+So nearly every net still carries route guides, and the detailed router routes every
+net that has them. The next attempt keeps guides only on the nets without wires
+before it starts the router, and takes the flow's own router arguments.
 Until then the stage is not in the chain to GDS, and the routed database of freeze-a
 stands unrepaired.
