@@ -73,16 +73,16 @@ grt: cts
 route: grt
 	$(call stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,grt,$(RESULTS)/5_route.odb)
 
-# Repair on the routed database. The result stands in for 5_route.odb, which
-# the final stage reads. It is not yet part of the chain to GDS, because its
-# incremental detailed route does not work yet (run eco-1).
+# Repair on the routed database
+# It reads 5_3_fillcell.odb, which the route stage leaves as it was, and its
+# result stands in for 5_route.odb, which the final stage reads.
 eco: route
 	$(call stage,eco,run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco,flow/eco_route.tcl,route,$(RESULTS)/5_4_eco.odb)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
-final: route
-	$(call stage,final,do-finish,$(FINAL_INPUTS),route,$(RESULTS)/6_final.odb)
+final: eco
+	$(call stage,final,do-finish,$(FINAL_INPUTS),eco,$(RESULTS)/6_final.odb)
 
 gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)

@@ -63,7 +63,15 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Repair margins
+# Timing and slew on the routed and extracted block came out below the global
+# route estimate by 19 ps of setup at the slow corner, 15 ps of hold at the
+# fast corner and 3% of slew (run signoff-a1), so the repairs before routing
+# aim that far above the limits.
+export SETUP_SLACK_MARGIN = 25
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 10
 
 # Clock tree
 # Timing repair after the tree runs in our own hook, after the SDC is read

@@ -41,8 +41,6 @@ foreach inst [$block getInsts] {
 }
 
 # Output ports driven straight by a flop
-# The chain ends are stitched after the flow has buffered the ports, so some
-# scan outputs come straight from their last flop.
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 foreach bterm [$block getBTerms] {
@@ -56,7 +54,7 @@ foreach bterm [$block getBTerms] {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || [string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
         continue
     }
     lassign [$bterm getFirstPinLocation] found x y
@@ -72,11 +70,24 @@ foreach bterm [$block getBTerms] {
     puts "Port buffer on [$bterm getName]"
 }
 
-repair_design -slew_margin 5 -cap_margin 5
-repair_clock_nets
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_design -slew_margin 2 -cap_margin 2
+repair_timing -setup -setup_margin 2 -skip_buffer_removal
+repair_timing -hold -hold_margin 2 -allow_setup_violations
+
+# Only new and resized cells move, so that every other wire stays valid
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net on a new, resized or moved cell are rerouted
@@ -102,8 +113,32 @@ foreach inst [$block getInsts] {
 puts "Nets to reroute: $touched"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter 20 -verbose 1
+# Guides only on the nets to reroute
+# The incremental global route writes guides for every net, and the detailed
+# router takes up every net that has guides, so without this it routes the
+# whole block again over the old wires.
+set kept 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set terminals [expr {[$net getITermCount] + [$net getBTermCount]}]
+    if {[$net getWire] ne "NULL" || $terminals < 2} {
+        $net clearGuides
+    } else {
+        incr kept
+    }
+}
+puts "Nets with guides: $kept"
+global_connect
+
+# The router passes over the whole block even for a few nets, so it runs
+# only when the repair changed something.
+if {$kept > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
+        -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -43,10 +43,21 @@ foreach inst [$block getInsts] {
 }
 puts "Flops on ungated clk leaves: [llength $leaf_flops]"
 
-# Each pin joins the leaf net of its nearest flop
+# Each macro gets a clock buffer at its pin edge, fed from the leaf net of its
+# nearest flop. Hung on the leaf directly, the two pins of a VC buffer macro
+# (25 fF each) and the wire to them gave the leaf's far flops a clock slew of
+# 150 ps at the slow corner.
+set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
-    lassign $entry iterm old_net
-    lassign [$iterm getAvgXY] found x y
+    set iterm [lindex $entry 0]
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+}
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+dict for {name iterms} $macro_pins {
+    set macro [[lindex $iterms 0] getInst]
+    lassign [[lindex $iterms 0] getAvgXY] found x y
     set best ""
     set best_distance 1e18
     foreach flop $leaf_flops {
@@ -58,11 +69,27 @@ foreach entry $::macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "no clk leaf found for [[$iterm getInst] getName]"
+        error "no clk leaf found for $name"
     }
 
-    $iterm connect $best
-    puts [format "%s/%s on %s, nearest flop %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    # Buffer just outside the pin edge, legalized with the repair cells
+    set box [$macro getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {[$box xMin] - round(3.0 * $dbu)}]
+    } else {
+        set buffer_x [expr {[$box xMax] + round(1.0 * $dbu)}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set macro_net [odb::dbNet_create $block macro_clock_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $macro_net
+    foreach iterm $iterms {
+        $iterm connect $macro_net
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d clock pins on %s through %s, nearest flop %.1f um away" $name \
+        [llength $iterms] [$best getName] [$buffer getName] [expr {$best_distance / 1000.0}]]
+    incr index
 }
-

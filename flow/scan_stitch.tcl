@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Chains per clock, in port order: chains 0 to 6 on clk and chain 7 on axi_clk
 set chains_of {clk {0 1 2 3 4 5 6} axi_clk {7}}
@@ -147,8 +148,18 @@ dict for {clock chains} $chains_of {
                 odb::dbNet_destroy $old_net
             }
         }
+        # Port buffer at the pin
+        # The flow buffers the ports before the chains exist, so the chain end
+        # gets its own buffer here, placed just inside the north edge.
         set tail [lindex $members end]
-        $scan_out connect [term_net [$tail findITerm QN] "scan_tail_$chain"]
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect [term_net [$tail findITerm QN] "scan_tail_$chain"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
+        lassign [$scan_out getFirstPinLocation] found pin_x pin_y
+        $buffer setLocation $pin_x [expr {$pin_y - round(4.0 * $dbu)}]
+        $buffer setPlacementStatus PLACED
 
         set position 0
         foreach inst $members {
