@@ -90,51 +90,37 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell are rerouted
-set touched 0
+# Cells that the repair added or changed
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
+    if {![dict exists $before $name]
+        || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+}
+puts "Cells added or changed: $changed"
+global_route -end_incremental
+
+# Detailed route again, only after a change
+# Read back from the routed database, the old wires gave the detailed router
+# over a million violations in its first pass, even with guides kept only on
+# the changed nets (runs eco-1 and eco-2). So every signal wire is removed and
+# the block is routed again from the incremental global route's guides.
+if {$changed > 0} {
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
             continue
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr touched
+            incr removed
         }
     }
-}
-puts "Nets to reroute: $touched"
-global_route -end_incremental
-
-# Guides only on the nets to reroute
-# The incremental global route writes guides for every net, and the detailed
-# router takes up every net that has guides, so without this it routes the
-# whole block again over the old wires.
-set kept 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set terminals [expr {[$net getITermCount] + [$net getBTermCount]}]
-    if {[$net getWire] ne "NULL" || $terminals < 2} {
-        $net clearGuides
-    } else {
-        incr kept
-    }
-}
-puts "Nets with guides: $kept"
-global_connect
-
-# The router passes over the whole block even for a few nets, so it runs
-# only when the repair changed something.
-if {$kept > 0} {
+    puts "Signal wires removed: $removed"
+    global_connect
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
         -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
