@@ -89,9 +89,10 @@ gds: final
 
 # Sign-off
 # The own checks run whatever the verdict, and either failing fails the target.
+# The main figures go to runs/signoff.csv.
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) || status=1; \
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
