@@ -213,11 +213,12 @@ the verification plan in the Erriapus-XBAR specification.
        then takes the new sequence number 0 for a duplicate. The flit is acknowledged
        and lost.
      - Serious
-     - Open. A start carries no session, so an old start cannot be told from a new one.
-       The proposed fix is a quiet period of one ack timeout after entering STARTING,
-       in which received starts are ignored while SEEN = 0 starts go out, so that a
-       partner that is still UP fails with START. It is not yet in the RTL or the models.
-     - link model (reset runs), ``start_races`` (fails)
+     - Fixed. Every start carries its sender's session, written by software with each
+       enable and restart, and the session it answers. Only an answer to the port's own
+       session counts, the F-5 rule is barred after a start that answers another
+       session, and an UP port fails (START) on a start of a foreign session.
+     - link model (restart runs, and the same runs without sessions as known-wrong
+       runs), ``start_races``
    * - M-3
      - A port in STARTING that had received the partner's first SEEN = 0 start went UP
        on a data flit right behind it, before it had sent its own SEEN = 1 start, and

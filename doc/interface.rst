@@ -214,7 +214,10 @@ sequence, ack fields and CRC on every flit that it sends.
 A control flit (kind 0) has VC 0, sequence 0 and payload 0 when it is sent, and only its
 ack fields are read when it is received. It takes no sequence number, credit or retry
 entry. A start flit is a control flit with ack kind 3, whose ack sequence number is
-``{7'b0, SEEN}``. SEEN is described under `Link states`_.
+``{7'b0, SEEN}``. Its payload carries the sender's session number (SESSION of its CTRL
+register) in bits 7:0 and, with SEEN = 1, the partner session that it answers in bits
+15:8. With SEEN = 0 bits 15:8 are 0, and the rest of the payload is 0 in both cases.
+SEEN and the sessions are described under `Link states`_.
 
 A flit with a bad CRC is dropped, and apart from the error count and the nak that it
 causes, none of its fields is used. Ack kind 3 on a data flit carries no information and
@@ -260,13 +263,35 @@ OFF port to WAIT. A port leaves WAIT for STARTING as soon as its RX_EMPTY bit is
 is, when no entry of its input buffer is in use and no abort tail is waiting to be
 written. After a core reset this is at once.
 
+Every write that enables or restarts a port gives it a new SESSION in the same write, one
+that differs from the session that the port used last, also across a core reset of this
+switch (software keeps the count). The port reads SESSION whenever it sends a start or
+checks one, so software leaves it unchanged until the next enable or restart. A port
+restarted with its old session can come UP on starts left on the link from its previous
+exchange, and then both ends take the other's old flits for new ones.
+
 Start exchange
 ~~~~~~~~~~~~~~
 
 SEEN is 1 once the port has received a good start flit from its partner since it last
-left OFF or FAILED, and start flits received in WAIT count. In STARTING the port sends a
-start flit carrying its current SEEN in every cycle. It goes to UP once it has received a
-good start flit with SEEN = 1 and has itself sent at least one start flit with SEEN = 1.
+left OFF or FAILED, and start flits received in WAIT count. The port keeps the session
+number of the last good start that it received, the partner session. In STARTING the port
+sends a start flit in every cycle, carrying its current SEEN, its own session and, with
+SEEN = 1, the partner session. It goes to UP once it has received a good start flit with
+SEEN = 1 that answers its own session (payload bits 15:8 equal to its SESSION) and has
+itself sent at least one start flit with SEEN = 1 since the partner session last changed.
+Only a start with SEEN = 1 whose bits 15:8 carry the current partner session counts as
+sent.
+
+The port decides to go UP from the flits received up to two cycles before its first
+counted start with SEEN = 1. A data flit that arrives in those two cycles still fails the
+port (NOT_UP), but STATUS can read UP for one or two cycles first, and nothing is granted
+to the port in them.
+
+A good start whose session differs from the partner session held, or the first one after
+the port left OFF or FAILED, sets the partner session anew. Starts with SEEN = 1 that the
+port sent before then, and answers to its own session received before then, no longer
+count, so the exchange runs again with the new partner session.
 
 For example, with both ends enabled, end A reaches STARTING first and sends starts with
 SEEN = 0. End B receives one and sends starts with SEEN = 1 from then on. A receives
@@ -280,18 +305,32 @@ sequence number 0 with a last accepted number of 255.
 
 The start with SEEN = 1 that lets a port go UP is sent once and can be corrupted on the
 link. So a port in STARTING that has SEEN = 1 and has sent at least one start with
-SEEN = 1 also goes UP on any other good flit from its partner (a data flit, or a control
-flit with ack kind 0, 1 or 2), and handles that flit by the rules of UP in the same
-cycle. The partner sends such a flit only once it is UP itself, which it reaches only
-after it has received our SEEN = 1 start, and the link keeps order, so the flit is the
-partner's first after its exchange.
+SEEN = 1 since the partner session last changed also goes UP on any other good flit from
+its partner (a data flit, or a control flit with ack kind 0, 1 or 2), and handles that
+flit by the rules of UP in the same cycle. The partner sends such a flit only once it is
+UP itself, which it reaches only after it has received our SEEN = 1 start, and the link
+keeps order, so the flit is the partner's first after its exchange. This rule does not
+apply while the last good start received has SEEN = 1 and answers a session other than
+our own, because such a start comes from the partner's exchange with our previous
+session, and the flits behind it belong to that exchange.
 
-While the port is UP, a good start flit with SEEN = 1 does not change its state, since
-the partner may still be finishing its exchange. The port answers it with a control flit
+For example, port A is UP with session 5 and its partner B with session 9. Software
+fails A and restarts it at once with session 6. B's starts with SEEN = 1 that answer
+session 5 are still on the link. A receives them in WAIT, takes 9 as the partner session
+and has SEEN = 1, but they do not answer session 6, so A sends starts with SEEN = 1 and
+session 6 and does not go UP on B's data flits. B, still UP, receives a start of session
+6 where it holds 5 as the partner session, and fails (START). Both ports are then
+restarted, and the exchange completes with fresh sessions. Without the sessions, A would
+go UP on B's old starts, and the flits of the two exchanges would be taken for each
+other.
+
+While the port is UP, a good start flit with SEEN = 1 whose session equals the partner
+session does not change its state, since the partner may still be finishing its
+exchange. The port answers it with a control flit
 carrying an ack of its last accepted number (255 before any flit was accepted), on which
 the partner goes UP as above. Without that answer, a partner whose SEEN = 1 start from us
 was corrupted would stay in STARTING for as long as we have no data to send. A good start
-flit with SEEN = 0 means that the
+flit with SEEN = 0, or with a session other than the partner session, means that the
 partner has restarted, so the port fails (START). A good flit of any kind other than 0
 received in WAIT, or in STARTING before the port may go UP as above, fails the port
 (NOT_UP). In OFF and FAILED every received flit is ignored.
@@ -568,7 +607,8 @@ bit.
      - VC out of range for the port, or kind 6 or 7
    * - 10
      - START
-     - a start flit with SEEN = 0 while UP
+     - a start flit with SEEN = 0, or with a session other than the partner session,
+       while UP
    * - 11
      - NOT_UP
      - a data flit while WAIT or STARTING
@@ -607,7 +647,8 @@ software follows on a switch with failed ports is:
 1. Wait until every FAILED port of the switch shows RX_EMPTY = 1. A failed port's input
    only drains into outputs that are UP or FAILED, so restarting a port before the others
    have drained can hold it in WAIT for ever (see `Collisions and ordering`_).
-2. Write CTRL of each failed port with RESTART = 1 and ENABLE = 1 (and its DATELINE bit).
+2. Write CTRL of each failed port with RESTART = 1, ENABLE = 1, a new SESSION (and its
+   DATELINE bit).
 3. The link comes UP after the partner has done the same. A port restarted while its
    partner was still UP and sending usually fails again with NOT_UP from the partner's
    flits in flight, while the partner fails with START. Both are then restarted once more
@@ -632,8 +673,8 @@ and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5842_0106
-     - 31:16 0x5842, 15:8 version 1, 7:0 ``NUM_VC``
+     - 0x5842_0206
+     - 31:16 0x5842, 15:8 version 2, 7:0 ``NUM_VC``
    * - 0x010
      - REMAP
      - RW
@@ -648,7 +689,8 @@ and ignore writes.
      - CTRL[p]
      - RW
      - 0
-     - 0 ENABLE, 1 RESTART (write 1, reads 0), 2 DATELINE (ports 2 and 3, reads 0 on 0 and 1)
+     - 0 ENABLE, 1 RESTART (write 1, reads 0), 2 DATELINE (ports 2 and 3, reads 0 on 0
+       and 1), 15:8 SESSION
    * - 0x104 + 0x40p
      - STATUS[p]
      - RO
@@ -681,8 +723,8 @@ and ignore writes.
      - 0
      - 15:0 replays started
 
-The reset values of ID and CREDIT are for 6 VCs. At 7 and 8 VCs they are 0x5842_0107
-and 0x0000_3202, and 0x5842_0108 and 0x0000_3002. The ROUTE reset values suit node 0
+The reset values of ID and CREDIT are for 6 VCs. At 7 and 8 VCs they are 0x5842_0207
+and 0x0000_3202, and 0x5842_0208 and 0x0000_3002. The ROUTE reset values suit node 0
 (sockets 0 and 1 local, 2 to 5 through port 2, 6 and 7 through port 3). Every node
 controller carries the same netlist, so software programs the tables before it enables
 any port.

@@ -806,9 +806,11 @@ The exchange that the model passes in every run adds two rules:
 - The F-5 rule applies only while the partner's last start did not answer another
   session. A data flit that arrives after such a start fails the port (NOT_UP).
 
-A start flit has room for both numbers in its sequence and payload fields. The interface
-document and the RTL do not have these rules yet, so the three runs of the restart cases
-fail, and the same runs with the two rules pass.
+The interface document and the RTL have both rules. The start carries its sender's
+session in payload bits 7:0 and the session it answers in bits 15:8, and software writes
+the session into CTRL with every enable and restart. The three restart runs pass with the
+rules, and the same runs without them are kept as known-wrong runs, which must stop on
+an ack for a flit that the partner never accepted.
 
 Decisions in the models
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,9 +895,13 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
        overflow, acks and naks outside the window, flits out of turn in WAIT and
        STARTING), each followed by a restart.
    * - ``+test=start_races``
-     - a core reset that falls within one link round trip of the link coming UP, while
-       the partner's starts are still on the link. This run fails on the current design
-       (see M-2 in the design review) and is kept as a listed miss.
+     - a quick restart that falls within one link round trip of the link coming UP,
+       while the partner's starts of the old session are still on the link (M-2 in the
+       design review), on port 2 with the partner idle and on port 3 with the partner
+       streaming, and the mirror case on port 1, in which the partner restarts at once
+       after coming UP and the switch fails with START. The stale starts must end in a
+       failure on one side, no flit may be lost or repeated, and traffic resumes once
+       both ends are restarted with new sessions.
 
 Every run also checks, throughout: the scoreboard against the reference model, at most
 255 unacknowledged flits per transmit port, credits returned never more than the flits

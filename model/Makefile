@@ -27,17 +27,6 @@ link_reset_settings := CHANNEL_DEPTH=3 RETURN_LENGTH=5 RETRY_LIMIT=1 FAULT_BUDGE
 link_reset_fault_source := link.m
 link_reset_fault_settings := CHANNEL_DEPTH=2 RETURN_LENGTH=2 RETRY_LIMIT=1 FAULT_BUDGET=1 RESET_BUDGET=1 RESTART_BUDGET=2
 
-# The restart runs with the start exchange that the model proposes. The
-# other runs have no restart, so the proposal does not change them.
-link_limit_proposed_source := link.m
-link_limit_proposed_settings := $(link_limit_settings) START_SESSION=true
-
-link_reset_proposed_source := link.m
-link_reset_proposed_settings := $(link_reset_settings) START_SESSION=true
-
-link_reset_fault_proposed_source := link.m
-link_reset_fault_proposed_settings := $(link_reset_fault_settings) START_SESSION=true
-
 # Transmit pipeline runs
 tx_depth3_source := tx_pipeline.m
 tx_depth3_settings := PIPELINE_DEPTH=3 VC_COUNT=1 SHARED=4
@@ -49,7 +38,6 @@ tx_credit_source := tx_pipeline.m
 tx_credit_settings := PIPELINE_DEPTH=3 VC_COUNT=2 SHARED=1
 
 RUNS := link_retry link_idle link_fail link_limit link_reset link_reset_fault
-RUNS += link_limit_proposed link_reset_proposed link_reset_fault_proposed
 RUNS += tx_depth3 tx_depth5 tx_credit
 
 # Runs with one known-wrong rule, each of which must fail with its own message
@@ -65,6 +53,19 @@ link_bad_nak_next_source := link.m
 link_bad_nak_next_settings := $(link_fail_settings) WRONG_RULE=2
 link_bad_nak_next_expect := no unexpected flit before a reset or restart
 
+# The start exchange without sessions, which a stale start can complete
+link_bad_limit_session_source := link.m
+link_bad_limit_session_settings := $(link_limit_settings) START_SESSION=false
+link_bad_limit_session_expect := acks only for delivered flits
+
+link_bad_reset_session_source := link.m
+link_bad_reset_session_settings := $(link_reset_settings) START_SESSION=false
+link_bad_reset_session_expect := acks only for delivered flits
+
+link_bad_reset_fault_session_source := link.m
+link_bad_reset_fault_session_settings := $(link_reset_fault_settings) START_SESSION=false
+link_bad_reset_fault_session_expect := acks only for delivered flits
+
 tx_bad_window_source := tx_pipeline.m
 tx_bad_window_settings := $(tx_depth3_settings) GRANT_TO_WRITE=PIPELINE_DEPTH+1
 tx_bad_window_expect := more than the window unacknowledged
@@ -73,7 +74,9 @@ tx_bad_replay_source := tx_pipeline.m
 tx_bad_replay_settings := $(tx_depth3_settings) WRONG_RULE=1
 tx_bad_replay_expect := retry buffer read and written in one cycle
 
-BAD_RUNS := link_bad_nak link_bad_nak_next link_bad_silent tx_bad_window tx_bad_replay
+BAD_RUNS := link_bad_nak link_bad_nak_next link_bad_silent
+BAD_RUNS += link_bad_limit_session link_bad_reset_session link_bad_reset_fault_session
+BAD_RUNS += tx_bad_window tx_bad_replay
 
 .PHONY: all bad clean FORCE
 .SECONDARY:

@@ -23,9 +23,9 @@ const
   -- SEEN = 1, the number of the partner session whose start was seen.
   -- Software gives a port a new number with every ENABLE and RESTART. Only a
   -- start that echoes the port's own number counts, and the F-5 rule is
-  -- barred once the partner's last start echoed another number. The
-  -- interface document has none of this.
-  START_SESSION: false;
+  -- barred once the partner's last start echoed another number. False gives
+  -- the exchange without sessions, kept for the known-wrong runs.
+  START_SESSION: true;
 
   -- Known-wrong rule for the failing runs: 0 none, 1 a nak for every bad or
   -- out-of-sequence flit, even in NAK_WAIT, 2 a nak for N taken as outside

@@ -17,10 +17,7 @@ module axi_regs
     input  logic [11:0]                      axi_awaddr,
     input  logic                             axi_wvalid,
     output logic                             axi_wready,
-    // No register has a field in bit 15, so axi_wdata[15] is never read.
-    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [31:0]                      axi_wdata,
-    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [3:0]                       axi_wstrb,
     output logic                             axi_bvalid,
     input  logic                             axi_bready,
@@ -38,6 +35,7 @@ module axi_regs
     output logic [NUM_PORTS-1:0]             ctrl_enable,
     output logic [NUM_PORTS-1:0]             ctrl_restart,
     output logic [NUM_PORTS-1:0]             ctrl_dateline,
+    output logic [NUM_PORTS-1:0][7:0]        ctrl_session,
     output logic [NUM_PORTS-1:0][7:0]        retry_limit,
     output logic [NUM_PORTS-1:0][15:0]       ack_timeout,
     output logic [NUM_PORTS-1:0][3:0]        credit_reserved,
@@ -51,7 +49,7 @@ module axi_regs
     input  logic [NUM_PORTS-1:0]             event_replay
 );
 
-    localparam logic [31:0] ID_VALUE       = {16'h5842, 8'h01, 8'(NUM_VC)};
+    localparam logic [31:0] ID_VALUE       = {16'h5842, 8'h02, 8'(NUM_VC)};
     localparam logic [7:0]  REMAP_RESET    = 8'hA4;
     localparam logic [15:0] ROUTE_RESET    = 16'hFAA4;
     localparam logic [7:0]  LIMIT_RESET    = 8'd8;
@@ -68,7 +66,7 @@ module axi_regs
     logic         response_error;
     logic [8:2]   request_address;
     logic [31:16] request_data_upper;
-    logic [14:0]  request_data_lower;
+    logic [15:0]  request_data_lower;
 
     // handshake state, clk
     logic        acknowledge;
@@ -143,7 +141,7 @@ module axi_regs
         request_error      <= ~address_listed | (request_write & axi_wstrb != 4'hF);
         request_address    <= accept_address[8:2];
         request_data_upper <= axi_wdata[31:16];
-        request_data_lower <= axi_wdata[14:0];
+        request_data_lower <= axi_wdata[15:0];
     end
 
     // handshake, clk side
@@ -257,12 +255,29 @@ module axi_regs
     assign counter_event = {event_replay, event_nak_sent, event_crc_error};
 
     for (genvar p = 0; p < NUM_PORTS; p++) begin : port_regs
+        logic        session_clk;
         logic        retry_clk;
         logic        credit_clk;
+        logic [7:0]  session;
         logic [7:0]  limit;
         logic [15:0] timeout;
         logic [3:0]  reserved;
         logic [6:0]  shared;
+
+        clock_gate session_gate (
+            .clk        (clk),
+            .enable     (ctrl_write[p] | rst),
+            .test_enable(scan_en),
+            .gated_clk  (session_clk)
+        );
+
+        always_ff @(posedge session_clk) begin
+            if (rst) begin
+                session <= '0;
+            end else begin
+                session <= request_data_lower[15:8];
+            end
+        end
 
         clock_gate retry_gate (
             .clk        (clk),
@@ -298,12 +313,13 @@ module axi_regs
             end
         end
 
+        assign ctrl_session[p]    = session;
         assign retry_limit[p]     = limit;
         assign ack_timeout[p]     = timeout;
         assign credit_reserved[p] = reserved;
         assign credit_shared[p]   = shared;
 
-        assign port_word[p][0] = {29'd0, ctrl_dateline[p], 1'b0, ctrl_enable[p]};
+        assign port_word[p][0] = {16'd0, session, 5'd0, ctrl_dateline[p], 1'b0, ctrl_enable[p]};
         assign port_word[p][1] = {19'd0, fail_cause[p], rx_empty[p], link_state[p]};
         assign port_word[p][2] = {timeout, 8'd0, limit};
         assign port_word[p][3] = {17'd0, shared, 4'd0, reserved};

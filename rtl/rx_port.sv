@@ -20,6 +20,7 @@ module rx_port
 
     input  logic [2:0]            link_state,
     input  logic                  tx_sent_ready,
+    input  logic [7:0]            ctrl_session,
     input  logic [15:0]           route_table,
     // the remap table is read on socket ports only
     // verilator lint_off UNUSEDSIGNAL
@@ -52,6 +53,8 @@ module rx_port
     output logic [SEQ_W-1:0]      rx_expected,
     output logic                  rx_seen_start,
     output logic                  rx_seen_ready,
+    output logic [7:0]            rx_partner_session,
+    output logic                  rx_partner_changed,
     output logic                  rx_abort_pending,
     output logic [NUM_CAUSES-1:0] rx_error,
     output logic                  rx_crc_error
@@ -92,8 +95,6 @@ module rx_port
         end
     end
 
-    logic seen_start_q;
-    logic seen_ready_q;
     logic listening;
     logic draining;
     logic receiving;
@@ -112,6 +113,8 @@ module rx_port
     logic [1:0]       flit_class;
     logic             flit_source_low;
     logic             flit_seen;
+    logic [7:0]       flit_session;
+    logic [7:0]       flit_answer_session;
 
     assign flit_crc = in_flit_q[127:112];
     assign flit_kind = in_flit_q[111:109];
@@ -123,6 +126,8 @@ module rx_port
     assign flit_class = in_flit_q[84:83];
     assign flit_source_low = in_flit_q[80];
     assign flit_seen = in_flit_q[88];
+    assign flit_session = in_flit_q[7:0];
+    assign flit_answer_session = in_flit_q[15:8];
 
     // CRC check
     logic crc_good;
@@ -143,23 +148,51 @@ module rx_port
     assign is_control = (flit_kind == KIND_CONTROL);
     assign is_start = is_control && (flit_ack_kind == ACK_START);
 
-    // The receive side counts as up from the first good start with SEEN = 1 in STARTING.
-    // The partner may send data right behind that start, before our own state reaches UP.
-    // If that start was corrupted, the partner's first other flit stands in for it, since
-    // the partner sends one only once it is UP, after it has seen our SEEN = 1 start.
+    // start exchange state, kept since the port left OFF or FAILED
+    logic [7:0] partner_q;
+    logic       partner_changed_q;
+    logic       seen_start_q;
+    logic       seen_ready_q;
+    logic       stale_q;
+    logic       sent_ready_q;
+
+    // Session compares run from the input register beside the CRC tree, and each
+    // decision below takes the CRC result only in its last gate.
+    logic same_session;
+    logic answers_us;
+
+    assign same_session = (flit_session == partner_q);
+    assign answers_us = flit_seen && (flit_answer_session == ctrl_session);
+
+    // The receive side counts as up once the partner has answered our session and our own
+    // SEEN = 1 start for its session has gone out. The partner may send data right behind
+    // its answer, before our own state reaches UP. If that answer was corrupted, the
+    // partner's first other flit stands in for it, unless its last start answered an older
+    // session of ours, since the flits behind such a start belong to that exchange.
+    logic sent_current;
+    logic exchange_done;
+    logic exchanging;
+    logic promote_term;
     logic promote;
 
-    // Our own SEEN = 1 start must have gone out first. The copy of the transmit side's
-    // flag is a cycle late, which is safe because the partner's first other flit can
-    // only follow that start across the link.
-    logic sent_ready_q;
+    assign sent_current = sent_ready_q && !partner_changed_q;
+    assign exchange_done = (state_q == LINK_UP) || ((state_q == LINK_STARTING) && seen_ready_q && sent_current);
+    assign exchanging = listening && !exchange_done;
+    assign promote_term = in_valid_q && (state_q == LINK_STARTING) && sent_current && !stale_q && !is_start;
+    assign promote = crc_good && promote_term;
+    assign receiving = exchange_done || promote;
 
-    always_ff @(posedge clk) begin
-        sent_ready_q <= tx_sent_ready;
-    end
+    // starts taken while exchanging, and those that bring a new partner session
+    logic start_term;
+    logic new_session_term;
+    logic start_taken;
+    logic new_session;
 
-    assign promote = (state_q == LINK_STARTING) && seen_start_q && sent_ready_q && !seen_ready_q && good && !is_start;
-    assign receiving = (seen_ready_q || promote) && ((state_q == LINK_STARTING) || (state_q == LINK_UP));
+    assign start_term = in_valid_q && is_start && exchanging;
+    assign new_session_term = start_term && (!seen_start_q || !same_session);
+    assign start_taken = crc_good && start_term;
+    assign new_session = crc_good && new_session_term;
+
     assign kind_invalid = flit_kind[2] && flit_kind[1];
     assign is_head = (flit_kind == KIND_HEAD);
     assign is_single = (flit_kind == KIND_SINGLE);
@@ -238,15 +271,17 @@ module rx_port
     // It is answered with an ack, since a partner with nothing to send would otherwise
     // wait for ever for a flit of ours to come up on.
     logic start_answer;
+    logic start_foreign;
 
-    assign start_answer = good && (state_q == LINK_UP) && is_start && flit_seen;
+    assign start_answer = good && (state_q == LINK_UP) && is_start && flit_seen && same_session;
+    assign start_foreign = is_start && exchange_done && !(flit_seen && same_session);
 
     always_comb begin
         error = '0;
         error[CAUSE_OVERFLOW] = candidate && !framing_bad && !free_valid;
         error[CAUSE_FRAMING] = candidate && framing_bad;
         error[CAUSE_VC_RANGE] = data && in_sequence && (kind_invalid || vc_out_of_range);
-        error[CAUSE_START] = good && receiving && is_start && !flit_seen;
+        error[CAUSE_START] = good && start_foreign;
         error[CAUSE_NOT_UP] = good && listening && !receiving && !is_control;
     end
 
@@ -436,15 +471,58 @@ module rx_port
     end
 
     // start flits seen since the port left OFF or FAILED
+    // A new partner session voids an answer to our session taken from its predecessor.
     always_ff @(posedge clk) begin
         if (rst || !listening) begin
             seen_start_q <= 1'b0;
             seen_ready_q <= 1'b0;
-        end else if (good && is_start) begin
+            stale_q <= 1'b0;
+        end else if (start_taken) begin
             seen_start_q <= 1'b1;
-            seen_ready_q <= seen_ready_q || flit_seen;
+            seen_ready_q <= (seen_ready_q && !new_session_term) || answers_us;
+            stale_q <= flit_seen && !answers_us;
         end else if (promote) begin
             seen_ready_q <= 1'b1;
+        end
+    end
+
+    // partner session and its change pulse
+    logic partner_clear;
+    logic partner_clock;
+
+    assign partner_clear = rst || !listening;
+
+    clock_gate u_partner_gate (
+        .clk        (clk),
+        .enable     (new_session || partner_clear),
+        .test_enable(scan_en),
+        .gated_clk  (partner_clock)
+    );
+
+    always_ff @(posedge partner_clock) begin
+        if (partner_clear) begin
+            partner_q <= '0;
+        end else begin
+            partner_q <= flit_session;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            partner_changed_q <= 1'b0;
+        end else begin
+            partner_changed_q <= new_session;
+        end
+    end
+
+    // Our SEEN = 1 starts count only once they carry the current partner session. The
+    // transmit side learns of a change two cycles late and clears its own flag then, so
+    // our copy is held low over those cycles by the change pulse, here and in sent_current.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sent_ready_q <= 1'b0;
+        end else begin
+            sent_ready_q <= tx_sent_ready && !partner_changed_q;
         end
     end
 
@@ -495,6 +573,8 @@ module rx_port
     assign rx_expected = expected_q;
     assign rx_seen_start = seen_start_q;
     assign rx_seen_ready = seen_ready_q;
+    assign rx_partner_session = partner_q;
+    assign rx_partner_changed = partner_changed_q;
     assign rx_abort_pending = draining && (|open_q);
     assign rx_error = error_q;
     assign rx_crc_error = crc_error_q;

@@ -55,6 +55,8 @@ module tx_port
     input  logic [SEQ_W-1:0]      rx_expected,
     input  logic                  rx_seen_start,
     input  logic                  rx_seen_ready,
+    input  logic [7:0]            rx_partner_session,
+    input  logic                  rx_partner_changed,
     input  logic                  rx_abort_pending,
     input  logic [NUM_CAUSES-1:0] rx_error,
     input  logic                  rx_empty,
@@ -62,6 +64,7 @@ module tx_port
 
     input  logic                  ctrl_enable,
     input  logic                  ctrl_restart,
+    input  logic [7:0]            ctrl_session,
     input  logic [7:0]            retry_limit,
     input  logic [15:0]           ack_timeout,
 
@@ -90,6 +93,8 @@ module tx_port
     logic                  nak_due_q;
     logic                  seen_start_q;
     logic                  seen_ready_q;
+    logic [7:0]            partner_q;
+    logic                  partner_changed_q;
     logic                  abort_pending_q;
     logic                  rx_empty_q;
     logic [NUM_CAUSES-1:0] rx_error_q;
@@ -101,6 +106,7 @@ module tx_port
             nak_due_q <= 1'b0;
             seen_start_q <= 1'b0;
             seen_ready_q <= 1'b0;
+            partner_changed_q <= 1'b0;
             abort_pending_q <= 1'b0;
             rx_empty_q <= 1'b1;
             rx_error_q <= '0;
@@ -110,6 +116,7 @@ module tx_port
             nak_due_q <= rx_nak_due;
             seen_start_q <= rx_seen_start;
             seen_ready_q <= rx_seen_ready;
+            partner_changed_q <= rx_partner_changed;
             abort_pending_q <= rx_abort_pending;
             rx_empty_q <= rx_empty;
             rx_error_q <= rx_error;
@@ -121,6 +128,7 @@ module tx_port
         ack_seq_q <= rx_ack_seq;
         rx_last_q <= rx_last_accepted;
         rx_expected_q <= rx_expected;
+        partner_q <= rx_partner_session;
     end
 
     // link state
@@ -175,18 +183,22 @@ module tx_port
     assign restart_accept = failed && ctrl_restart;
 
     // start exchange
+    // The start sent in the cycle that a new partner session arrives already carries it,
+    // so it counts, while the flag from earlier starts must not lift us to UP.
     logic sent_ready_q;
     logic send_start;
 
     always_ff @(posedge clk) begin
         if (rst || !starting) begin
             sent_ready_q <= 1'b0;
+        end else if (partner_changed_q) begin
+            sent_ready_q <= seen_start_q;
         end else if (send_start && seen_start_q) begin
             sent_ready_q <= 1'b1;
         end
     end
 
-    assign tx_sent_ready = sent_ready_q;
+    assign tx_sent_ready = sent_ready_q && !partner_changed_q;
 
     always_comb begin
         state_next = state_q;
@@ -206,7 +218,7 @@ module tx_port
             LINK_STARTING: begin
                 if (fail) begin
                     state_next = LINK_FAILED;
-                end else if (seen_ready_q && sent_ready_q) begin
+                end else if (seen_ready_q && sent_ready_q && !partner_changed_q) begin
                     state_next = LINK_UP;
                 end
             end
@@ -487,6 +499,9 @@ module tx_port
             data_fields = new_fields;
         end else begin
             data_fields = '0;
+            if (starting) begin
+                data_fields[15:0] = {partner_q, ctrl_session};
+            end
         end
     end
 

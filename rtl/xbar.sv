@@ -154,6 +154,7 @@ module xbar
     logic [NUM_PORTS-1:0]                 ctrl_enable;
     logic [NUM_PORTS-1:0]                 ctrl_restart;
     logic [NUM_PORTS-1:0]                 ctrl_dateline;
+    logic [NUM_PORTS-1:0][7:0]            ctrl_session;
     logic [NUM_PORTS-1:0][7:0]            retry_limit;
     logic [NUM_PORTS-1:0][15:0]           ack_timeout;
     logic [NUM_PORTS-1:0][3:0]            credit_reserved;
@@ -194,6 +195,7 @@ module xbar
         .ctrl_enable    (ctrl_enable),
         .ctrl_restart   (ctrl_restart),
         .ctrl_dateline  (ctrl_dateline),
+        .ctrl_session   (ctrl_session),
         .retry_limit    (retry_limit),
         .ack_timeout    (ack_timeout),
         .credit_reserved(credit_reserved),
@@ -259,6 +261,8 @@ module xbar
         logic [SEQ_W-1:0]      rx_expected;
         logic                  rx_seen_start;
         logic                  rx_seen_ready;
+        logic [7:0]            rx_partner_session;
+        logic                  rx_partner_changed;
         logic                  tx_sent_ready;
         logic                  rx_abort_pending;
         logic [NUM_CAUSES-1:0] rx_error;
@@ -285,6 +289,7 @@ module xbar
             .rx_credit_vc    (rx_credit_vc[p]),
             .link_state      (link_state[p]),
             .tx_sent_ready   (tx_sent_ready),
+            .ctrl_session    (ctrl_session[p]),
             .route_table     (route_table),
             .remap           (remap),
             .dateline        (ctrl_dateline),
@@ -310,6 +315,8 @@ module xbar
             .rx_expected     (rx_expected),
             .rx_seen_start   (rx_seen_start),
             .rx_seen_ready   (rx_seen_ready),
+            .rx_partner_session(rx_partner_session),
+            .rx_partner_changed(rx_partner_changed),
             .rx_abort_pending(rx_abort_pending),
             .rx_error        (rx_error),
             .rx_crc_error    (event_crc_error[p])
@@ -363,12 +370,15 @@ module xbar
             .rx_expected     (rx_expected),
             .rx_seen_start   (rx_seen_start),
             .rx_seen_ready   (rx_seen_ready),
+            .rx_partner_session(rx_partner_session),
+            .rx_partner_changed(rx_partner_changed),
             .rx_abort_pending(rx_abort_pending),
             .rx_error        (rx_error),
             .rx_empty        (rx_empty[p]),
             .tx_sent_ready   (tx_sent_ready),
             .ctrl_enable     (ctrl_enable[p]),
             .ctrl_restart    (ctrl_restart[p]),
+            .ctrl_session    (ctrl_session[p]),
             .retry_limit     (retry_limit[p]),
             .ack_timeout     (ack_timeout[p]),
             .event_nak_sent  (event_nak_sent[p]),

@@ -43,11 +43,6 @@ reason = "AXI4-Lite protection attributes are accepted and ignored, since every 
 workload = "test=workload"
 
 [[allow]]
-what = "unread_input"
-names = ["axi_wdata[15]"]
-reason = "no register has a field in bit 15"
-
-[[allow]]
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY or SLVERR, whose low bits are both 0"

@@ -27,6 +27,15 @@ package link_partner_pkg;
     bit got_seen;
     bit sent_seen;
     bit expect_restart;
+    bit stay_failed;
+    int start_failures;
+
+    // sessions: our own, and the last one that the switch's starts carried
+    int session;
+    int partner_session;
+    bit partner_known;
+    bit stale;
+    int stale_seen;
     bit strict;
     bit strict_after_up;
     int ups;
@@ -93,6 +102,15 @@ package link_partner_pkg;
     bit [128:0] from_switch[$];
     int credit_to_switch[$];
     int credit_from_switch[$];
+
+    // the switch's start exchange as seen at its pins
+    int sw_session;
+    int sw_session_last;
+    int sw_partner;
+    bit sw_stale;
+    bit sessions_driven[256];
+    longint last_stale_cycle;
+    int barred_flits;
 
     // the switch's transmit side as seen at its pins
     int pin_phase;
@@ -168,6 +186,14 @@ package link_partner_pkg;
       lose_ack = 0;
       lose_rate = 0;
       expect_restart = 0;
+      stay_failed = 0;
+      start_failures = 0;
+      stale_seen = 0;
+      session = random.below(256);
+      sw_session = 0;
+      sw_session_last = -1;
+      last_stale_cycle = -1;
+      barred_flits = 0;
       strict = 1;
       strict_after_up = 1;
       ups = 0;
@@ -209,6 +235,8 @@ package link_partner_pkg;
       seen_start = 0;
       got_seen = 0;
       sent_seen = 0;
+      partner_known = 0;
+      stale = 0;
       next_seq = 0;
       oldest_seq = 0;
       replaying = 0;
@@ -229,14 +257,22 @@ package link_partner_pkg;
     endfunction
 
     function void clear_pins();
+      clear_exchange_pins();
+      pin_starting_strict = 0;
+      clear_pin_counts();
+    endfunction
+
+    function void clear_exchange_pins();
       pin_phase = 0;
       pin_sent_seen = 0;
       start_driven = 0;
       seen_start_driven = 0;
       other_driven = 0;
       seen_starts_driven = 0;
-      pin_starting_strict = 0;
-      clear_pin_counts();
+      sw_partner = -1;
+      sw_stale = 0;
+      for (int i = 0; i < 256; i++)
+        sessions_driven[i] = 0;
     endfunction
 
     // The switch's transmit side starts afresh with its start exchange.
@@ -295,7 +331,9 @@ package link_partner_pkg;
       raw_queue.delete();
       forced_queue.delete();
       clear_link();
-      state = enable_again ? LINK_STARTING : LINK_OFF;
+      state = LINK_OFF;
+      if (enable_again)
+        enable();
     endfunction
 
     // Drops every packet not yet started: they were offered to a switch that
@@ -311,20 +349,31 @@ package link_partner_pkg;
       forced_queue.delete();
     endfunction
 
+    // Our own software gives every enable a new session.
     function void enable();
-      if (state == LINK_OFF)
-        state = LINK_STARTING;
+      if (state != LINK_OFF)
+        return;
+      session = mod256(session + 1);
+      state = LINK_STARTING;
     endfunction
 
-    // The switch port is about to be reset, enabled or restarted: its start
-    // exchange begins afresh.
-    function void switch_restarting();
-      pin_phase = 0;
-      pin_sent_seen = 0;
-      start_driven = 0;
-      seen_start_driven = 0;
-      other_driven = 0;
-      seen_starts_driven = 0;
+    // The switch port is about to be enabled or restarted with this SESSION, and its
+    // start exchange begins afresh. A port restarted with the session of its previous
+    // exchange may come up on starts left from it, which the interface leaves open, so
+    // no run may do that.
+    function void switch_restarting(int new_session);
+      if (new_session == sw_session_last)
+        fail($sformatf("port %0d enabled or restarted with its previous SESSION %0d", port,
+                       new_session));
+      sw_session = new_session;
+      sw_session_last = new_session;
+      clear_exchange_pins();
+    endfunction
+
+    // Core reset of the switch: SESSION returns to 0, and software keeps its count.
+    function void switch_reset();
+      sw_session = 0;
+      clear_exchange_pins();
     endfunction
 
     // The switch answers every SEEN = 1 start after the first with an ack.
@@ -418,13 +467,13 @@ package link_partner_pkg;
         fail($sformatf("port %0d sent a flit of kind %0d", port, kind));
 
       if (kind == KIND_CONTROL) begin
-        if (flit[108:98] != 0 || flit[87:0] != 0)
-          fail($sformatf("port %0d sent a control flit with VC, sequence or payload set: %h", port,
-                         flit));
         if (ack_kind == ACK_START) begin
           check_start_pin(flit);
           return;
         end
+        if (flit[108:98] != 0 || flit[87:0] != 0)
+          fail($sformatf("port %0d sent a control flit with VC, sequence or payload set: %h", port,
+                         flit));
       end
 
       // any other flit means the port is up
@@ -515,11 +564,25 @@ package link_partner_pkg;
                        port, vc, pin_credit_out[vc], shared_use, use_shared));
     endfunction
 
+    // A start carries SESSION, and with SEEN = 1 the session of a start that reached the
+    // port since its restart. Only a SEEN = 1 start that answers the partner session of
+    // the moment counts toward going up.
     function void check_start_pin(bit [127:0] flit);
       bit seen;
+      int answer;
       seen = flit[88];
-      if (flit[95:89] != 0)
-        fail($sformatf("port %0d sent a start flit with ack sequence %h", port, flit[95:88]));
+      answer = int'(flit[15:8]);
+      if (flit[108:98] != 0 || flit[95:89] != 0 || flit[87:16] != 0)
+        fail($sformatf("port %0d sent a start flit with VC, sequence, ack sequence or payload set: %h",
+                       port, flit));
+      if (int'(flit[7:0]) != sw_session)
+        fail($sformatf("port %0d sent a start of session %0d, its SESSION is %0d", port, flit[7:0],
+                       sw_session));
+      if (!seen && answer != 0)
+        fail($sformatf("port %0d sent a start with SEEN = 0 answering session %0d", port, answer));
+      if (seen && !sessions_driven[answer])
+        fail($sformatf("port %0d answered session %0d, which no start since its restart carried",
+                       port, answer));
       if (pin_phase == 2) begin
         if (!expect_restart)
           fail($sformatf("port %0d sent a start flit while up", port));
@@ -533,7 +596,7 @@ package link_partner_pkg;
       end
       if (seen && !start_driven)
         fail($sformatf("port %0d sent SEEN before any start reached it", port));
-      if (seen)
+      if (seen && answer == sw_partner)
         pin_sent_seen = 1;
     endfunction
 
@@ -623,18 +686,17 @@ package link_partner_pkg;
       if (sent.corrupt && kind == KIND_CONTROL && int'(body[97:96]) == ACK_START)
         return;
       if (!sent.corrupt && kind == KIND_CONTROL && int'(body[97:96]) == ACK_START) begin
-        start_driven = 1;
-        if (body[88]) begin
-          seen_start_driven = 1;
-          seen_starts_driven++;
-        end
+        drive_start(body);
         return;
       end
 
       // A switch that has sent its SEEN start may also go up on the partner's first other
-      // good flit, in case the partner's SEEN start was corrupted.
-      if (!sent.corrupt && pin_phase == 1 && pin_sent_seen && start_driven)
+      // good flit, in case the partner's SEEN start was corrupted, but not behind a start
+      // that answered another of its sessions.
+      if (!sent.corrupt && pin_phase == 1 && pin_sent_seen && start_driven && !sw_stale)
         other_driven = 1;
+      if (!sent.corrupt && kind != KIND_CONTROL && pin_phase == 1 && pin_sent_seen && sw_stale)
+        barred_flits++;
       if (!sent.corrupt && int'(body[97:96]) == ACK_ACK && state == LINK_UP)
         note_ack_driven(int'(body[95:88]));
       if (sent.first)
@@ -681,6 +743,35 @@ package link_partner_pkg;
       end
     endfunction
 
+
+    // A good start as the switch receives it. Up, it answers starts of the partner session
+    // that it holds and fails on any other. Not yet up, a new partner session voids the
+    // answers and the SEEN = 1 starts exchanged so far.
+    function void drive_start(bit [111:0] body);
+      bit seen;
+      int start_session;
+      int answer;
+      seen = body[88];
+      start_session = int'(body[7:0]);
+      answer = int'(body[15:8]);
+      if (seen)
+        seen_starts_driven++;
+      if (pin_phase == 2)
+        return;
+      start_driven = 1;
+      sessions_driven[start_session] = 1;
+      if (start_session != sw_partner) begin
+        sw_partner = start_session;
+        pin_sent_seen = 0;
+        seen_start_driven = 0;
+        other_driven = 0;
+      end
+      sw_stale = seen && answer != sw_session;
+      if (seen && answer == sw_session)
+        seen_start_driven = 1;
+      if (sw_stale)
+        last_stale_cycle = cycle;
+    endfunction
 
     // First drive of a sequence number: it takes a credit at the switch.
     function void note_first_drive(bit [111:0] body);
@@ -765,30 +856,15 @@ package link_partner_pkg;
         return;
       end
 
-      // start exchange
       if (kind == KIND_CONTROL && ack_kind == ACK_START) begin
-        if (state == LINK_UP) begin
-          // a SEEN start while up is answered with an ack
-          if (flit[88]) begin
-            ack_due = 1;
-            return;
-          end
-          if (!expect_restart)
-            fail($sformatf("port %0d restarted its link unexpectedly", port));
-          expect_restart = 0;
-          restart(1);
-        end
-        seen_start = 1;
-        if (flit[88])
-          got_seen = 1;
-        if (got_seen && sent_seen)
-          enter_up();
+        take_start(flit[88], int'(flit[7:0]), int'(flit[15:8]));
         return;
       end
 
-      // Our SEEN start already went out, so any other good flit means the
-      // switch is up even if its own SEEN start was lost on the wire.
-      if (state == LINK_STARTING && seen_start && sent_seen)
+      // Our SEEN start already went out, so any other good flit means the switch is up
+      // even if its own SEEN start was lost on the wire. Behind a start that answered our
+      // previous session, the flit belongs to that old exchange.
+      if (state == LINK_STARTING && seen_start && sent_seen && !stale)
         enter_up();
       if (state != LINK_UP)
         return;
@@ -820,6 +896,41 @@ package link_partner_pkg;
         nak_wait = 1;
         nak_due = 1;
       end
+    endfunction
+
+    // start exchange
+    function void take_start(bit seen, int start_session, int answer);
+      if (state == LINK_UP) begin
+        if (seen && start_session == partner_session) begin
+          ack_due = 1;
+          return;
+        end
+
+        // START: the switch port has restarted
+        start_failures++;
+        if (!expect_restart)
+          fail($sformatf("port %0d restarted its link unexpectedly", port));
+        expect_restart = 0;
+        if (stay_failed) begin
+          restart(0);
+          return;
+        end
+        restart(1);
+      end
+      if (!partner_known || start_session != partner_session) begin
+        partner_session = start_session;
+        partner_known = 1;
+        got_seen = 0;
+        sent_seen = 0;
+      end
+      seen_start = 1;
+      stale = seen && answer != session;
+      if (stale)
+        stale_seen++;
+      if (seen && answer == session)
+        got_seen = 1;
+      if (got_seen && sent_seen)
+        enter_up();
     endfunction
 
     function void check_framing(int kind, int vc);
@@ -997,7 +1108,8 @@ package link_partner_pkg;
           data_while_starting = 0;
           return seal_entry(raw_queue.pop_front(), 0, 0);
         end
-        body = make_body(KIND_CONTROL, 0, 0, ACK_START, int'(seen_start), 0);
+        body = make_body(KIND_CONTROL, 0, 0, ACK_START, int'(seen_start),
+                         {72'd0, seen_start ? 8'(partner_session) : 8'd0, 8'(session)});
         corrupt = seen_start && corrupt_seen_start;
         if (corrupt) begin
           corrupt_seen_start = 0;

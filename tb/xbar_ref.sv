@@ -235,6 +235,7 @@ package xbar_ref_pkg;
     bit [1:0] route[8];
     bit enable[NUM_PORTS];
     bit dateline[NUM_PORTS];
+    bit [7:0] session[NUM_PORTS];
     bit [31:0] retry[NUM_PORTS];
     bit [31:0] credit[NUM_PORTS];
 
@@ -278,6 +279,7 @@ package xbar_ref_pkg;
       for (int p = 0; p < NUM_PORTS; p++) begin
         enable[p] = 0;
         dateline[p] = 0;
+        session[p] = 0;
         retry[p] = 32'h0200_0008;
         credit[p] = credit_reset();
       end
@@ -299,7 +301,7 @@ package xbar_ref_pkg;
     endfunction
 
     function bit [31:0] id_value();
-      return 32'h5842_0100 | 32'(num_vc);
+      return 32'h5842_0200 | 32'(num_vc);
     endfunction
 
     // Decodes an address: kind 0 unlisted, 1 ID, 2 REMAP, 3 ROUTE, 4 CTRL,
@@ -348,7 +350,7 @@ package xbar_ref_pkg;
         1: value = id_value();
         2: value = {24'd0, remap};
         3: value = {30'd0, route[index]};
-        4: value = {29'd0, dateline[index], 1'b0, enable[index]};
+        4: value = {16'd0, session[index], 5'd0, dateline[index], 1'b0, enable[index]};
         5: mask = 32'hFFFF_E000;
         6: value = retry[index] & 32'hFFFF_00FF;
         7: value = credit[index] & 32'h0000_7F0F;
@@ -370,6 +372,7 @@ package xbar_ref_pkg;
         3: route[index] = data[1:0];
         4: begin
           enable[index] = data[0];
+          session[index] = data[15:8];
           if (index >= 2)
             dateline[index] = data[2];
         end

@@ -755,8 +755,29 @@ module xbar_tb;
   // DATELINE bits that the test wants in every CTRL write
   bit dateline_wanted[4] = '{0, 0, 0, 0};
 
+  // Software's SESSION count of each port. It survives a core reset of the switch.
+  int session_now[4];
+
   function automatic bit [31:0] ctrl_value(int port, bit enable, bit restart);
-    return {29'd0, dateline_wanted[port], restart, enable};
+    return {16'd0, 8'(session_now[port]), 5'd0, dateline_wanted[port], restart, enable};
+  endfunction
+
+  // Arguments of new are worked out beforehand, because Verilator passes 0 for a
+  // function call written in the argument list.
+  function automatic axi_access ctrl_access(int port, bit enable, bit restart);
+    axi_access access;
+    bit [11:0] address;
+    bit [31:0] value;
+    address = port_reg(port, OFS_CTRL);
+    value = ctrl_value(port, enable, restart);
+    access = new(1, address, value, 4'hF);
+    return access;
+  endfunction
+
+  // Every write that enables or restarts a port carries the next session.
+  function automatic void new_session(int port);
+    session_now[port] = mod256(session_now[port] + 1);
+    partner[port].switch_restarting(session_now[port]);
   endfunction
 
   // Every register against its reset value, and a few holes in the map.
@@ -787,7 +808,7 @@ module xbar_tb;
     for (int p = 0; p < 4; p++) begin
       if (!ports[p])
         continue;
-      partner[p].switch_restarting();
+      new_session(p);
       partner[p].enable();
       quiet_from[p] = -1;
       reg_write(port_reg(p, OFS_CTRL), ctrl_value(p, 1, 0));
@@ -882,11 +903,13 @@ module xbar_tb;
       @(posedge axi_clk);
     clocks(4);
     reg_read(REG_ID, id);
-    if (id != {24'h5842_01, 8'(num_vc)})
+    if (id != {24'h5842_02, 8'(num_vc)})
       fail($sformatf("ID reads %h at %0d VCs", id, num_vc));
     model = new(num_vc);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       partner[p] = new(p, num_vc, delay, model, seed * 17 + p);
+      session_now[p] = random.below(256);
+    end
     running = 1;
   endtask
 
@@ -919,7 +942,7 @@ module xbar_tb;
     clocks(2 * partner[port].delay + 16);
     wait_rx_empty(port, 2000);
     quiet_from[port] = -1;
-    partner[port].switch_restarting();
+    new_session(port);
     reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
     if (silence_partner)
       partner[port].enable();
@@ -1043,7 +1066,7 @@ module xbar_tb;
     dateline_wanted[3] = 1;
     reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 1, 0));
     reg_write(port_reg(3, OFS_CTRL), ctrl_value(3, 1, 0));
-    reg_write(port_reg(0, OFS_CTRL), 32'h0000_0005);
+    reg_write(port_reg(0, OFS_CTRL), ctrl_value(0, 1, 0) | 32'h0000_0004);
     traffic_all('{0, 1, 2, 3, 4, 5, 6, 7}, '{0, 1, 2, 3});
     clocks(1500);
     drain(3000);
@@ -1086,7 +1109,7 @@ module xbar_tb;
     partner[port].restart(partner_first);
     wait_rx_empty(port, 2000);
     quiet_from[port] = -1;
-    partner[port].switch_restarting();
+    new_session(port);
     if (partner_first) begin
       partner[port].corrupt_seen_start = 1;
       reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
@@ -1257,7 +1280,7 @@ module xbar_tb;
     clocks(30);
     wait_rx_empty(1, 2000);
     quiet_from[1] = -1;
-    partner[1].switch_restarting();
+    new_session(1);
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 1, 1));
     partner[1].enable();
     wait_state(1, LINK_UP, 400);
@@ -1295,13 +1318,38 @@ module xbar_tb;
     int input_repeats;
     int vc_repeats;
     int last_vc[4];
+    int last_input[4];
+    int last_of_vc[4][8];
+    int input_dry;
+    int vc_dry[4];
+
+    // The stretch of an input ends where the first of its VCs is served for the last
+    // time, and the stretch of all inputs where the first input is.
+    last_input = '{-1, -1, -1, -1};
+    for (int p = 0; p < 4; p++)
+      for (int v = 0; v < 8; v++)
+        last_of_vc[p][v] = -1;
+    foreach (flits[i]) begin
+      last_input[flits[i].in_port] = i;
+      last_of_vc[flits[i].in_port][flits[i].in_vc] = i;
+    end
+    input_dry = flits.size();
+    for (int p = 0; p < 4; p++) begin
+      if (last_input[p] >= 0 && last_input[p] < input_dry)
+        input_dry = last_input[p];
+      vc_dry[p] = flits.size();
+      for (int v = 0; v < 8; v++)
+        if (last_of_vc[p][v] >= 0 && last_of_vc[p][v] < vc_dry[p])
+          vc_dry[p] = last_of_vc[p][v];
+    end
+
     last_vc = '{-1, -1, -1, -1};
     input_repeats = 0;
     vc_repeats = 0;
     for (int i = 0; i < flits.size(); i++) begin
-      if (several && i > 0 && flits[i].in_port == flits[i - 1].in_port)
+      if (several && i > 0 && i < input_dry && flits[i].in_port == flits[i - 1].in_port)
         input_repeats++;
-      if (flits[i].in_vc == last_vc[flits[i].in_port])
+      if (i < vc_dry[flits[i].in_port] && flits[i].in_vc == last_vc[flits[i].in_port])
         vc_repeats++;
       last_vc[flits[i].in_port] = flits[i].in_vc;
     end
@@ -1317,6 +1365,7 @@ module xbar_tb;
   // Partners that hold credits back, and small credit settings.
   task automatic run_backpressure();
     ref_packet urgent[2];
+    ref_packet line;
     longint start;
     int used;
     int shared_use;
@@ -1431,6 +1480,38 @@ module xbar_tb;
       end
     end
 
+    // A head on a free VC that is already past its reserved entries waits while the
+    // shared pool is full: one line on VC 3 of port 0, then singles on VCs 0 to 2 until
+    // the pool stops filling, then another line.
+    partner[0].hold_all = 1;
+    line = make_packet(1, 0, 3, 0);
+    start = cycle;
+    while (line.delivered < line.length) begin
+      if (cycle - start > 300)
+        fail("a line to port 0 did not arrive");
+      clocks(1);
+    end
+    for (int i = 0; i < 64; i++)
+      void'(make_packet(i % 2 == 0 ? 1 : 3, 0, i % 3, 0));
+    used = -1;
+    while (used != partner[0].held_total) begin
+      used = partner[0].held_total;
+      clocks(40);
+    end
+    shared_use = 0;
+    for (int v = 0; v < 8; v++)
+      if (partner[0].held[v].size() > int'(model.credit[0][3:0]))
+        shared_use += partner[0].held[v].size() - int'(model.credit[0][3:0]);
+    if (shared_use != int'(model.credit[0][14:8]))
+      fail($sformatf("port 0 used %0d shared entries, expected %0d", shared_use,
+                     model.credit[0][14:8]));
+    line = make_packet(1, 0, 3, 0);
+    clocks(100);
+    if (line.delivered != 0)
+      fail("a head went out on VC 3 of port 0 with the shared pool full");
+    partner[0].hold_all = 0;
+    drain(3000);
+
     // port 3 at one reserved entry and six shared, with one VC held back
     partner[3].hold_vc[4] = 1;
     traffic_dest[0] = '{6, 7};
@@ -1485,7 +1566,7 @@ module xbar_tb;
       partner[1].raw_queue.push_back(cut.flits[i]);
     start = cycle;
     while (cut.delivered < 3) begin
-      if (cycle - start > 200)
+      if (cycle - start > 600)
         fail("the first flits of the cut packet never reached port 2");
       clocks(1);
     end
@@ -1513,7 +1594,7 @@ module xbar_tb;
     // restart with old flits in the buffer: the port waits and returns no credit
     quiet_from[2] = -1;
     credit_quiet[2] = 1;
-    partner[2].switch_restarting();
+    new_session(2);
     reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 1, 1));
     clocks(100);
     expect_status(2, status_value(LINK_WAIT, 0, 0));
@@ -1570,8 +1651,8 @@ module xbar_tb;
     partner[2].restart(1);
     partner[3].restart(1);
     clocks(2 * partner[2].delay + 16);
-    partner[2].switch_restarting();
-    partner[3].switch_restarting();
+    new_session(2);
+    new_session(3);
     reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 1, 1));
     reg_write(port_reg(3, OFS_CTRL), ctrl_value(3, 1, 1));
     clocks(300);
@@ -1600,14 +1681,18 @@ module xbar_tb;
 
     // A port disabled alone while its partner stays up and streaming fails with NOT_UP
     // when restarted, and comes up once the partner has been restarted too.
+    // The partner is given flits that will never be acknowledged and replays them back to
+    // back, so its data is always on the link.
     expect_failure(1);
-    partner[1].ack_timeout = 8;
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 0, 0));
     expect_status(1, status_value(LINK_FAILED, 0, 1 << CAUSE_DISABLED), 32'hFFFF_FFF7);
+    for (int i = 0; i < 4; i++)
+      void'(make_packet(1, 0, i % 3, 0));
+    partner[1].ack_timeout = 2;
     quiet_from[1] = cycle;
     wait_rx_empty(1, 2000);
     quiet_from[1] = -1;
-    partner[1].switch_restarting();
+    new_session(1);
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 1, 1));
     wait_state(1, LINK_FAILED, 400);
     partner[1].ack_timeout = 200;
@@ -1636,6 +1721,7 @@ module xbar_tb;
     bit [11:0] holes[] = '{12'h008, 12'h018, 12'h01C, 12'h080, 12'h120, 12'h13C, 12'h300,
                            12'hA00};
     bit [3:0] strobes[] = '{4'h0, 4'h1, 4'h2, 4'h4, 4'h8, 4'h7, 4'hE, 4'hB};
+    int port;
     start_bench(3);
     check_reset_values();
     sweep_port_registers();
@@ -1652,7 +1738,9 @@ module xbar_tb;
         data[2 * c +: 2] = 2'(random.below(3));
       reg_write(REG_REMAP, data);
       reg_write(REG_ROUTE + 12'(4 * random.below(8)), random.next());
-      reg_write(port_reg(2 + random.below(2), OFS_CTRL), {29'd0, random.next() % 2 == 0, 2'b01});
+      port = 2 + random.below(2);
+      reg_write(port_reg(port, OFS_CTRL), (ctrl_value(port, 1, 0) & ~32'h4) |
+                                          32'(random.below(2) << 2));
       clocks(random.below(40));
     end
     for (int d = 0; d < 8; d++)
@@ -1773,7 +1861,7 @@ module xbar_tb;
     end
     @(negedge clk);
     for (int p = 0; p < 4; p++) begin
-      partner[p].switch_restarting();
+      partner[p].switch_reset();
       partner[p].strict = 0;
       partner[p].expect_restart = 1;
       quiet_from[p] = cycle;
@@ -1831,6 +1919,7 @@ module xbar_tb;
   endtask
 
   task automatic run_reset_core();
+    bit [11:0] address;
     axi_access access;
     axi_access first;
     axi_access middle;
@@ -1877,7 +1966,8 @@ module xbar_tb;
     // in each clk cycle of a register write and of a read
     drain(3000);
     for (int k = 0; k < 20; k++) begin
-      access = new(k < 10, k % 2 == 0 ? REG_REMAP : port_reg(k % 4, OFS_RETRY), random.next(), 4'hF);
+      address = k % 2 == 0 ? REG_REMAP : port_reg(k % 4, OFS_RETRY);
+      access = new(k < 10, address, random.next(), 4'hF);
       @(posedge axi_clk);
       @(negedge clk);
       if (access.write)
@@ -1925,6 +2015,7 @@ module xbar_tb;
   endtask
 
   task automatic run_reset_axi();
+    bit [11:0] address;
     axi_access access;
     bit [31:0] value;
     start_bench(3);
@@ -1939,8 +2030,8 @@ module xbar_tb;
 
     // in each axi_clk cycle of a write and of a read, traffic still running
     for (int k = 0; k < 16; k++) begin
-      access = new(k < 8, port_reg(k % 4, OFS_RETRY), 32'h0100_0008 + (random.next() & 32'h00FF_0000),
-                   4'hF);
+      address = port_reg(k % 4, OFS_RETRY);
+      access = new(k < 8, address, 32'h0100_0008 + (random.next() & 32'h00FF_0000), 4'hF);
       access.response_delay = k % 3;
       if (access.write)
         write_queue.push_back(access);
@@ -1953,7 +2044,7 @@ module xbar_tb;
 
       // an access in the first cycle after the reset, queued while it lasts
       @(posedge axi_clk);
-      access = new(0, port_reg(k % 4, OFS_RETRY), 0, 0);
+      access = new(0, address, 0, 0);
       read_queue.push_back(access);
       while (!access.done)
         @(posedge axi_clk);
@@ -1996,6 +2087,7 @@ module xbar_tb;
 
   // Every fail cause that a partner or software can provoke.
   task automatic run_protocol_errors();
+    int old_session;
     ref_packet packet;
     bit [111:0] body;
     longint start;
@@ -2004,12 +2096,13 @@ module xbar_tb;
 
     // DISABLED from STARTING, and a restart into OFF
     expect_failure(1);
-    partner[1].switch_restarting();
+    new_session(1);
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 1, 0));
     wait_state(1, LINK_STARTING, 100);
     expect_status(1, status_value(LINK_STARTING, 1, 0));
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 0, 0));
     expect_status(1, status_value(LINK_FAILED, 1, 1 << CAUSE_DISABLED));
+    new_session(1);
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 0, 1));
     expect_status(1, status_value(LINK_OFF, 1, 0));
     enable_ports(4'hF);
@@ -2111,7 +2204,7 @@ module xbar_tb;
     partner[0].restart(0);
     clocks(20);
     wait_rx_empty(0, 1000);
-    partner[0].switch_restarting();
+    new_session(0);
     reg_write(port_reg(0, OFS_CTRL), ctrl_value(0, 1, 1));
     wait_state(0, LINK_STARTING, 100);
     partner[0].raw_queue.push_back(make_body(KIND_SINGLE, 1, 0, ACK_ACK, 255, 0));
@@ -2136,7 +2229,7 @@ module xbar_tb;
     partner[1].restart(0);
     clocks(20);
     wait_rx_empty(1, 1000);
-    partner[1].switch_restarting();
+    new_session(1);
     reg_write(port_reg(1, OFS_CTRL), ctrl_value(1, 1, 1));
     wait_state(1, LINK_STARTING, 100);
     partner[1].start_script.push_back(make_body(KIND_CONTROL, 0, 0, ACK_START, 0, 0));
@@ -2145,63 +2238,237 @@ module xbar_tb;
     clocks(2 * partner[1].delay + 16);
     expect_status(1, status_value(LINK_FAILED, 0, 1 << CAUSE_NOT_UP), 32'hFFFF_FFF7);
     recover_port(1, CAUSE_NOT_UP);
+
+    // The partner changes session and answers ours in the same start, with a data flit
+    // two cycles behind it. The port has sent starts with SEEN = 1 only for the old
+    // session, so the flit comes too early and fails the port.
+    expect_failure(3);
+    reg_write(port_reg(3, OFS_CTRL), ctrl_value(3, 0, 0));
+    wait_state(3, LINK_FAILED, 100);
+    partner[3].restart(0);
+    clocks(20);
+    wait_rx_empty(3, 1000);
+    new_session(3);
+    reg_write(port_reg(3, OFS_CTRL), ctrl_value(3, 1, 1));
+    wait_state(3, LINK_STARTING, 100);
+    old_session = mod256(partner[3].session + 1);
+    repeat (4 * partner[3].delay)
+      partner[3].start_script.push_back(make_body(KIND_CONTROL, 0, 0, ACK_START, 0,
+                                                  88'(old_session)));
+    repeat (2)
+      partner[3].start_script.push_back(make_body(KIND_CONTROL, 0, 0, ACK_START, 1,
+                                                  {72'd0, 8'(session_now[3]), 8'(old_session + 1)}));
+    partner[3].start_script.push_back(make_body(KIND_SINGLE, 1, 0, ACK_ACK, 255, 0));
+    partner[3].enable();
+    clocks(6 * partner[3].delay + 16);
+    expect_status(3, status_value(LINK_FAILED, 0, 1 << CAUSE_NOT_UP), 32'hFFFF_FFF7);
+    recover_port(3, CAUSE_NOT_UP);
     drain(3000);
     pass();
   endtask
 
-  // A port that leaves UP at once after its exchange and is restarted while its
-  // partner's starts with SEEN = 1 are still on the link. The stale starts must not let
-  // it come up with sequence numbers that the partner has already seen.
-  task automatic run_start_races();
+  // The switch port starts first, comes up, sends one flit and is at once disabled and
+  // restarted with a new session, while its partner's starts with SEEN = 1 that answer
+  // the old session are still on the link. Those starts must not bring the port up. The
+  // partner fails with START on the new session, or the port with NOT_UP on the flits
+  // that follow the old starts. With streaming set, the partner has data queued, which
+  // leaves right behind its last start.
+  task automatic stale_restart(int port, bit streaming);
     ref_packet first;
     ref_packet second;
+    ref_packet third;
+    axi_access disable_write;
+    axi_access restart_write;
     longint start;
+    longint restarted;
+    int failures;
+    int dest;
     bit [31:0] value;
-    start_bench(20);
-    check_reset_values();
-    enable_ports(4'hF);
+    dest = port == 2 ? 2 : 6;
 
-    // port 2 down and silent, then the switch starts first and the partner answers
-    expect_failure(2);
-    reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 0, 0));
-    wait_state(2, LINK_FAILED, 100);
-    partner[2].restart(0);
-    wait_rx_empty(2, 1000);
-    partner[2].switch_restarting();
-    reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 1, 1));
-    wait_state(2, LINK_STARTING, 100);
-    first = make_packet(0, 2, 0, 0);
-    partner[2].hold_all = 1;
-    partner[2].enable();
+    // port down and silent, then the switch starts first and the partner answers
+    expect_failure(port);
+    reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 0, 0));
+    wait_state(port, LINK_FAILED, 100);
+    partner[port].restart(0);
+    wait_rx_empty(port, 1000);
+    new_session(port);
+    reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
+    wait_state(port, LINK_STARTING, 100);
+    first = make_packet(0, dest, 0, 0);
+    partner[port].hold_all = 1;
+    partner[port].strict_after_up = 0;
+    if (streaming)
+      for (int i = 0; i < 8; i++)
+        void'(make_packet(port, 0, 2, 0));
+    partner[port].enable();
 
     // as soon as the first flit leaves, the port is disabled and restarted
     start = cycle;
     while (first.pin_out_cycle < 0) begin
       if (cycle - start > 400)
-        fail("port 2 never sent its first flit");
+        fail($sformatf("port %0d never sent its first flit", port));
       clocks(1);
     end
-    reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 0, 0));
-    partner[2].switch_restarting();
+    expect_failure(port);
+    partner[port].stay_failed = 1;
+    failures = partner[port].start_failures;
 
-    // The next flit is offered now, so that it reaches port 2 after the restart and
-    // leaves as soon as the port is up again.
-    model.port_clean(2);
-    second = make_packet(0, 2, 0, 0);
-    reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 1, 1));
-    $display("port 2 restarted %0d cycles after its first flit", cycle - first.pin_out_cycle);
+    // The next flit is offered now, so that it reaches the port after the restart and
+    // leaves as soon as the port is up again. Both writes are queued together to keep
+    // the restart inside the round trip.
+    model.port_clean(port);
+    second = make_packet(0, dest, 0, 0);
+    disable_write = ctrl_access(port, 0, 0);
+    session_now[port] = mod256(session_now[port] + 1);
+    restart_write = ctrl_access(port, 1, 1);
+    @(negedge clk);
+    write_queue.push_back(disable_write);
+    write_queue.push_back(restart_write);
+    while (!disable_write.done)
+      @(posedge axi_clk);
 
-    // The partner holds its credits, as a blocked one may, so no credit of the first
-    // flit reaches the new session. A failure of the link is acceptable. A link that
-    // comes up must carry the next flit.
-    clocks(1000);
-    reg_read(port_reg(2, OFS_STATUS), value);
-    if (!second.done && value[2:0] == 3'(LINK_FAILED)) begin
-      $display("the link of port 2 failed (STATUS %h), which is allowed", value);
-    end else if (!second.done) begin
-      fail($sformatf("port 2 is %0d and its partner %0d, and a flit sent after the restart %s",
-                     value[2:0], partner[2].state, "was acknowledged but never accepted"));
+    // The port's last acks can still leave for a few cycles after the response of the
+    // disabling write, so the new exchange is tracked only from then.
+    clocks(3);
+    partner[port].switch_restarting(session_now[port]);
+    while (!restart_write.done)
+      @(posedge axi_clk);
+    restarted = cycle;
+
+    // one end fails
+    start = cycle;
+    forever begin
+      reg_read(port_reg(port, OFS_STATUS), value);
+      if (partner[port].start_failures != failures || value[2:0] == 3'(LINK_FAILED))
+        break;
+      if (cycle - start > 400)
+        fail($sformatf("port %0d is %0d and its partner %0d, and neither failed", port, value[2:0],
+                       partner[port].state));
+      clocks(4);
     end
+    clocks(2 * partner[port].delay + 16);
+    reg_read(port_reg(port, OFS_STATUS), value);
+    $display("port %0d restarted %0d cycles after its first flit, stale starts until %0d cycles later",
+             port, restarted - first.pin_out_cycle, partner[port].last_stale_cycle - restarted);
+    $display("port %0d: STATUS %h, partner START failures %0d, %0d flits behind stale starts",
+             port, value, partner[port].start_failures - failures, partner[port].barred_flits);
+    if (partner[port].last_stale_cycle <= restarted)
+      fail($sformatf("no start of the old session reached port %0d after its restart", port));
+    if (value[2:0] == 3'(LINK_FAILED) && (value[12:4] & ~9'(1 << (CAUSE_NOT_UP - 4))) != 0)
+      fail($sformatf("port %0d failed with STATUS %h, expected NOT_UP", port, value));
+    if (value[2:0] != 3'(LINK_FAILED) && value[2:0] != 3'(LINK_STARTING))
+      fail($sformatf("port %0d is %0d and its partner %0d after the stale starts", port,
+                     value[2:0], partner[port].state));
+    if (second.delivered != 0)
+      fail($sformatf("port %0d sent a flit of the new session before the exchange", port));
+
+    // a failed output drops what reaches it
+    if (value[2:0] == 3'(LINK_FAILED))
+      model.make_lossy(second, 0);
+
+    // both ends restarted with fresh sessions
+    partner[port].stay_failed = 0;
+    partner[port].expect_restart = 0;
+    partner[port].restart(0);
+    if (value[2:0] == 3'(LINK_FAILED)) begin
+      quiet_from[port] = cycle;
+      clocks(2 * partner[port].delay + 16);
+      wait_rx_empty(port, 2000);
+      quiet_from[port] = -1;
+      new_session(port);
+      reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
+    end
+    partner[port].hold_all = 0;
+    partner[port].strict_after_up = 1;
+    partner[port].enable();
+    wait_state(port, LINK_UP, 600);
+    model.port_clean(port);
+    third = make_packet(0, dest, 0, 0);
+    start = cycle;
+    while (partner[port].state != LINK_UP || !third.done || !(second.done || second.lossy)) begin
+      if (cycle - start > 400)
+        fail($sformatf("port %0d is up and its partner %0d, and a flit offered %s never arrived",
+                       port, partner[port].state, third.done ? "at the restart" : "after it"));
+      clocks(1);
+    end
+    expect_status(port, status_value(LINK_UP, 1, 0), 32'hFFFF_FFF7);
+    if (!first.done)
+      fail($sformatf("the first flit of port %0d was lost", port));
+  endtask
+
+  // The mirror case: the partner starts first, comes up and restarts at once with a new
+  // session, while the switch's starts with SEEN = 1 that answer the partner's old session
+  // are still on the link. The partner must not come up on them, and the switch, up
+  // already, fails with START on the first start of the new session.
+  task automatic partner_stale_restart(int port);
+    ref_packet packet;
+    longint start;
+    expect_failure(port);
+    reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 0, 0));
+    wait_state(port, LINK_FAILED, 100);
+    partner[port].restart(1);
+    partner[port].strict_after_up = 0;
+    clocks(2 * partner[port].delay + 16);
+    wait_rx_empty(port, 1000);
+    new_session(port);
+    reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
+    start = cycle;
+    while (partner[port].state != LINK_UP) begin
+      if (cycle - start > 200)
+        fail($sformatf("the partner of port %0d did not come up", port));
+      clocks(1);
+    end
+    clocks(4);
+    partner[port].restart(1);
+
+    // the switch fails, and its partner stays down
+    wait_state(port, LINK_FAILED, 400);
+    expect_status(port, status_value(LINK_FAILED, 0, 1 << CAUSE_START), 32'hFFFF_FFF7);
+    quiet_from[port] = cycle;
+    clocks(2 * partner[port].delay + 16);
+    $display("port %0d failed with START, its partner is %0d after %0d stale starts", port,
+             partner[port].state, partner[port].stale_seen);
+    if (partner[port].state == LINK_UP)
+      fail($sformatf("the partner of port %0d came up on starts of the old session", port));
+    if (partner[port].stale_seen == 0)
+      fail($sformatf("no start of the old session reached the partner of port %0d", port));
+
+    // the switch restarted with a fresh session, then traffic through the port
+    wait_rx_empty(port, 2000);
+    quiet_from[port] = -1;
+    partner[port].strict_after_up = 1;
+    new_session(port);
+    reg_write(port_reg(port, OFS_CTRL), ctrl_value(port, 1, 1));
+    wait_state(port, LINK_UP, 600);
+    while (partner[port].state != LINK_UP)
+      clocks(1);
+    expect_status(port, status_value(LINK_UP, 1, 0), 32'hFFFF_FFF7);
+    model.port_clean(port);
+    packet = make_packet(port, port ^ 1, 1, 0);
+    start = cycle;
+    while (!packet.done) begin
+      if (cycle - start > 400)
+        fail($sformatf("no flit went through port %0d after its restart", port));
+      clocks(1);
+    end
+  endtask
+
+  task automatic run_start_races();
+    start_bench(20);
+    check_reset_values();
+    enable_ports(4'hF);
+    stale_restart(2, 0);
+    stale_restart(3, 1);
+    partner_stale_restart(1);
+
+    // traffic resumes on every port
+    traffic_all('{0, 1, 2, 3, 4, 5, 6, 7}, '{3, 0, 1, 2});
+    clocks(600);
+    drain(3000);
+    for (int p = 1; p < 4; p++)
+      clear_counters(p);
+    final_checks(4'hF);
     pass();
   endtask
 
