@@ -48,7 +48,10 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-# The outline is sized in the floorplan hook from the synthesized area.
+# The outline was sized in the floorplan hook from the synthesized area at RTL
+# freeze (commit 29de329, 48% utilization, aspect 1.4) and is fixed here since.
+export CORE_AREA = 2.160 2.160 150.552 210.060
+export DIE_AREA = 0 0 152.712 212.220
 export CORE_UTILIZATION_TARGET = 48
 export CORE_ASPECT_TARGET = 1.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

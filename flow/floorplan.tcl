@@ -49,9 +49,9 @@ if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
     set core_y1 [expr {$margin + $core_height}]
     set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
     set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]]
-    unset -nocomplain ::env(CORE_UTILIZATION)
     set source "synthesis area"
 }
+unset -nocomplain ::env(CORE_UTILIZATION)
 
 # Report
 set core_area [expr {$core_width * $core_height}]
