@@ -130,11 +130,20 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction below, which rewrites every
+# wire in its ordered form. The GDS of run clean-a1, made from an extracted
+# database, missed 12 pieces of wire, and the extraction is the one step here
+# that rewrites wires. Without a change the routed database goes on as the
+# route stage left it.
+if {$changed > 0} {
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+} else {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+}
+write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
 extract_both_corners 5_4_eco_after
 puts "After repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
-write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
