@@ -126,3 +126,30 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,032
      - `signoff-a1 <signoff-a1.rst>`_
+   * - eco-2
+     - repair on the routed database, guides on changed nets only, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,152,139 at 60% of the first pass
+     - \-
+     - `eco-2 <eco-2.rst>`_
+   * - m2-grt
+     - global routing of the session RTL
+     - +17.9
+     - 0
+     - +20.0
+     - 0
+     - \-
+     - \-
+     - `m2-grt <m2-grt.rst>`_
+   * - clean-a1
+     - make signoff from a clean checkout, SIGNOFF FAIL
+     - +16.4
+     - 0
+     - +0.6
+     - 0
+     - 0 (router), 19,819 (DRC deck, patches dropped)
+     - 16,442
+     - `clean-a1 <clean-a1.rst>`_
