@@ -353,8 +353,11 @@ our own go around it:
 
 - The 20 macro clock pins are taken off ``clk`` before the tree is built. Left on, the
   builder gives them a macro tree of their own that runs ahead of the flops. After the
-  tree, each pin joins the leaf net of its nearest flop on the ungated part of the tree,
-  so a macro is clocked within a few ps of the registers that feed it.
+  tree, each macro gets a BUFx4 at its pin edge, fed from the leaf net of its nearest
+  flop on the ungated part of the tree, so a macro is clocked one buffer after the
+  registers that feed it. Hung on the leaf directly, a VC buffer's two clock pins
+  (25 fF each) and the wire to them gave that leaf's far flops 150 ps of clock slew at
+  the slow corner (run signoff-a1), against 30 ps at TT with the buffers (run clean-a1).
 - The builder balances each clock alone, and the 79 ``axi_clk`` registers get a tree of
   two levels, about 300 ps ahead of ``clk`` at the slow corner. Every path between the
   AXI slave and the register file would then need that much hold delay. A chain of
@@ -376,7 +379,9 @@ Scan and clock gating
 Full scan uses ``SDFHx1`` flops, swapped in after floorplan, with chains stitched by
 location after global placement. There are 8 chains. The ``clk`` and ``axi_clk`` flops are
 in separate chains, so no chain needs a lockup latch. In shift mode both clocks come
-from their ports at 10 ns.
+from their ports at 10 ns. The flow buffers the ports before the chains exist, so the
+stitching step puts a BUFx2 of its own between each chain's last flop and its
+``scan_out`` pin.
 
 Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with ``scan_en`` on
 the test enable. Every register group of 8 bits or more that has an enable is gated: the
@@ -423,8 +428,8 @@ height (0.27 um) and the site width (0.054 um), and fixed at RTL freeze. The fro
 netlist (49,619 cells, 7,302.5 um2 of standard cells with the flops counted as scan
 flops) gives a core of 148.392 x 207.900 um (30,850.7 um2) at 47.95% utilization and a
 die of 152.712 x 212.220 um (32,408.5 um2), with a 2.16 um margin on every side (run
-freeze-a). The sizes below
-are for the plan's 147 x 206 um and scale with it.
+freeze-a). That outline is given in the flow's configuration since, so that a later
+netlist keeps it. The sizes below are for the plan's 147 x 206 um and scale with it.
 
 Regions
 ~~~~~~~
@@ -675,6 +680,16 @@ The CRC is an XOR tree of 7 levels, since one check bit covers 64 data bits, plu
 compare at the receiver, about 390 ps. It is budgeted at 400 ps for both the check and the
 generation. The allocator loop is planned at 24 logic levels or fewer and is the path
 that the ECO rounds will work on.
+
+Repair margins. The flow's estimate after global routing came out above sign-off's
+extracted timing by 19 ps of setup at SS and 15 ps of hold at FF, and 3% of slew (runs
+freeze-a and signoff-a1). The repairs after the tree and after global routing therefore
+aim at 25 ps of setup, 20 ps of hold and 10% of slew above the limits. The repair stage
+on the routed database then works from sign-off's own extraction with margins of 2 ps and
+2%. In run clean-a1 it found hold -2.35 ps at FF and one slew miss, and added 14 cells.
+Because the detailed router cannot take the old wires back (runs eco-1 and eco-2), the
+stage routes the whole block again after any change, which costs about as much as the
+first detailed route.
 
 I/O budgets are the part of the period left outside the block. The ports' registers sit
 next to their pins, so the internal part is mostly wire.
