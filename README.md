@@ -145,7 +145,7 @@ runs the Murphi models.
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
 `.ci/run` calls `make ci`. In a fresh clone of commit 3cc2605 with an empty HOME and 4
-threads it took 22 minutes, and every check that it runs passed: lock is not applicable
-outside the project's shared folder, the bench, mutants and coverage passed, the flow
+threads it took 22 minutes, and every check that it runs passed (lock was not applicable in
+the clone). The bench, mutants and coverage passed, the flow
 through placement passed its checks, and `signoff --early` on the placed database ended
 with SIGNOFF PARTIAL and no failure.
