@@ -255,8 +255,10 @@ the verification plan in the Erriapus-XBAR specification.
      - Serious
      - The extraction runs in a session of its own. The stage reroutes only the nets whose
        pins changed or moved, never a clock net, and writes its database before any
-       extraction.
-     - runs eco-3 and clean-a2
+       extraction. The 3,421 that were left came from the clock tree's spacing rule as the
+       router reads it back, which the stage now takes off. The stage then routed with 0
+       violations in 19 minutes.
+     - runs eco-3, eco-4 and clean-a2
    * - C-4
      - Revision B keeps revision A's grid. At B's estimated power (113 mW, 850 MHz with
        up to 25% SLVT) the drop on A's grid would be 2.86% against 3%. Sign-off takes

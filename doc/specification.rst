@@ -738,7 +738,10 @@ a session of its own extracted, because the extraction drops the router's patche
 the wires that it reads, and the router then finds a million violations in the old wires
 (run eco-3). It repairs slew and capacitance with 2% margin and setup with 5 ps, keeps the
 clock nets and the cells on them as built, and reroutes only the nets whose pins changed
-or moved. Its own extraction matched sign-off's slack to 0.1 ps in clean-a1.
+or moved. The clock tree's double-spacing rule is taken off the clock nets in the stage's
+session, because the router otherwise reports the tree's own wires against the rails and
+cannot mend them (run eco-4). In clean-a2 the stage took 19 minutes and rerouted 114
+nets. Its own extraction matched sign-off's slack to 0.1 ps in clean-a1.
 
 It keeps 10 ps of hold at the fast corner, where clean-a1 ended at +0.6 ps, for revision
 B. B's ECO resizes cells and swaps them to SLVT on the allocator's setup paths, and an
@@ -805,6 +808,61 @@ register file's read multiplexer (about 450 ps derated) meets easily. If a ``clk
 register drove an AXI pin, its path would get 0.1 x 1,176.4 - 35 = 83 ps at 850 MHz,
 which is why every AXI pin belongs to an ``axi_clk`` register. The scan ports get 40% of
 the 10 ns shift period.
+
+Revision B
+----------
+
+Revision B runs at 1,176.4 ps. It is made from revision A's signed-off routed database by
+timing ECO rounds, with no RTL change, and is signed off under its own configuration
+(``xbar-b``) with the same limits. Macros, pins, the power grid and the clock tree stay as
+A built them, and so does the place of every cell that A placed. A round may swap a cell
+to its SLVT twin, resize it, or add buffers.
+
+With the revision B constraints, A's database misses setup at SS on a few tens of
+endpoints in the allocator. They start at an output's ``room_q`` register and end at the
+enable of an allocator clock gate or at an output's ``count_q`` or ``shared_use_q``. The
+launching flops sit on the register tree about 150 ps after the clock gates, and that tree
+is frozen, so the rounds work on the data path only.
+
+Instance limit
+~~~~~~~~~~~~~~
+
+The rounds together may touch at most 4% of revision A's instances. Fill, tap and decap
+cells are left out of the count, because they carry no logic and are placed again in
+every round. An instance counts once if it was added, removed, resized, swapped to another
+Vt or moved, however many rounds touched it, so a buffer added in one round and removed in
+the next does not count. A cell whose input only moved behind an added buffer is not
+counted. Sign-off counts by comparing B's final layout with A's (the goal
+``eco_touched_cells``). Each round also checks the limit from the lists of changed cells
+that the earlier rounds wrote, and stops before routing if it would be exceeded.
+
+Rounds
+~~~~~~
+
+A session of its own extracts A's final database, because an extraction drops the
+router's patches from the wires that it reads. A round then does the following:
+
+#. It reads the revision B constraints with propagated clocks and the parasitics of each
+   corner, and reports the worst paths.
+#. It marks the clock nets and every cell on them as fixed, removes the fill cells and
+   starts incremental global routing.
+#. Path by path, worst first, it swaps every LVT cell on a path with less than 10 ps of
+   setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
+   stay as routed.
+#. Where the swaps leave a path below 10 ps, timing repair sizes up cells and adds
+   buffers on it. Pin swaps, clones and buffer removal are not used, because each of them
+   rewires cells that the paths share with others.
+#. A resized cell stays at its origin if the sites that it now needs are free. Otherwise
+   it goes back to its old size and is left for the next round.
+#. Hold repair runs only where hold fails at either corner, with a 5 ps margin.
+#. Every start cell is locked while new cells are placed, and the changed cells are
+   written to a list.
+#. Only nets whose pins changed or moved lose their wires and are routed again.
+#. Fill cells are placed again, and the database and SDC are written before the round's
+   own extraction, which reports the timing after the round and serves the next round.
+
+A round that starts without a setup or hold miss changes no cell. The last round's
+database goes through the final stage and GDS like a routed database.
 
 Model checking
 --------------
@@ -1015,7 +1073,8 @@ Implementation names
    * - ``xbar``
      - the level, its top module and its locked limits
    * - ``xbar-a``, ``xbar-b``
-     - revision A at 820 MHz and revision B at 850 MHz, one configuration with a variable
+     - revision A at 820 MHz and revision B at 850 MHz, each with its own sign-off
+       configuration, which share the limits and the macro and scan entries
    * - ``func``, ``shift``
      - the two modes
    * - ``bench_flits_per_cycle``
