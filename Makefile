@@ -51,6 +51,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
+.PHONY: eco-b eco-b-start eco-b1 eco-b2 signoff-a signoff-b
 
 all: place
 
@@ -93,13 +94,63 @@ final: eco
 gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)
 
+# Revision B
+# Timing ECO rounds on revision A's signed-off database, with XBAR_REV=b. A
+# session of its own extracts the start database. Each round then reads the
+# parasitics that the session before it extracted, and the lists of cells that
+# the earlier rounds changed. The last round's result goes through the final
+# stage and the GDS like a routed database.
+ECO_B_START ?= $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
+ECO_B_INPUTS = flow/eco_b_round.tcl flow/xbar_flow.sdc constraints/xbar_func.sdc
+ECO_B_EXTRACT = run RUN_SCRIPT=flow/eco_b_extract.tcl RUN_LOG_NAME_STEM=6_eco_b0_extract \
+    ECO_START=$(ECO_B_START) ECO_SPEF=$(RESULTS)/6_eco_b0.spef
+ECO_B1 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b1 ECO_ROUND=b1 \
+    ECO_START=$(ECO_B_START) ECO_SPEF_SLOW=$(RESULTS)/6_eco_b0.spef ECO_SPEF_FAST=$(RESULTS)/6_eco_b0.spef
+ECO_B2 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b2 ECO_ROUND=b2 \
+    ECO_START=$(RESULTS)/6_eco_b1.odb ECO_SPEF_SLOW=$(RESULTS)/6_eco_b1.spef \
+    ECO_SPEF_FAST=$(RESULTS)/6_eco_b1.spef ECO_EARLIER_CHANGES=$(REPORTS)/6_eco_b1_changes.csv
+
+eco-b-start:
+	@test "$(XBAR_REV)" = b || { echo "eco-b makes revision B: run it with XBAR_REV=b"; exit 1; }
+	@test -f $(ECO_B_START) || { echo "$(ECO_B_START) is missing: build revision A first"; exit 1; }
+	$(call stage,eco_b0,$(ECO_B_EXTRACT),flow/eco_b_extract.tcl $(ECO_B_START),,$(RESULTS)/6_eco_b0.spef)
+
+eco-b1: eco-b-start
+	$(call stage,eco_b1,$(ECO_B1),$(ECO_B_INPUTS),eco_b0,$(RESULTS)/6_eco_b1.odb)
+
+eco-b2: eco-b1
+	$(call stage,eco_b2,$(ECO_B2),$(ECO_B_INPUTS),eco_b1,$(RESULTS)/6_eco_b2.odb)
+
+eco-b: eco-b2
+	cp $(RESULTS)/6_eco_b2.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/6_eco_b2.sdc $(RESULTS)/5_route.sdc
+	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b2,$(RESULTS)/6_final.odb)
+	$(call stage,eco_b_gds,do-gds,,eco_b_final,$(RESULTS)/6_final.gds)
+
 # Sign-off
-# The own checks run whatever the verdict, and either failing fails the target.
-# The main figures go to runs/signoff.csv.
-signoff: gds
+# Revision A is signed off first. Revision B is then made from A's final
+# database and signed off, whatever A's verdict, so that a miss of one does not
+# hide the other. The own checks run whatever the verdict, and any failure
+# fails the target. The main figures go to runs/signoff.csv.
+signoff:
 	@status=0; \
-	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --record || status=1; \
+	$(MAKE) --no-print-directory XBAR_REV=a signoff-a || status=1; \
+	$(MAKE) --no-print-directory XBAR_REV=b signoff-b || status=1; \
+	exit $$status
+
+signoff-a: gds
+	@status=0; \
+	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=a --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+# The floorplan and the RTL are A's, so utilization and the four-state run are
+# not repeated for B.
+signoff-b: eco-b
+	@status=0; \
+	$(SIGNOFF) run signoff/xbar-b.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-scan-bad check-vt check-vt-bad \
+	    check-skew check-skew-bad || status=1; \
 	exit $$status
 
 early: place

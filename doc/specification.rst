@@ -829,7 +829,8 @@ Instance limit
 
 The rounds together may touch at most 4% of revision A's instances. Fill, tap and decap
 cells are left out of the count, because they carry no logic and are placed again in
-every round. An instance counts once if it was added, removed, resized, swapped to another
+every round. Revision A's database of clean-a2 has 63,772 such instances (63,760
+standard cells and 12 macros), so the limit is 2,550. An instance counts once if it was added, removed, resized, swapped to another
 Vt or moved, however many rounds touched it, so a buffer added in one round and removed in
 the next does not count. A cell whose input only moved behind an added buffer is not
 counted. Sign-off counts by comparing B's final layout with A's (the goal

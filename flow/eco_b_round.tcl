@@ -1,0 +1,517 @@
+# Revision B timing ECO round on a routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set round $::env(ECO_ROUND)
+set start [clock seconds]
+
+# Revision B constraints
+set ::clock_tree_built 1
+set ::env(XBAR_REV) b
+read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
+set_propagated_clock [all_clocks]
+
+proc report_corner_slack {title} {
+    puts $title
+    foreach corner {slow fast} {
+        puts [format "%s corner: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps" $corner \
+                  [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+                  [worst_slack -corner $corner -min]]
+    }
+    puts "Slew violations [sta::max_slew_violation_count], capacitance violations\
+          [sta::max_capacitance_violation_count]"
+}
+
+# Parasitics from an extraction in another session
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+report_corner_slack "Before round $round"
+
+# Worst paths
+set setup_margin 10.0
+set hold_margin 5.0
+proc setup_ends {margin} {
+    return [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+}
+set failing [setup_ends 0]
+puts "Setup endpoints failing at the slow corner: [llength $failing]"
+foreach end [lrange $failing 0 19] {
+    puts [format "  %7.1f  %s -> %s" [get_property $end slack] \
+              [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+if {[llength $failing] > 0} {
+    report_checks -path_delay max -corner slow -to [get_property [lindex $failing 0] endpoint] \
+        -fields {slew cap fanout input_pin} -digits 1
+}
+
+# Clock network frozen
+# Clock nets, and every cell with a pin on one, stay out of the repair, so that
+# no flop, clock gate or clock buffer changes. Hold repair can't buffer a load
+# on a marked cell (RSZ-3009), so the cells are released before it and only the
+# clock nets stay marked. No mark is left in the database.
+set block [ord::get_db_block]
+set clock_nets [dict create]
+set frozen_nets {}
+set frozen_cells {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    dict set clock_nets [$net getName] 1
+    if {![$net isDoNotTouch]} {
+        lappend frozen_nets $net
+    }
+    foreach iterm [$net getITerms] {
+        if {![[$iterm getInst] isDoNotTouch]} {
+            lappend frozen_cells [$iterm getInst]
+        }
+    }
+}
+set frozen_cells [lsort -unique $frozen_cells]
+foreach object [concat $frozen_nets $frozen_cells] {
+    $object setDoNotTouch 1
+}
+puts "Clock nets frozen: [dict size $clock_nets], cells on them: [llength $frozen_cells]"
+
+# Tree rules taken off
+# Read back from the database, the clock tree's double-spacing rule makes the
+# detailed router report its wires against the rails (run eco-4). The clock
+# nets are not rerouted, so the rule is dropped for this session.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+
+# Cells and connections as routed
+proc pin_nets {inst} {
+    set pairs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend pairs [[$iterm getMTerm] getName] [$net getName]
+        }
+    }
+    return $pairs
+}
+
+set before [dict create]
+set counted 0
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set before [$inst getName] \
+        [list [$master getName] [list {*}[$inst getLocation] [$inst getOrient]] [pin_nets $inst]]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr counted
+    if {![$master isBlock]} {
+        incr standard_cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt_cells
+        }
+    }
+}
+
+# Instance limit
+# The rounds together may touch 4% of revision A's instances, fill, tap and
+# decap cells left out. A cell touched in several rounds counts once, so the
+# earlier rounds' lists are read, and A's count is this database's less the
+# cells that they added and plus those that they removed.
+set touched [dict create]
+set origin $counted
+set earlier {}
+if {[env_var_exists_and_non_empty ECO_EARLIER_CHANGES]} {
+    set earlier $::env(ECO_EARLIER_CHANGES)
+}
+foreach file $earlier {
+    set stream [open $file]
+    gets $stream
+    while {[gets $stream line] >= 0} {
+        lassign [split $line ,] earlier_round name change
+        if {$change ne "rewired"} {
+            dict set touched $name 1
+        }
+        if {$change eq "added" && [dict exists $before $name]} {
+            incr origin -1
+        } elseif {$change eq "removed"} {
+            incr origin
+        }
+    }
+    close $stream
+}
+set limit [expr {int(0.04 * $origin)}]
+puts "Instances of revision A without fill, tap and decap cells: $origin, limit $limit,\
+      touched in earlier rounds: [dict size $touched]"
+
+# Vt swap on the worst paths
+# Each pass takes the worst path below the margin that still has an LVT cell,
+# and moves every LVT cell on it to its SLVT twin. A twin has the same pins and
+# outline, so its wires stay as routed. SLVT stays within the specification's
+# cap of 25% of the standard cells.
+set slvt_limit 25.0
+proc slvt_twin {inst} {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        return ""
+    }
+    set name [get_name $cell]
+    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]
+        || [get_lib_cells -quiet */$twin] eq ""} {
+        return ""
+    }
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $twin]} {
+            return ""
+        }
+    }
+    return $twin
+}
+
+set swaps 0
+set tried [dict create]
+set repaired [expr {[worst_slack -corner slow -max] < 0}]
+while {$repaired} {
+    set candidates {}
+    foreach end [setup_ends $setup_margin] {
+        foreach pin [[$end path] pins] {
+            set inst [$pin instance]
+            if {[$pin is_driver] && ![dict exists $tried [get_full_name $inst]]
+                && [set twin [slvt_twin $inst]] ne ""} {
+                lappend candidates $inst $twin
+            }
+        }
+        if {[llength $candidates] > 0} {
+            break
+        }
+    }
+    if {[llength $candidates] == 0
+        || 100.0 * ($slvt_cells + [llength $candidates] / 2) / $standard_cells > $slvt_limit} {
+        break
+    }
+    foreach {inst twin} $candidates {
+        dict set tried [get_full_name $inst] 1
+        if {[replace_cell $inst $twin]} {
+            incr slvt_cells
+            incr swaps
+        }
+    }
+}
+puts [format "Vt swaps: %d, SLVT now %.2f%% of %d standard cells" $swaps \
+          [expr {100.0 * $slvt_cells / $standard_cells}] $standard_cells]
+report_corner_slack "After the Vt swaps"
+
+# Legalization
+# Every start cell keeps its place, as [frozen] placement in the sign-off
+# configuration demands. A cell that grew stays at its origin if the sites it
+# now needs are free, and otherwise goes back to its old size. Only new cells
+# are then placed.
+proc legalize {before} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set undone {}
+    while {1} {
+        set grown {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before $name] && [[$inst getMaster] getWidth]
+                > [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth]} {
+                lappend grown $inst
+            }
+        }
+        set boxes {}
+        set blocked {}
+        foreach cell $grown {
+            set box [$cell getBBox]
+            lappend boxes $cell [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            if {[$box xMax] > [$core xMax]} {
+                lappend blocked $cell
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                continue
+            }
+            set box [$inst getBBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            foreach {cell x_min y_min x_max y_max} $boxes {
+                if {$cell ne $inst && $x_min < $x1 && $x0 < $x_max && $y_min < $y1 && $y0 < $y_max} {
+                    lappend blocked $cell
+                }
+            }
+        }
+        if {[llength $blocked] == 0} {
+            break
+        }
+        foreach cell [lsort -unique $blocked] {
+            $cell swapMaster [[ord::get_db] findMaster [lindex [dict get $before [$cell getName]] 0]]
+            $cell setDoNotTouch 1
+            lappend undone $cell
+        }
+    }
+    if {[llength $undone] > 0} {
+        puts "Resizes undone for lack of room: [lmap inst $undone {$inst getName}]"
+    }
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return $undone
+}
+
+# Sizing and buffering
+# Only for the paths that the swaps left below the margin. Pin swaps, clones
+# and buffer removal are left out, because each of them rewires cells that the
+# paths share with others. A resize that found no room is undone and left to
+# the next round, since a second repair in the same session stops on the
+# undone cell's net (RSZ-0074).
+set held {}
+if {$repaired && [worst_slack -corner slow -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -max_passes 50 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp
+    set held [legalize $before]
+    report_corner_slack "After sizing and buffering"
+}
+
+# Hold, only where it fails
+foreach inst $frozen_cells {
+    $inst setDoNotTouch 0
+}
+if {[worst_slack -corner fast -min] < 0 || [worst_slack -corner slow -min] < 0} {
+    repair_timing -hold -hold_margin $hold_margin
+    report_corner_slack "After hold repair"
+}
+foreach inst [concat $held [legalize $before]] {
+    $inst setDoNotTouch 0
+}
+check_placement -verbose
+
+# Cells that the round touched
+# A swap changes only the Vt, a resize the drive or function. A cell whose pins
+# moved to other nets counts as rewired, which sign-off does not count.
+proc vt_base {master} {
+    regsub {_ASAP7_75t_(L|SL|R|SRAM)$} $master "" base
+    return $base
+}
+set changes [dict create added {} swapped {} resized {} moved {} removed {} rewired {}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        if {![[$inst getMaster] isFiller]} {
+            dict lappend changes added $name
+        }
+        continue
+    }
+    lassign [dict get $before $name] master place pins
+    set now [[$inst getMaster] getName]
+    if {$place ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        dict lappend changes moved $name
+    }
+    if {$master ne $now && [vt_base $master] eq [vt_base $now]} {
+        dict lappend changes swapped $name
+    } elseif {$master ne $now} {
+        dict lappend changes resized $name
+    } elseif {$pins ne [pin_nets $inst]} {
+        dict lappend changes rewired $name
+    }
+}
+foreach name [dict keys $before] {
+    if {[$block findInst $name] eq "NULL"} {
+        dict lappend changes removed $name
+    }
+}
+
+proc place_of {master place} {
+    lassign $place x y orient
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list $master [expr {double($x) / $microns}] [expr {double($y) / $microns}] $orient]
+}
+set csv [open $::env(REPORTS_DIR)/6_eco_${round}_changes.csv w]
+puts $csv "round,instance,change,master_before,x_before,y_before,orient_before,master_after,x_after,y_after,orient_after"
+dict for {change names} $changes {
+    puts "[string totitle $change] cells: [llength $names]"
+    foreach name $names {
+        puts "    $name"
+        set was {"" "" "" ""}
+        if {[dict exists $before $name]} {
+            set was [place_of {*}[lrange [dict get $before $name] 0 1]]
+        }
+        set is {"" "" "" ""}
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            set is [place_of [[$inst getMaster] getName] [list {*}[$inst getLocation] [$inst getOrient]]]
+        }
+        puts $csv [join [list $round $name $change {*}$was {*}$is] ,]
+        if {$change ne "rewired"} {
+            dict set touched $name 1
+        }
+    }
+}
+close $csv
+puts "Instances touched in all rounds so far: [dict size $touched] of $limit allowed"
+if {[dict size $touched] > $limit} {
+    error "The rounds touch [dict size $touched] instances, more than 4% of $origin"
+}
+
+# Nets whose pins changed or moved
+# Every net of an added, resized or moved cell counts, before and after the
+# round, and every net that a removed cell was on, where it still exists. A
+# swapped cell keeps its pins and wires. A rewired cell adds only the nets that
+# its changed pins left or joined.
+set reroute [dict create]
+foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    foreach {pin net_name} [pin_nets [$block findInst $name]] {
+        dict set reroute $net_name 1
+    }
+}
+foreach name [concat [dict get $changes resized] [dict get $changes moved] [dict get $changes removed]] {
+    foreach {pin net_name} [lindex [dict get $before $name] 2] {
+        if {[$block findNet $net_name] ne "NULL"} {
+            dict set reroute $net_name 1
+        }
+    }
+}
+foreach name [dict get $changes rewired] {
+    set old_pins [lindex [dict get $before $name] 2]
+    set new_pins [pin_nets [$block findInst $name]]
+    foreach {pins other} [list $old_pins $new_pins $new_pins $old_pins] {
+        foreach {pin net_name} $pins {
+            if {(![dict exists $other $pin] || [dict get $other $pin] ne $net_name)
+                && [$block findNet $net_name] ne "NULL"} {
+                dict set reroute $net_name 1
+            }
+        }
+    }
+}
+
+proc check_clock_nets {names clock_nets} {
+    set touched {}
+    foreach name $names {
+        if {[dict exists $clock_nets $name]} {
+            lappend touched $name
+        }
+    }
+    if {[llength $touched] > 0} {
+        error "The round would reroute clock nets, which must stay as routed: $touched"
+    }
+}
+check_clock_nets [dict keys $reroute] $clock_nets
+
+foreach net_name [dict keys $reroute] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "Nets to reroute: [dict size $reroute]"
+foreach net_name [lsort [dict keys $reroute]] {
+    puts "    $net_name"
+}
+
+global_route -end_incremental
+
+# Detailed route of the changed nets
+# The router can stop with DRT-1231 on a pin without access point, on a net
+# that the round did not touch. That net loses its wire too and the router
+# runs again.
+proc pin_net {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    if {$slash < 0 || [string match PIN/* $pin_name]} {
+        set bterm [$block findBTerm [string range $pin_name [expr {$slash + 1}] end]]
+        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+if {[dict size $reroute] > 0} {
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt \
+                -output_maze $::env(RESULTS_DIR)/6_eco_${round}_maze.log \
+                -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$attempt > 3 || [llength $pins] == 0} {
+            error "Detailed route failed: $message"
+        }
+        set nets {}
+        foreach {match pin} $pins {
+            set net [pin_net $pin]
+            if {$net eq "NULL"} {
+                error "Detailed route failed on pin $pin, which has no net"
+            }
+            lappend nets [$net getName]
+        }
+        set nets [lsort -unique $nets]
+        check_clock_nets $nets $clock_nets
+        foreach net_name $nets {
+            set wire [[$block findNet $net_name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            dict set reroute $net_name 1
+        }
+        puts "Pins without access point on nets $nets, whose wires are removed too"
+    }
+}
+
+foreach net $frozen_nets {
+    $net setDoNotTouch 0
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# The database, SDC and DEF are written before the extraction below, which
+# drops the router's patches from the wires in memory.
+write_db $::env(RESULTS_DIR)/6_eco_${round}.odb
+write_sdc $::env(RESULTS_DIR)/6_eco_${round}.sdc
+write_def $::env(RESULTS_DIR)/6_eco_${round}.def
+set count 0
+dict for {change names} $changes {
+    if {$change ne "rewired"} {
+        incr count [llength $names]
+    }
+}
+puts [format "Round %s: %.1f min, instances touched %d, nets rerouted %d" $round \
+          [expr {([clock seconds] - $start) / 60.0}] $count [dict size $reroute]]
+
+# Timing after the round, from a fresh extraction of the written wires, which
+# also serves the next round
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_${round}.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_eco_${round}.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_eco_${round}.spef
+report_corner_slack "After round $round"
