@@ -284,10 +284,37 @@ proc legalize {before} {
 # paths share with others. A resize that found no room is undone and left to
 # the next round, since a second repair in the same session stops on the
 # undone cell's net (RSZ-0074).
+#
+# The repair stops (RSZ-0074) on a net whose routed wire the global router
+# can't read back as a tree reaching every pin. Such a net is kept out of the
+# repair and the repair runs again.
 set held {}
+set unreadable {}
 if {$repaired && [worst_slack -corner slow -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -max_passes 50 \
-        -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -max_passes 50 \
+                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt > 20 || ![regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]} {
+            error "Setup repair failed: $message"
+        }
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error "Setup repair failed again on net $net_name"
+        }
+        $net setDoNotTouch 1
+        lappend unreadable $net
+        puts "Net $net_name has no tree from its global route and is left out of the repair"
+    }
+    foreach net $unreadable {
+        $net setDoNotTouch 0
+    }
     set held [legalize $before]
     report_corner_slack "After sizing and buffering"
 }
