@@ -281,20 +281,19 @@ proc legalize {before} {
 # Sizing and buffering
 # Only for the paths that the swaps left below the margin. Pin swaps, clones
 # and buffer removal are left out, because each of them rewires cells that the
-# paths share with others. A resize that found no room is undone and left to
-# the next round, since a second repair in the same session stops on the
-# undone cell's net (RSZ-0074).
+# paths share with others. A resize that finds no room at the cell's origin is
+# undone, and the cell is held while the repair runs again, so that it looks
+# for another move on the same path.
 #
 # The repair stops (RSZ-0074) on a net whose routed wire the global router
 # can't read back as a tree reaching every pin. Such a net is kept out of the
 # repair and the repair runs again.
-set held {}
-set unreadable {}
-if {$repaired && [worst_slack -corner slow -max] < $setup_margin} {
+proc repair_setup_once {block margin} {
+    set unreadable {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
-            repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,buffer" -max_passes 50 \
+            repair_timing -setup -setup_margin $margin -sequence "sizeup,buffer" -max_passes 50 \
                 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp
         } message]
         set text [utl::teeStringEnd]
@@ -315,8 +314,19 @@ if {$repaired && [worst_slack -corner slow -max] < $setup_margin} {
     foreach net $unreadable {
         $net setDoNotTouch 0
     }
-    set held [legalize $before]
-    report_corner_slack "After sizing and buffering"
+}
+
+set held {}
+if {$repaired} {
+    for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $setup_margin} {incr pass} {
+        repair_setup_once $block $setup_margin
+        set undone [legalize $before]
+        set held [concat $held $undone]
+        report_corner_slack "After sizing and buffering, pass $pass"
+        if {[llength $undone] == 0} {
+            break
+        }
+    }
 }
 
 # Hold, only where it fails
