@@ -1,0 +1,6 @@
+# Parasitics of the routed block
+
+read_db $::env(VIEW_ODB)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(VIEW_OUT)
