@@ -279,22 +279,29 @@ proc legalize {before} {
 }
 
 # Sizing and buffering
-# Only for the paths that the swaps left below the margin. Pin swaps, clones
-# and buffer removal are left out, because each of them rewires cells that the
-# paths share with others. A resize that finds no room at the cell's origin is
-# undone, and the cell is held while the repair runs again, so that it looks
-# for another move on the same path.
+# Only for the paths that the swaps left below the margin. Buffer removal is
+# never used, because it would remove a start cell. The first round sizes up
+# and buffers. Pin swaps, clones and the downsizing of side loads rewire or
+# resize cells that the paths share with others, so they are kept for the
+# second round, on what the first left. A resize that finds no room at the
+# cell's origin is undone, and the cell is held while the repair runs again,
+# so that it looks for another move on the same path.
 #
 # The repair stops (RSZ-0074) on a net whose routed wire the global router
 # can't read back as a tree reaching every pin. Such a net is kept out of the
 # repair and the repair runs again.
-proc repair_setup_once {block margin} {
+if {$round eq "b1"} {
+    set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
+} else {
+    set setup_moves {-sequence sizedown,sizeup,swap,buffer,clone,split}
+}
+
+proc repair_setup_once {block margin moves} {
     set unreadable {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
-            repair_timing -setup -setup_margin $margin -sequence "sizeup,buffer" -max_passes 50 \
-                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_size_down -skip_last_gasp
+            repair_timing -setup -setup_margin $margin -max_passes 50 -skip_buffer_removal {*}$moves
         } message]
         set text [utl::teeStringEnd]
         if {!$failed} {
@@ -319,7 +326,7 @@ proc repair_setup_once {block margin} {
 set held {}
 if {$repaired} {
     for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $setup_margin} {incr pass} {
-        repair_setup_once $block $setup_margin
+        repair_setup_once $block $setup_margin $setup_moves
         set undone [legalize $before]
         set held [concat $held $undone]
         report_corner_slack "After sizing and buffering, pass $pass"
