@@ -51,7 +51,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
-.PHONY: eco-b eco-b-start eco-b1 eco-b2 signoff-a signoff-b
+.PHONY: eco-b eco-b-start eco-b1 eco-b2 eco-b3 signoff-a signoff-b
 
 all: place
 
@@ -109,6 +109,10 @@ ECO_B1 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b1 ECO_ROUN
 ECO_B2 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b2 ECO_ROUND=b2 \
     ECO_START=$(RESULTS)/6_eco_b1.odb ECO_SPEF_SLOW=$(RESULTS)/6_eco_b1.spef \
     ECO_SPEF_FAST=$(RESULTS)/6_eco_b1.spef ECO_EARLIER_CHANGES=$(REPORTS)/6_eco_b1_changes.csv
+ECO_B3 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b3 ECO_ROUND=b3 \
+    ECO_START=$(RESULTS)/6_eco_b2.odb ECO_SPEF_SLOW=$(RESULTS)/6_eco_b2.spef \
+    ECO_SPEF_FAST=$(RESULTS)/6_eco_b2.spef \
+    ECO_EARLIER_CHANGES='$(REPORTS)/6_eco_b1_changes.csv $(REPORTS)/6_eco_b2_changes.csv'
 
 eco-b-start:
 	@test "$(XBAR_REV)" = b || { echo "eco-b makes revision B: run it with XBAR_REV=b"; exit 1; }
@@ -121,10 +125,15 @@ eco-b1: eco-b-start
 eco-b2: eco-b1
 	$(call stage,eco_b2,$(ECO_B2),$(ECO_B_INPUTS),eco_b1,$(RESULTS)/6_eco_b2.odb)
 
-eco-b: eco-b2
-	cp $(RESULTS)/6_eco_b2.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/6_eco_b2.sdc $(RESULTS)/5_route.sdc
-	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b2,$(RESULTS)/6_final.odb)
+# A round that starts with no miss changes nothing, so the third costs only
+# its load and extraction when the second has closed.
+eco-b3: eco-b2
+	$(call stage,eco_b3,$(ECO_B3),$(ECO_B_INPUTS),eco_b2,$(RESULTS)/6_eco_b3.odb)
+
+eco-b: eco-b3
+	cp $(RESULTS)/6_eco_b3.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/6_eco_b3.sdc $(RESULTS)/5_route.sdc
+	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b3,$(RESULTS)/6_final.odb)
 	$(call stage,eco_b_gds,do-gds,,eco_b_final,$(RESULTS)/6_final.gds)
 
 # Sign-off

@@ -287,9 +287,10 @@ proc legalize {before} {
 # cell's origin is undone, and the cell is held while the repair runs again,
 # so that it looks for another move on the same path.
 #
-# The repair stops (RSZ-0074) on a net whose routed wire the global router
-# can't read back as a tree reaching every pin. Such a net is kept out of the
-# repair and the repair runs again.
+# The repair stops on a net whose routed wire the global router can't read
+# back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
+# split (RSZ-3006). Such a net is kept out of the repair and the repair runs
+# again.
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
@@ -307,7 +308,8 @@ proc repair_setup_once {block margin moves} {
         if {!$failed} {
             break
         }
-        if {$attempt > 20 || ![regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]} {
+        if {$attempt > 20 || !([regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]
+                                || [regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text match net_name])} {
             error "Setup repair failed: $message"
         }
         set net [$block findNet $net_name]
@@ -316,7 +318,7 @@ proc repair_setup_once {block margin moves} {
         }
         $net setDoNotTouch 1
         lappend unreadable $net
-        puts "Net $net_name has no tree from its global route and is left out of the repair"
+        puts "Net $net_name is left out of the repair"
     }
     foreach net $unreadable {
         $net setDoNotTouch 0
