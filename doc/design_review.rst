@@ -266,12 +266,13 @@ the verification plan in the Erriapus-XBAR specification.
        but the margin was still 0.14 point.
      - Minor
      - M7 straps at half pitch over the west band, as the plan had them. Estimate 1.95% at
-       A's power and 1.99% at B's.
+       A's power and 1.99% at B's. Sign-off measured 1.95% on clean-a2.
      - run grid-b, sign-off ``ir`` of clean-a2
    * - C-5
      - Hold at the fast corner was +0.6 ps in clean-a1, and B's resizing and Vt swaps make
        hold worse.
      - Minor
-     - The repair stage keeps 10 ps of hold at the fast corner, derived in the
-       specification.
+     - The repair stage aims at 10 ps of hold at the fast corner, derived in the
+       specification. Clean-a2 ended at +7.2 ps, because the stage's estimate of its new
+       wires was 3 ps optimistic, and revision B's rounds repair hold where it fails.
      - sign-off ``slack`` of clean-a2

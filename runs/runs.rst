@@ -162,3 +162,39 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - `grid-b <grid-b.rst>`_
+   * - eco-3
+     - detailed route of clean-a1's routed database with nothing changed, and the first tries of the reworked repair stage in clean-a2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3,421 first pass without extraction, 1,228,122 at 60% after one
+     - \-
+     - `eco-3 <eco-3.rst>`_
+   * - eco-4
+     - repair stage of clean-a2 with the tree's spacing rule taken off
+     - +16.8
+     - 0
+     - +7.2
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-4 <eco-4.rst>`_
+   * - clean-a2
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +16.8
+     - 0
+     - +7.2
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,528
+     - `clean-a2 <clean-a2.rst>`_
+   * - rev-b-preview
+     - clean-a2's database with the revision B constraints
+     - -26.3
+     - -434.4
+     - +7.2
+     - \-
+     - \-
+     - \-
+     - `rev-b-preview <rev-b-preview.rst>`_
