@@ -29,7 +29,8 @@ kept because the content of its inputs had not changed. The sign-off run that pa
 at commit ac91927, which only removed the pending rows that the first sign-off run of
 that layout asked to remove. `signoff/pending` is empty.
 
-REVISION_B_STATUS
+Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
+rounds of `make XBAR_REV=b eco-b` and is not signed off yet.
 
 ## Targets and results
 
@@ -67,8 +68,6 @@ after global routing is the flow's own estimate. All figures of revision A are f
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-REVISION_B_TABLE
-
 ## Open items
 
 - Hold at FF is +7.2 ps in revision A, short of the 10 ps margin that the repair stage
@@ -90,7 +89,7 @@ REVISION_B_TABLE
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-OPEN_B
+- Revision B is not signed off yet.
 
 ## Using it
 
