@@ -8,9 +8,10 @@ registers are reached through an AXI4-Lite slave on the north edge. It is one fl
 block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
-Figures name the run they come from. Positions and strap shapes were read from the final
-database of run clean-a1, which is revision A on the RTL as frozen. The block is not
-signed off yet (see `Open items`_).
+Figures name the run they come from. Revision A is signed off, with SIGNOFF PASS from
+run clean-a2 at commit ac91927. Positions and strap shapes were read from its final
+database, which is also where the hand-off views of revision A come from (see
+`Views`_). Revision B is still being made (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -37,9 +38,12 @@ The outline was fixed at RTL freeze (run freeze-a) and is the same for both revi
    * - Signal pins
      - M4 on the west and east edges, M5 on the north edge, none on the south edge
 
-No signal wire of the block is on M8 or M9 (run clean-a1). The chip must not route over
+No signal wire of the block is on M8 or M9 (run clean-a2). The chip must not route over
 the block on M1 to M7. M8 and M9 carry the block's mesh at the pitches below, and we
 assume that the chip routes nothing of its own over the block on those layers either.
+The LEF view holds the chip router to both, with an obstruction on every layer from M1 to
+M9 over the whole outline. Only a strip of 1.525 um along the south edge is left open,
+because the block has no shape there.
 
 Inside the block the database holds no placement blockage and no routing obstruction.
 The macros obstruct M1 to M4 over their whole area, and signals and the M5 and M6
@@ -52,7 +56,7 @@ Macros
 
 All macro pins are on M4 on the left edge of the master, so FN (mirrored about the
 vertical axis) turns them to face east. Coordinates are die coordinates of run
-clean-a1, and the floorplan script computes them from the outline.
+clean-a2, and the floorplan script computes them from the outline.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +139,8 @@ port P is at y = 5.964 + 51.984 x P + 0.336 x (n + 1) um.
 North edge
 ~~~~~~~~~~
 
-The 133 north pins are one row on M5 at 10 tracks (0.48 um), centred on the die, from
-x = 44.652 to 108.012 um (pin centres, y = 212.220). From west to east:
+The 133 north pins are one row on M5 at 10 tracks (0.48 um), centred on the die, with
+centres from x = 44.652 to 108.012 um. From west to east:
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +201,8 @@ The pairs are at 10.8 um pitch over the west band, where the VC buffers are, and
    * - VSS
      - 6.196, 16.996, 27.796, 38.596, 49.396, 70.996, 92.596, 114.196, 135.796
 
-The straps stop 2.16 um short of the north and south die edges, and the last pair is
-13.5 um from the east edge. The block's own grid below M9 is given in the Erriapus-XBAR
+The straps start 2.151 um above the south edge, and the last pair is 13.5 um from the
+east edge. The block's own grid below M9 is given in the Erriapus-XBAR
 specification (section Power grid).
 
 .. list-table::
@@ -209,27 +213,28 @@ specification (section Power grid).
      - Value
      - Run
    * - Power on the workload at TT (0.7 V), revision A
-     - 109.3 mW, about 156 mA
-     - clean-a1
+     - 109.45 mW, about 156 mA
+     - clean-a2
    * - of which in the twelve macros
-     - 94.0 mW
-     - clean-a1
+     - 93.9 mW
+     - clean-a2
+   * - Static drop, VDD, from the M9 pins, revision A
+     - 1.95% (13.6 mV), on the VC buffer of port 3
+     - clean-a2
+   * - Static drop, VSS, from the M9 pins, revision A
+     - 1.88% (13.1 mV), on the VC buffer of port 2
+     - clean-a2
    * - Power of revision B at TT
      - about 113.3 mW, 162 mA (estimate)
      - grid-b
-   * - Static drop, VDD, from the M9 pins
-     - 2.79% (19.5 mV), on the VC buffer of port 3
-     - clean-a1
-   * - Static drop, VSS, from the M9 pins
-     - 2.55% (17.8 mV), on the VC buffer of port 2
-     - clean-a1
-   * - Static drop on the present grid, VDD
-     - 1.95% for A, 1.99% for B (estimate)
+   * - Static drop of revision B
+     - 1.99% VDD, 1.92% VSS (estimate)
      - grid-b
 
-All of these are estimates, because the SRAM models are abstract. Sign-off adds the
-specification's 3 mW per VC buffer macro and 6 mW per retry buffer macro to each
-macro's own Liberty power, and a VC buffer macro then draws 7.6 mW. The eight VC
+All of these are estimates, because the SRAM models are abstract, and revision B has not
+been measured yet. Sign-off adds the specification's 3 mW per VC buffer macro and 6 mW
+per retry buffer macro to each macro's own Liberty power, and a VC buffer macro then
+draws 7.6 mW. The eight VC
 buffers therefore put about 61 mW into the west band, which is why the block's M9 and
 M7 are twice as dense there. The activity comes from a simulation without cell delays,
 so glitch power is not counted.
@@ -273,17 +278,18 @@ relation is part of the design.
 The constraints declare ``axi_clk`` as generated from the ``clk`` pin with no latency of
 its own, so the block is timed as if the two pins rise together. It has no margin for
 skew between the pins beyond the 35 ps setup and 8 ps hold uncertainty of each clock.
-Hold is what limits it. In clean-a1 the worst hold path at the fast corner runs from a
-``clk`` register to an ``axi_clk`` register (``u_regs.port_regs[1].timeout[5]`` to
-``u_regs.axi_rdata[21]``) with +0.6 ps, and an ``axi_clk`` that reaches its pin late
-takes its delay straight off that slack. The chip must drive both pins through matched branches from the
-common source and keep their skew, with jitter, inside the 8 ps hold uncertainty.
+Hold is what limits it. In clean-a2 the worst hold path at the fast corner from a
+``clk`` register to an ``axi_clk`` register runs from
+``u_regs.port_regs[3].counters[0].count[14]`` to ``u_regs.axi_rdata[14]`` with +14.0 ps,
+and an ``axi_clk`` that reaches its pin late takes its delay straight off that slack.
+The chip must drive both pins through matched branches from the common source and keep
+their skew, with jitter, inside the 8 ps hold uncertainty.
 
 In scan shift both clocks run at 100 MHz with aligned edges. The divider must therefore
 be bypassed in test, so that ``axi_clk`` gets the same shift clock as ``clk``.
 
 Clock latency inside the block, as the mean arrival at the registers after the pin edge
-(run clean-a1, sign-off report):
+(run clean-a2, sign-off report):
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +300,44 @@ Clock latency inside the block, as the mean arrival at the registers after the p
      - ``axi_clk`` registers (ps)
      - Port registers of ``clk``, worst from the mean (ps)
    * - SS
-     - 360
-     - 398
-     - 35.0
+     - 371.5
+     - 424.9
+     - 51.9
    * - TT
-     - 264
-     - 294
-     - 25.9
+     - 272.1
+     - 313.5
+     - 37.9
    * - FF
-     - 210
-     - 232
-     - 21.0
+     - 216.0
+     - 247.7
+     - 30.1
 
-The ``axi_clk`` tree starts with a chain of BUFx4 at its pin that brings its registers
-near the ``clk`` registers, and the difference left inside the block is timed with
-the rest. Clock-pin slew is 30.3 ps at TT (run clean-a1).
+The ``axi_clk`` tree starts with a chain of 12 BUFx4 at its pin that brings its
+registers near the ``clk`` registers, and the difference left inside the block is timed
+with the rest. Clock-pin slew is 32.3 ps at TT (run clean-a2).
+
+The Liberty views give the spread of the insertion delay as the minimum and maximum clock
+tree paths from the pin, for a rising edge (run clean-a2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - ``clk``, minimum to maximum (ps)
+     - ``axi_clk``, minimum to maximum (ps)
+   * - SS
+     - 264.2 to 446.5
+     - 408.1 to 425.4
+   * - TT
+     - 201.1 to 329.9
+     - 302.2 to 313.8
+   * - FF
+     - 164.3 to 263.9
+     - 239.7 to 248.1
+
+The timing arcs of the views start at the clock pins, so they already contain the
+block's own tree. A chip that times with them must not add the insertion delay again.
 
 Port budgets
 ------------
@@ -318,7 +347,7 @@ before the capturing edge and for outputs after the launching edge. They count f
 mean clock arrival at the block's own registers, not from the clock pin. The chip
 should therefore clock the link-layer and AXI registers that face the block at the same
 time as the block's port registers, which means treating the block's clock pins as
-sinks with the insertion delay above (360 ps for ``clk`` at SS in clean-a1). If the
+sinks with the insertion delay above (371.5 ps for ``clk`` at SS in clean-a2). If the
 chip clocks its registers earlier, its input paths gain that difference and its output
 paths lose it, and the other way round.
 
@@ -365,12 +394,35 @@ paths lose it, and the other way round.
 
 T is the ``clk`` period. The minimum delays are 0 on every pin, so a chip register
 clocked at the block's mean arrival needs no hold delay toward the block, and the
-block's outputs hold past that edge (tightest +28.7 ps at FF on ``tx1_flit[37]``, run
-clean-a1). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
+block's outputs hold past that edge (tightest +16.2 ps at FF on ``tx1_flit[84]``, run
+clean-a2). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
 included, and every output to see a load of 5 fF. The chip should therefore put a
 buffer of at least that strength next to every input pin and keep every output's wire
 and load within 5 fF, which in practice means the link layers' registers or buffers sit
 right at the edge.
+
+Most inputs load their driver with 0.7 to 2.5 fF in the SS Liberty view. The pins below
+load it with more, because their first cell sits far from the pin. The input buffer of
+``tx3_credit_valid``, for example, was placed at (89.2, 123.9) um, near the allocator,
+63 um west and 81 um south of its pin. Sign-off timed every one of them with the BUFx2
+driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Pin
+     - Load at SS (fF)
+   * - ``tx3_credit_valid``
+     - 22.3
+   * - ``clk``
+     - 14.7
+   * - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[6]``
+     - 10.2, 9.2, 9.6
+   * - ``tx2_credit_valid``
+     - 10.0
+   * - ``scan_in[4]``
+     - 7.0
 
 Resets
 ------
@@ -379,10 +431,10 @@ Both resets are active low. They may be asserted asynchronously, and each enters
 domain through a synchronizer of two ``DFFASRHQNx1`` flops, kept out of scan, that
 asserts at once and releases on the second clock edge. The pins are timed as inputs of
 their domain with the budgets above, so a release from a register on the same clock
-meets recovery and removal (in clean-a1 the ``axi_rst_n`` removal slack was +50 ps at SS
-and +22 ps at FF). A release that comes at an arbitrary time is also safe, but it can
-land one edge later. Both resets must be asserted at power-up with both clocks running,
-and both clocks must run while either reset is asserted.
+meets recovery and removal (in clean-a2 the ``axi_rst_n`` removal slack was +50.0 ps at
+SS and +22.0 ps at FF). A release that comes at an arbitrary time is also safe, but it
+can land one edge later. Both resets must be asserted at power-up with both clocks
+running, and both clocks must run while either reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -420,15 +472,15 @@ Each chain holds registers of one clock only, so no chain needs a lock-up latch.
 
    * - Chains
      - Clock
-     - Flops (run clean-a1)
+     - Flops (run clean-a2)
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1,240 each
+     - 1,256 in chains 2, 4 and 6, 1,255 in the others
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
    * - 7
      - ``axi_clk``
-     - 77
+     - 78
      - ``scan_in[7]``, ``scan_out[7]``
 
 For shift, ``scan_en`` is held high for the whole shift. It selects the scan input of
@@ -442,16 +494,16 @@ of this block to one of another block, the join needs a lock-up latch on the chi
 The order of flops in a chain follows the placement, so the chip's test patterns must
 take it from the delivered netlist of each revision.
 
-In clean-a1 the scan shift simulation passed through all 8 chains (2,496 shifts), and
-sign-off's shift mode had +5,426 ps of setup at SS and +0.6 ps of hold at FF. The
-simulation is two-state and without delays, so it checks the order and inversion of the
-chains, and shift timing comes from sign-off. The constraints cover functional mode and
-scan shift only. Capture has no mode of its own.
+In clean-a2 the scan shift simulation passed through all 8 chains (2,528 shifts, longest
+chain 1,256 flops), and sign-off's shift mode had +5,428 ps of setup at SS and +7.2 ps of
+hold at FF. The simulation is two-state and without delays, so it checks the order and
+inversion of the chains, and shift timing comes from sign-off. The constraints cover
+functional mode and scan shift only. Capture has no mode of its own.
 
 Revisions A and B
 -----------------
 
-Both revisions ship. Revision B is to be made from revision A's routed database by
+Both revisions ship. Revision B is being made from revision A's routed database by
 timing ECO, with no RTL change, so the chip sees the same outline, pins, macros, supply
 straps and clock tree in both. Only the ECO's cells differ: resized cells, Vt swaps
 within the 25% SLVT cap and added buffers, on at most 4% of the instances.
@@ -470,43 +522,71 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - the frozen RTL
      - the same, with the ECO's cells
    * - SLVT share
-     - 6.52% (clean-a1)
+     - 5.59% (clean-a2)
      - at most 25%
    * - Power at TT on the workload
-     - 109.3 mW (clean-a1)
+     - 109.45 mW (clean-a2)
      - about 113.3 mW (grid-b, estimate)
    * - State
-     - not signed off
-     - not started
+     - signed off (clean-a2, commit ac91927)
+     - ECO rounds in progress, not signed off
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the
 revision is set to ``b``.
 
+Views
+-----
+
+``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
+``b``) from the revision's final database. When sign-off's report names that very
+database, its three SPEF files are copied. Otherwise the block is extracted again. The
+views of revision A were built from the final database of run clean-a2 and carry
+sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``xbar.gds``
+     - the layout. The twelve macros are references without layout, because the kit's
+       SRAM models have none, so the chip must merge the real macros.
+   * - ``xbar.lef``
+     - the abstract, 152.712 x 212.220 um, with 1,197 signal pins, the 18 M9 straps as
+       ``VDD`` and ``VSS`` pins and one obstruction per layer from M1 to M9
+   * - ``xbar_SS.lib``, ``xbar_TT.lib``, ``xbar_FF.lib``
+     - timing models at 0.63 V 100 C, 0.7 V 25 C and 0.77 V 0 C, made in the functional
+       mode without the port drivers and loads. ``VDD`` and ``VSS`` appear in them as
+       inputs without timing, and the chip's tools should take them as supply pins.
+   * - ``xbar.v``, ``xbar_pg.v``
+     - the netlist without fill, tap and decap cells (63,760 cells and 12 macros) for
+       timing and simulation, and the netlist with supplies and every cell for LVS
+   * - ``xbar_SS.spef``, ``xbar_TT.spef``, ``xbar_FF.spef``
+     - sign-off's parasitics. The three files are the same, because the kit has one set of
+       RC rules.
+   * - ``xbar_func.sdc``, ``xbar_shift.sdc``
+     - the constraints of each mode as the timer writes them on the routed block, in ps
+
+The timing models contain 616 input and 581 output signal pins. Of these, 603 inputs have
+setup and hold arcs and 579 outputs have clock-to-output arcs. The pins without arcs are
+the clocks, the unused AXI address and protection bits, the two constant response bits and
+``scan_en``, which the functional constraints hold low. The shift mode has no timing
+model, so the chip times ``scan_en`` and the shift paths with ``xbar_shift.sdc`` on the
+netlist and SPEF. The views have not been read into a chip-level run yet, and no chip
+router has been run against the LEF.
+
 Open items
 ----------
 
-Every figure above comes from the runs named with it, and the state is the following.
-
-- Revision A is not signed off. The full run clean-a1 ended with SIGNOFF FAIL because
-  the repair stage wrote its database after an extraction that dropped the router's
-  patches. The GDS then had 19,819 DRC markers in 4 rules, 30,163 routing violations and
-  12 pieces of wire missing, none of which the router reported. Timing, slew, clocks,
-  power and drop met their limits. The flow now writes the database before that
-  extraction, which has not been run yet, and the routing, DRC and LVS rows stay pending
-  until it has.
-- The one RTL change after freeze, the session numbers of the link start exchange, has
-  been taken through global routing only (run m2-grt, 346 cells more). Pins and outline
-  do not change with it, but the layout figures in these notes are of the RTL before the
-  change.
-- The grid script now puts M7 at half pitch over the west band, which clean-a1 did not
-  have. The M9 pins are unchanged, and the drop of the new grid is an estimate (grid-b)
-  until the next full run measures it.
-- Revision B has not been started, so its timing, power and drop are estimates.
-- The Makefile does not yet build the LEF and Liberty views for the chip. Until it does,
-  the pin and strap positions here are read from the clean-a1 database.
-- Two link-protocol cases are open at the pins. A data flit in the first two cycles of
-  WAIT does not fail the port, and a partner that restarts with yet another session in
-  the two cycles before UP could leave the port UP on a session that it never answered.
-  A partner built like this block cannot do the latter. The interface document describes
-  both, and the testbench drives neither.
+- Revision B is being made by ECO rounds on the final database of clean-a2 and is not
+  signed off, so every figure of revision B above is an estimate. Revision A's database
+  timed with the revision B constraints misses setup at SS by 26.3 ps on 48 endpoints,
+  42 of them in the allocator (run rev-b-preview). Revision B's views will come from
+  ``make XBAR_REV=b views`` once its rounds are signed off.
+- STATUS can read UP for one or two cycles before the port fails in the window of the
+  start exchange. The Erriapus-XBAR interface document describes it (section Start
+  exchange), and the testbench does not check those cycles.
+- The SRAM macros have a typical Liberty model only and no layout. Paths through them at
+  SS and FF, and the power and drop above, are therefore estimates.
