@@ -31,7 +31,17 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_corner_slack "Before round $round"
 
 # Worst paths
+# The margin covers the gap between the repair's estimate of a rerouted net
+# and its extraction after detailed routing. It was 3 ps in round b1, whose
+# changes rerouted 22 short nets, and 27 to 30 ps in rounds that rerouted
+# nets of 20 to 33 loads (run eco-b, first try), so the later rounds aim
+# higher. Vt swaps keep their wires, so they aim at 10 ps in every round.
 set setup_margin 10.0
+if {$round eq "b1"} {
+    set repair_margin 10.0
+} else {
+    set repair_margin 35.0
+}
 set hold_margin 5.0
 proc setup_ends {margin} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
@@ -281,11 +291,13 @@ proc legalize {before} {
 # Sizing and buffering
 # Only for the paths that the swaps left below the margin. Buffer removal is
 # never used, because it would remove a start cell. The first round sizes up
-# and buffers. Pin swaps, clones and the downsizing of side loads rewire or
-# resize cells that the paths share with others, so they are kept for the
-# second round, on what the first left. A resize that finds no room at the
-# cell's origin is undone, and the cell is held while the repair runs again,
-# so that it looks for another move on the same path.
+# and buffers. Clones and the downsizing of side loads rewire or resize cells
+# that the paths share with others, so they are kept for the later rounds, on
+# what the first left. Pin swaps and load splitting are not used: in the first
+# try a pin swap moved a critical load of a 33-load net onto a slower pin, and
+# the rerouted net came out 30 ps slower than estimated. A resize that finds
+# no room at the cell's origin is undone, and the cell is held while the
+# repair runs again, so that it looks for another move on the same path.
 #
 # The repair stops on a net whose routed wire the global router can't read
 # back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
@@ -294,7 +306,7 @@ proc legalize {before} {
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
-    set setup_moves {-sequence sizedown,sizeup,swap,buffer,clone,split}
+    set setup_moves {-sequence sizedown,sizeup,buffer,clone -skip_pin_swap}
 }
 
 proc repair_setup_once {block margin moves} {
@@ -327,8 +339,8 @@ proc repair_setup_once {block margin moves} {
 
 set held {}
 if {$repaired} {
-    for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $setup_margin} {incr pass} {
-        repair_setup_once $block $setup_margin $setup_moves
+    for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $repair_margin} {incr pass} {
+        repair_setup_once $block $repair_margin $setup_moves
         set undone [legalize $before]
         set held [concat $held $undone]
         report_corner_slack "After sizing and buffering, pass $pass"
