@@ -850,9 +850,14 @@ router's patches from the wires that it reads. A round then does the following:
 #. Path by path, worst first, it swaps every LVT cell on a path with less than 10 ps of
    setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
    stay as routed.
-#. Where the swaps leave a path below 10 ps, timing repair sizes up cells and adds
-   buffers on it. Pin swaps, clones and buffer removal are not used, because each of them
-   rewires cells that the paths share with others.
+#. Where the swaps leave a path below its margin, timing repair sizes up cells and adds
+   buffers on it. Later rounds may also clone gates and size down side loads. Buffer
+   removal is never used, since it would remove a start cell, and neither are pin swaps
+   and load splitting (run eco-b1).
+#. The first round aims its sizing at 10 ps and later rounds at 35 ps. A rerouted net
+   is estimated from its global route, and for long nets of many loads that estimate
+   came out 27 to 30 ps better than the extraction after detailed routing (run eco-b1).
+   A Vt swap keeps its wires, so the swaps aim at 10 ps in every round.
 #. A resized cell stays at its origin if the sites that it now needs are free. Otherwise
    it goes back to its old size and is left for the next round.
 #. Hold repair runs only where hold fails at either corner, with a 5 ps margin.
