@@ -42,3 +42,7 @@ max = 2550
 [[goal]]
 figure = "period_clk_ns"
 max = 1.1764
+
+# The workload runs at revision B's period, so that power and drop are B's
+[power]
+workload = "test=workload +period_ns=1.1764"

@@ -29,5 +29,3 @@ what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are word-addressed and address bits 1:0 are ignored"
 
-[power]
-workload = "test=workload"

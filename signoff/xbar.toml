@@ -19,3 +19,6 @@ vars = { XBAR_REV = "$rev" }
 name = "shift"
 sdc = ["constraints/xbar_shift.sdc"]
 vars = { XBAR_REV = "$rev" }
+
+[power]
+workload = "test=workload"
