@@ -118,5 +118,13 @@ Fix for the next try. Rounds after b1 use no pin swaps and no load splitting, an
 their sizing at 35 ps instead of 10 ps, which covers the measured gap. The Vt swaps keep
 their wires and still aim at 10 ps. The next try starts again from b1 (eco-b2).
 
-Revision B's sign-off was run on this try's database to see the checks other than slack
-(see the README for its verdict).
+Revision B's sign-off on this try's database found the same miss as the round's own
+extraction, and two faults of the configuration::
+
+   fail setup/func/SS: -0.016354 ns (at least 0), g_port[2].u_tx.link_failed$_SDFF_PP0_/QN to u_allocator.g_input[3].g_vc[2].u_second_gate.u_icg/ENA; 7 of 19282 endpoints miss, by 0.06472 ns in all
+   fail period/clk: the workload test=workload runs clk at 1.22 ns, and the mode func signs it off at 1.1764 ns; pass the bench that period in power.workload
+   SIGNOFF FAIL xbar-b (not signed off): 25 passed; failed: power, ir, slack
+
+Frozen (11 of 11), goals (5 of 5, the instance limit among them), routing, DRC and LVS
+passed. The drop was not judged, because it takes the workload's power. The
+configuration now runs the workload at B's period (``+period_ns=1.1764``).

@@ -198,3 +198,12 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - `rev-b-preview <rev-b-preview.rst>`_
+   * - eco-b1
+     - revision B rounds b1 to b3, first try, and its sign-off (SIGNOFF FAIL: slack, and power and drop at A's period)
+     - -16.4
+     - -64.7
+     - +6.0
+     - \-
+     - 0 (router), 0 (DRC deck)
+     - \-
+     - `eco-b1 <eco-b1.rst>`_
