@@ -291,13 +291,15 @@ proc legalize {before} {
 # Sizing and buffering
 # Only for the paths that the swaps left below the margin. Buffer removal is
 # never used, because it would remove a start cell. The first round sizes up
-# and buffers. Clones and the downsizing of side loads rewire or resize cells
-# that the paths share with others, so they are kept for the later rounds, on
-# what the first left. Pin swaps and load splitting are not used: in the first
-# try a pin swap moved a critical load of a 33-load net onto a slower pin, and
-# the rerouted net came out 30 ps slower than estimated. A resize that finds
-# no room at the cell's origin is undone, and the cell is held while the
-# repair runs again, so that it looks for another move on the same path.
+# and buffers. The downsizing of side loads resizes cells that the paths share
+# with others, so it is kept for the later rounds, on what the first left.
+# Clones are not used, because a clone whose input is a net left out of the
+# repair stops it half made (ODB-0373). Pin swaps and load splitting are not
+# used either: in the first try a pin swap moved a critical load of a 33-load
+# net onto a slower pin, and the rerouted net came out 30 ps slower than
+# estimated. A resize that finds no room at the cell's origin is undone, and
+# the cell is held while the repair runs again, so that it looks for another
+# move on the same path.
 #
 # The repair stops on a net whose routed wire the global router can't read
 # back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
@@ -306,7 +308,7 @@ proc legalize {before} {
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
-    set setup_moves {-sequence sizedown,sizeup,buffer,clone -skip_pin_swap}
+    set setup_moves {-sequence sizedown,sizeup,buffer -skip_pin_swap -skip_gate_cloning}
 }
 
 proc repair_setup_once {block margin moves} {
