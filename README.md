@@ -30,7 +30,16 @@ at commit ac91927, which only removed the pending rows that the first sign-off r
 that layout asked to remove. `signoff/pending` is empty.
 
 Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
-rounds of `make XBAR_REV=b eco-b` and is not signed off yet.
+rounds of `make XBAR_REV=b eco-b` and is **not signed off**. The first try of the
+rounds ended at -16.4 ps of setup at SS after three rounds and 459 instances touched
+(run [eco-b1](runs/eco-b1.rst)), and a second try is being made.
+
+### Pending rows
+
+| Row | Figure and cause |
+|---|---|
+| `xbar-b:power` | The locked limits give `axi_clk` revision A's period (2.439 ns), and sign-off holds the workload's `axi_clk` to it. Revision B's `axi_clk` is half its core clock (2.353 ns), as the requirements state, and the bench makes both clocks from one source, so no workload meets both. This limit misstates the requirements for revision B. |
+| `xbar-b:ir` | No power figure for revision B, for the same reason. Estimate at B's power on A's grid: 1.99% VDD, 1.92% VSS (run grid-b). |
 
 ## Targets and results
 
@@ -89,7 +98,7 @@ after global routing is the flow's own estimate. All figures of revision A are f
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-- Revision B is not signed off yet.
+- Revision B is not signed off (see Status).
 
 ## Using it
 
