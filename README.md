@@ -120,8 +120,8 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit 3cc2605 with an empty HOME and 4
-threads it took 22 minutes, and every check that it runs passed (lock was not applicable in
-the clone). The bench, mutants and coverage passed, the flow
-through placement passed its checks, and `signoff --early` on the placed database ended
-with SIGNOFF PARTIAL and no failure.
+`.ci/run` calls `make ci`. In a fresh clone of commit a84cd28 with an empty HOME and 4
+threads it took 21.8 minutes while an ECO run shared the machine. The bench, mutants and
+coverage passed, the flow through placement passed its checks, and `signoff --early` on
+the placed database ended with SIGNOFF PARTIAL and no failure. `lock` is not applicable
+in a clone without the locked limits beside it.
