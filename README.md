@@ -99,6 +99,15 @@ after global routing is the flow's own estimate. All figures of revision A are f
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
 - Revision B is not signed off (see Status).
+- The revision B round script repeats about a hundred lines of the repair stage (clock
+  freezing, the lists of changed cells and nets, the detailed route with its retry). They
+  were not moved into one shared file, because that would change the inputs of revision
+  A's signed repair stage and rebuild it.
+- In revision B's rounds the detailed router starts with hundreds to thousands of
+  violations around cells swapped to SLVT, whose pins and outlines are those of their
+  LVT twins, and needs up to seven passes to clear them. Which rule it reports was not
+  found. The global router also cannot read back some routed nets as trees (RSZ-0074),
+  and the rounds leave those nets out of the repair.
 
 ## Using it
 
