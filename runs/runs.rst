@@ -207,3 +207,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - \-
      - `eco-b1 <eco-b1.rst>`_
+   * - eco-b2
+     - revision B rounds, second try, stopped in round b2 on nets without a global route tree
+     - -10.8
+     - -37.2
+     - +5.2
+     - \-
+     - 0 (router, b1)
+     - \-
+     - `eco-b2 <eco-b2.rst>`_
