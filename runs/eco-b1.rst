@@ -125,6 +125,9 @@ extraction, and two faults of the configuration::
    fail period/clk: the workload test=workload runs clk at 1.22 ns, and the mode func signs it off at 1.1764 ns; pass the bench that period in power.workload
    SIGNOFF FAIL xbar-b (not signed off): 25 passed; failed: power, ir, slack
 
-Frozen (11 of 11), goals (5 of 5, the instance limit among them), routing, DRC and LVS
-passed. The drop was not judged, because it takes the workload's power. The
+Frozen (11 of 11), goals (5 of 5, the instance limit among them), equivalence, routing,
+DRC and LVS passed. Sign-off counts 452 touched instances (8 added, 444 resized or
+swapped) and 1,243 nets whose wires changed, against the 93 that the rounds rerouted: the
+detailed router moved the rest while it cleared its first-pass violations. The own checks
+pass (scan shift through 8 chains, SLVT 6.18%, port skew 52.0 ps against 58.8 ps). The drop was not judged, because it takes the workload's power. The
 configuration now runs the workload at B's period (``+period_ns=1.1764``).

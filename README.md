@@ -30,9 +30,16 @@ at commit ac91927, which only removed the pending rows that the first sign-off r
 that layout asked to remove. `signoff/pending` is empty.
 
 Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
-rounds of `make XBAR_REV=b eco-b` and is **not signed off**. The first try of the
-rounds ended at -16.4 ps of setup at SS after three rounds and 459 instances touched
-(run [eco-b1](runs/eco-b1.rst)), and a second try is being made.
+rounds of `make XBAR_REV=b eco-b` and is **not signed off**. Its best database, from
+the first try of the rounds (run [eco-b1](runs/eco-b1.rst)), misses setup at SS by
+16.4 ps on 7 endpoints after three rounds that touched 459 instances against the limit of
+2,550. Every other check of its sign-off passed except power and drop, whose locked
+`axi_clk` period is revision A's (see the pending rows). The worst paths run from a
+transmit port's `link_failed` flop to the allocator's clock-gate enables, whose gates the
+frozen tree clocks 121 ps before the flops. A second try with a wider sizing margin
+stopped in its second round on nets whose routed wires the global router cannot read back
+as trees (run [eco-b2](runs/eco-b2.rst)). Two attempts have been made, so the miss stays
+open and a third is next.
 
 ### Pending rows
 
@@ -40,6 +47,7 @@ rounds ended at -16.4 ps of setup at SS after three rounds and 459 instances tou
 |---|---|
 | `xbar-b:power` | The locked limits give `axi_clk` revision A's period (2.439 ns), and sign-off holds the workload's `axi_clk` to it. Revision B's `axi_clk` is half its core clock (2.353 ns), as the requirements state, and the bench makes both clocks from one source, so no workload meets both. This limit misstates the requirements for revision B. |
 | `xbar-b:ir` | No power figure for revision B, for the same reason. Estimate at B's power on A's grid: 1.99% VDD, 1.92% VSS (run grid-b). |
+| `xbar-b:slack` | Setup at SS -16.4 ps on 7 endpoints (eco-b1), cause above. |
 
 ## Targets and results
 
@@ -76,6 +84,24 @@ after global routing is the flow's own estimate. All figures of revision A are f
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | |
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
+
+Revision B's best database so far (run [eco-b1](runs/eco-b1.rst), sign-off of its third
+round) against its own targets:
+
+| Target | Limit | Revision B |
+|---|---|---|
+| Period | 1,176.4 ps | 1,176.4 ps |
+| Setup slack, `func`, SS | 0 | -16.4 ps on 7 endpoints |
+| Hold slack, `func`, FF | 0 | +6.0 ps |
+| Instances touched by the rounds | at most 2,550 (4% of 63,772) | 452 by sign-off's count (8 added, 444 resized or Vt-swapped), 459 by the rounds' own lists |
+| Nets whose wires changed | | 1,243 by sign-off's count, of them 93 that the rounds rerouted and the rest moved by the detailed router |
+| Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11) |
+| Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
+| Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
+| SLVT share | at most 25% | 6.18% (own check) |
+| Own checks (scan shift, Vt, port skew) | pass | pass (port skew 52.0 ps against 58.8) |
+| Power and static IR drop | 3% per rail | not judged (see `xbar-b:power`); 1.99% estimated |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack; power and drop pending) |
 
 ## Open items
 
