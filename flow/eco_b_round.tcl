@@ -302,17 +302,20 @@ proc legalize {before} {
 # move on the same path.
 #
 # The repair stops on a net whose routed wire the global router can't read
-# back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
-# split (RSZ-3006). Such a net is kept out of the repair and the repair runs
-# again.
+# back as a tree reaching every pin (RSZ-0074). Its wire is removed and one of
+# its pins connected again, so that the incremental global router routes it
+# afresh, and the repair runs again (run eco-b2, where leaving such nets out
+# stopped the round after twenty). A net whose loads the repair fails to split
+# (RSZ-3006) is left out of it.
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
     set setup_moves {-sequence sizedown,sizeup,buffer -skip_pin_swap -skip_gate_cloning}
 }
 
+set ::unrouted_nets {}
 proc repair_setup_once {block margin moves} {
-    set unreadable {}
+    set left_out {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -322,19 +325,37 @@ proc repair_setup_once {block margin moves} {
         if {!$failed} {
             break
         }
-        if {$attempt > 20 || !([regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]
-                                || [regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text match net_name])} {
+        if {$attempt > 100} {
             error "Setup repair failed: $message"
         }
-        set net [$block findNet $net_name]
-        if {$net eq "NULL" || [$net isDoNotTouch]} {
-            error "Setup repair failed again on net $net_name"
+        if {[regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+                error "Setup repair failed again on net $net_name"
+            }
+            odb::dbWire_destroy [$net getWire]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    break
+                }
+            }
+            lappend ::unrouted_nets $net_name
+            puts "Net $net_name loses its wire and is routed again"
+        } elseif {[regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text match net_name]} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL" || [$net isDoNotTouch]} {
+                error "Setup repair failed again on net $net_name"
+            }
+            $net setDoNotTouch 1
+            lappend left_out $net
+            puts "Net $net_name is left out of the repair"
+        } else {
+            error "Setup repair failed: $message"
         }
-        $net setDoNotTouch 1
-        lappend unreadable $net
-        puts "Net $net_name is left out of the repair"
     }
-    foreach net $unreadable {
+    foreach net $left_out {
         $net setDoNotTouch 0
     }
 }
@@ -438,6 +459,11 @@ if {[dict size $touched] > $limit} {
 # swapped cell keeps its pins and wires. A rewired cell adds only the nets that
 # its changed pins left or joined.
 set reroute [dict create]
+foreach net_name $::unrouted_nets {
+    if {[$block findNet $net_name] ne "NULL"} {
+        dict set reroute $net_name 1
+    }
+}
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
     foreach {pin net_name} [pin_nets [$block findInst $name]] {
         dict set reroute $net_name 1
