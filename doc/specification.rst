@@ -850,16 +850,15 @@ router's patches from the wires that it reads. A round then does the following:
 #. Path by path, worst first, it swaps every LVT cell on a path with less than 10 ps of
    setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
    stay as routed.
-#. Where the swaps leave a path below its margin, timing repair sizes up cells and adds
-   buffers on it. Later rounds may also clone gates and size down side loads. Buffer
-   removal is never used, since it would remove a start cell, and neither are pin swaps
-   and load splitting (run eco-b1).
-#. The first round aims its sizing at 10 ps and later rounds at 35 ps. A rerouted net
-   is estimated from its global route, and for long nets of many loads that estimate
-   came out 27 to 30 ps better than the extraction after detailed routing (run eco-b1).
-   A Vt swap keeps its wires, so the swaps aim at 10 ps in every round.
+#. Where the swaps leave a path below 10 ps, timing repair sizes up cells and adds
+   buffers on it. Later rounds may also swap pins, clone gates, split loads and size
+   down side loads. Buffer removal is never used, since it would remove a start cell.
+#. A net whose routed wire the global router can't read back as a tree (RSZ-0074), or
+   whose loads the repair fails to split (RSZ-3006), is left out of the repair, which
+   then runs again.
 #. A resized cell stays at its origin if the sites that it now needs are free. Otherwise
-   it goes back to its old size and is left for the next round.
+   it goes back to its old size and is held while the repair runs again, up to four
+   passes.
 #. Hold repair runs only where hold fails at either corner, with a 5 ps margin.
 #. Every start cell is locked while new cells are placed, and the changed cells are
    written to a list.
@@ -869,6 +868,12 @@ router's patches from the wires that it reads. A round then does the following:
 
 A round that starts without a setup or hold miss changes no cell. The last round's
 database goes through the final stage and GDS like a routed database.
+
+These rounds do not close revision B yet. They end at -16.4 ps of setup at SS after 459
+touched instances (run eco-b1). The repair's estimate of a rerouted net of many loads
+came out 27 to 30 ps better than its extraction, and two other tries, a wider sizing
+margin without pin swaps and rerouting the nets that the global router can't read back,
+stopped early (runs eco-b2 and eco-b3).
 
 Model checking
 --------------

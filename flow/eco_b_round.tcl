@@ -31,17 +31,7 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_corner_slack "Before round $round"
 
 # Worst paths
-# The margin covers the gap between the repair's estimate of a rerouted net
-# and its extraction after detailed routing. It was 3 ps in round b1, whose
-# changes rerouted 22 short nets, and 27 to 30 ps in rounds that rerouted
-# nets of 20 to 33 loads (run eco-b, first try), so the later rounds aim
-# higher. Vt swaps keep their wires, so they aim at 10 ps in every round.
 set setup_margin 10.0
-if {$round eq "b1"} {
-    set repair_margin 10.0
-} else {
-    set repair_margin 35.0
-}
 set hold_margin 5.0
 proc setup_ends {margin} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
@@ -291,31 +281,24 @@ proc legalize {before} {
 # Sizing and buffering
 # Only for the paths that the swaps left below the margin. Buffer removal is
 # never used, because it would remove a start cell. The first round sizes up
-# and buffers. The downsizing of side loads resizes cells that the paths share
-# with others, so it is kept for the later rounds, on what the first left.
-# Clones are not used, because a clone whose input is a net left out of the
-# repair stops it half made (ODB-0373). Pin swaps and load splitting are not
-# used either: in the first try a pin swap moved a critical load of a 33-load
-# net onto a slower pin, and the rerouted net came out 30 ps slower than
-# estimated. A resize that finds no room at the cell's origin is undone, and
-# the cell is held while the repair runs again, so that it looks for another
-# move on the same path.
+# and buffers. Pin swaps, clones and the downsizing of side loads rewire or
+# resize cells that the paths share with others, so they are kept for the
+# second round, on what the first left. A resize that finds no room at the
+# cell's origin is undone, and the cell is held while the repair runs again,
+# so that it looks for another move on the same path.
 #
 # The repair stops on a net whose routed wire the global router can't read
-# back as a tree reaching every pin (RSZ-0074). Its wire is removed and one of
-# its pins connected again, so that the incremental global router routes it
-# afresh, and the repair runs again (run eco-b2, where leaving such nets out
-# stopped the round after twenty). A net whose loads the repair fails to split
-# (RSZ-3006) is left out of it.
+# back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
+# split (RSZ-3006). Such a net is kept out of the repair and the repair runs
+# again.
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
-    set setup_moves {-sequence sizedown,sizeup,buffer -skip_pin_swap -skip_gate_cloning}
+    set setup_moves {-sequence sizedown,sizeup,swap,buffer,clone,split}
 }
 
-set ::unrouted_nets {}
 proc repair_setup_once {block margin moves} {
-    set left_out {}
+    set unreadable {}
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -325,45 +308,27 @@ proc repair_setup_once {block margin moves} {
         if {!$failed} {
             break
         }
-        if {$attempt > 100} {
+        if {$attempt > 20 || !([regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]
+                                || [regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text match net_name])} {
             error "Setup repair failed: $message"
         }
-        if {[regexp {RSZ-0074\].* and net '([^']+)'} $text match net_name]} {
-            set net [$block findNet $net_name]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
-                error "Setup repair failed again on net $net_name"
-            }
-            odb::dbWire_destroy [$net getWire]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} {
-                    $iterm disconnect
-                    $iterm connect $net
-                    break
-                }
-            }
-            lappend ::unrouted_nets $net_name
-            puts "Net $net_name loses its wire and is routed again"
-        } elseif {[regexp {RSZ-3006\] Failed to insert buffer before loads for net (\S+)} $text match net_name]} {
-            set net [$block findNet $net_name]
-            if {$net eq "NULL" || [$net isDoNotTouch]} {
-                error "Setup repair failed again on net $net_name"
-            }
-            $net setDoNotTouch 1
-            lappend left_out $net
-            puts "Net $net_name is left out of the repair"
-        } else {
-            error "Setup repair failed: $message"
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net isDoNotTouch]} {
+            error "Setup repair failed again on net $net_name"
         }
+        $net setDoNotTouch 1
+        lappend unreadable $net
+        puts "Net $net_name is left out of the repair"
     }
-    foreach net $left_out {
+    foreach net $unreadable {
         $net setDoNotTouch 0
     }
 }
 
 set held {}
 if {$repaired} {
-    for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $repair_margin} {incr pass} {
-        repair_setup_once $block $repair_margin $setup_moves
+    for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $setup_margin} {incr pass} {
+        repair_setup_once $block $setup_margin $setup_moves
         set undone [legalize $before]
         set held [concat $held $undone]
         report_corner_slack "After sizing and buffering, pass $pass"
@@ -459,11 +424,6 @@ if {[dict size $touched] > $limit} {
 # swapped cell keeps its pins and wires. A rewired cell adds only the nets that
 # its changed pins left or joined.
 set reroute [dict create]
-foreach net_name $::unrouted_nets {
-    if {[$block findNet $net_name] ne "NULL"} {
-        dict set reroute $net_name 1
-    }
-}
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
     foreach {pin net_name} [pin_nets [$block findInst $name]] {
         dict set reroute $net_name 1

@@ -29,6 +29,6 @@ for every net that it changes, so the wider the margin, the more of these nets s
 
 Next. Remove the wire of such a net, so that the incremental global router routes it
 afresh, instead of leaving the net out. The net is then routed again in detailed routing,
-which it would be anyway once a cell on it changes. This was not tried in a round yet.
+which it would be anyway once a cell on it changes. That was the third try (eco-b3).
 
 Not run: rounds b2 and b3 to the end, the final stage, the GDS and sign-off for this try.

@@ -216,3 +216,12 @@ means that the stage did not produce the figure.
      - 0 (router, b1)
      - \-
      - `eco-b2 <eco-b2.rst>`_
+   * - eco-b3
+     - revision B rounds, third try, stopped in round b1 on a net left without a wire
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `eco-b3 <eco-b3.rst>`_

@@ -38,8 +38,10 @@ the first try of the rounds (run [eco-b1](runs/eco-b1.rst)), misses setup at SS 
 transmit port's `link_failed` flop to the allocator's clock-gate enables, whose gates the
 frozen tree clocks 121 ps before the flops. A second try with a wider sizing margin
 stopped in its second round on nets whose routed wires the global router cannot read back
-as trees (run [eco-b2](runs/eco-b2.rst)). Two attempts have been made, so the miss stays
-open and a third is next.
+as trees (run [eco-b2](runs/eco-b2.rst)), and a third, which rerouted those nets, stopped
+in its first round (run [eco-b3](runs/eco-b3.rst)). The round script is that of the first
+try, so `make XBAR_REV=b eco-b` rebuilds the best database. The miss stays in
+`signoff/pending` with its figure and cause.
 
 ### Pending rows
 
