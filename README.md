@@ -27,7 +27,7 @@ commit 63c0ff7. The repair stage on the routed database was then reworked (eco-3
 eco-4) and run again in the same checkout at commit 71cfb60, with every earlier stage
 kept because the content of its inputs had not changed. The sign-off run that passed is
 at commit ac91927, which only removed the pending rows that the first sign-off run of
-that layout asked to remove. `signoff/pending` is empty.
+that layout asked to remove. `signoff/pending` has no row for revision A.
 
 Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
 rounds of `make XBAR_REV=b eco-b` and is **not signed off**. Its best database, from
