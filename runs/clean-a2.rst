@@ -54,7 +54,9 @@ clean-a1's layout misses::
 Routing and DRC failed the same way. With the rows removed (commit ac91927), the run on
 the same database passed::
 
-   PASS  routing, drc, lvs, slack, electrical, clocks, ir, ... 
+   PASS  lvs          7 of 7 items passed, 264 s
+   PASS  routing      6 of 6 items passed, 889 s
+   PASS  drc          3 of 3 items passed, 1027 s
    SIGNOFF PASS xbar-a: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is not applicable in the clone, which has no locked copy beside it. In the
