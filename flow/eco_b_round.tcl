@@ -31,7 +31,10 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 report_corner_slack "Before round $round"
 
 # Worst paths
-set setup_margin 10.0
+# Repair aims 20 ps above zero, because its estimate of the nets that it
+# changes was up to 30 ps better than their extraction after routing (run
+# eco-b1).
+set setup_margin 20.0
 set hold_margin 5.0
 proc setup_ends {margin} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
@@ -212,6 +215,101 @@ puts [format "Vt swaps: %d, SLVT now %.2f%% of %d standard cells" $swaps \
           [expr {100.0 * $slvt_cells / $standard_cells}] $standard_cells]
 report_corner_slack "After the Vt swaps"
 
+# Long wires on the worst paths
+# Placement left some of the allocator's fanout buffers far from part of their
+# loads. In run eco-b1, one 32-load net took 50 ps to reach a load 48 um away,
+# on 28 of the 35 worst paths. Such far loads get a buffer of their own at
+# their centre, so that the long wire carries one input instead of a cluster.
+# Wire delays come from the extracted parasitics, which repair's own estimate
+# underrates on these nets.
+set long_wire 20.0
+set cluster_radius 15.0
+proc pin_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc stage_arrival {pin} {
+    return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+set long_wire_buffers 0
+set split_nets [dict create]
+set far_nets {}
+set ends {}
+foreach end [setup_ends $setup_margin] {
+    lappend ends [get_full_name [get_property $end endpoint]]
+}
+foreach end_name $ends {
+    set path [find_timing_paths -path_delay max -corner slow -to [get_pins $end_name]]
+    set pins [lreverse [[$path path] pins]]
+    set driver ""
+    set stages {}
+    foreach pin $pins {
+        set leaf [expr {[string first / [get_full_name $pin]] > 0}]
+        if {$driver ne "" && ![$pin is_driver] && $leaf} {
+            set delay [expr {[stage_arrival $pin] - [stage_arrival $driver]}]
+            if {$delay > $long_wire} {
+                lappend stages [get_full_name $driver] [get_full_name $pin] $delay
+            }
+        }
+        set driver [expr {[$pin is_driver] && $leaf ? $pin : ""}]
+    }
+    foreach {driver_name load_name delay} $stages {
+        set driver_iterm [sta::sta_to_db_pin [get_pins $driver_name]]
+        set net [$driver_iterm getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [dict exists $split_nets [$net getName]]
+            || [dict exists $clock_nets [$net getName]]} {
+            continue
+        }
+        set far [pin_xy [sta::sta_to_db_pin [get_pins $load_name]]]
+        set near [pin_xy $driver_iterm]
+        set cluster {}
+        set x 0.0
+        set y 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set xy [pin_xy $iterm]
+            if {[distance $xy $far] < $cluster_radius && [distance $xy $near] > $cluster_radius} {
+                lappend cluster [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                set x [expr {$x + [lindex $xy 0]}]
+                set y [expr {$y + [lindex $xy 1]}]
+            }
+        }
+        set count [llength $cluster]
+        if {$count < 2} {
+            continue
+        }
+        set name "eco_${round}_far_${long_wire_buffers}"
+        insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -load_pins [get_pins $cluster] \
+            -location [list [expr {$x / $count}] [expr {$y / $count}]] -buffer_name $name -net_name ${name}_net
+        dict set split_nets [$net getName] 1
+        incr long_wire_buffers
+        set buffer [[[sta::sta_to_db_pin [get_pins [lindex $cluster 0]]] getNet] getFirstOutput]
+        lappend far_nets [[$buffer getNet] getName]
+        puts [format "Net %s: %.1f ps of wire to %s, %d far loads moved behind %s" \
+                  [$net getName] $delay $load_name $count [[$buffer getInst] getName]]
+    }
+}
+puts "Long-wire buffers: $long_wire_buffers"
+
+# Parasitics of changed nets
+# With no source set, repair keeps the extracted parasitics of a net that it
+# changes, which no longer fit its pins. Changed nets are estimated from
+# placement instead, with the signal wire resistance raised by half, which
+# matched extraction on average over the 200 worst endpoints of run eco-b1.
+# Every other net keeps its extracted parasitics.
+set_wire_rc -signal -resistance 4.85e-2 -capacitance 1.73e-1
+est::set_parasitics_src placement
+foreach net_name [concat [dict keys $split_nets] $far_nets] {
+    est::estimate_parasitic_net [get_nets $net_name]
+}
+report_corner_slack "After the long-wire buffers"
+
 # Legalization
 # Every start cell keeps its place, as [frozen] placement in the sign-off
 # configuration demands. A cell that grew stays at its origin if the sites it
@@ -281,9 +379,10 @@ proc legalize {before} {
 # Sizing and buffering
 # Only for the paths that the swaps left below the margin. Buffer removal is
 # never used, because it would remove a start cell. The first round sizes up
-# and buffers. Pin swaps, clones and the downsizing of side loads rewire or
-# resize cells that the paths share with others, so they are kept for the
-# second round, on what the first left. A resize that finds no room at the
+# and buffers. Clones and the downsizing of side loads rewire or resize cells
+# that the paths share with others, so they are kept for the later rounds, on
+# what the first left. Pin swaps are not used, since one moved a critical load
+# to a slower pin in run eco-b1. A resize that finds no room at the
 # cell's origin is undone, and the cell is held while the repair runs again,
 # so that it looks for another move on the same path.
 #
@@ -294,7 +393,7 @@ proc legalize {before} {
 if {$round eq "b1"} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
-    set setup_moves {-sequence sizedown,sizeup,swap,buffer,clone,split}
+    set setup_moves {-sequence sizedown,sizeup,buffer,clone,split -skip_pin_swap}
 }
 
 proc repair_setup_once {block margin moves} {
@@ -328,7 +427,15 @@ proc repair_setup_once {block margin moves} {
 set held {}
 if {$repaired} {
     for {set pass 1} {$pass <= 4 && [worst_slack -corner slow -max] < $setup_margin} {incr pass} {
-        repair_setup_once $block $setup_margin $setup_moves
+        # Legalization changes nets that repair then finds unestimated (EST-0104).
+        # A later pass that stops so leaves the round with what the earlier gave.
+        if {[catch {repair_setup_once $block $setup_margin $setup_moves} message]} {
+            if {$pass == 1 || ![string match *EST-0104* $message]} {
+                error $message
+            }
+            puts "Setup repair pass $pass stopped: $message"
+            break
+        }
         set undone [legalize $before]
         set held [concat $held $undone]
         report_corner_slack "After sizing and buffering, pass $pass"
