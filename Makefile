@@ -125,8 +125,8 @@ eco-b1: eco-b-start
 eco-b2: eco-b1
 	$(call stage,eco_b2,$(ECO_B2),$(ECO_B_INPUTS),eco_b1,$(RESULTS)/6_eco_b2.odb)
 
-# A round that starts with no miss changes nothing, so the third costs only
-# its load and extraction when the second has closed.
+# A round that starts with no miss and no path near a long wire changes
+# nothing, so the third then costs only its load and extraction.
 eco-b3: eco-b2
 	$(call stage,eco_b3,$(ECO_B3),$(ECO_B_INPUTS),eco_b2,$(RESULTS)/6_eco_b3.odb)
 

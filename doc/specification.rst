@@ -875,14 +875,16 @@ router's patches from the wires that it reads. A round then does the following:
 #. Fill cells are placed again, and the database and SDC are written before the round's
    own extraction, which reports the timing after the round and serves the next round.
 
-A round that starts without a setup or hold miss changes no cell. The last round's
-database goes through the final stage and GDS like a routed database.
+A round changes no cell if it starts with no setup or hold miss and no path below
+20 ps that crosses a long wire. The last round's database goes through the final stage
+and GDS like a routed database.
 
-These rounds do not close revision B yet. They end at -16.4 ps of setup at SS after 459
-touched instances (run eco-b1). The repair's estimate of a rerouted net of many loads
-came out 27 to 30 ps better than its extraction, and two other tries, a wider sizing
-margin without pin swaps and rerouting the nets that the global router can't read back,
-stopped early (runs eco-b2 and eco-b3).
+With these rounds revision B meets setup at SS by 20.5 ps and hold at FF by 5.1 ps after
+touching 662 instances (run eco-b4). Power and drop are not judged, because the locked
+limits give ``axi_clk`` revision A's period. Three earlier tries without the long-wire
+buffers and the placement estimate ended at -16.4 ps or stopped early (runs eco-b1 to
+eco-b3). Their repair had kept the extracted parasitics of the nets it changed, so its
+estimate came out 25 to 30 ps better than each round's extraction.
 
 Model checking
 --------------

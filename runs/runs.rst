@@ -225,3 +225,21 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - `eco-b3 <eco-b3.rst>`_
+   * - clean-a3
+     - make signoff from a clean checkout, stopped by mistake in detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `clean-a3 <clean-a3.rst>`_
+   * - eco-b4
+     - revision B rounds b1 to b3, fourth try, and its sign-off at 850 MHz (SIGNOFF OPEN: power and drop at A's period)
+     - +20.5
+     - 0
+     - +5.1
+     - \-
+     - 0 (router), 0 (DRC deck)
+     - \-
+     - `eco-b4 <eco-b4.rst>`_

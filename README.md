@@ -30,18 +30,21 @@ at commit ac91927, which only removed the pending rows that the first sign-off r
 that layout asked to remove. `signoff/pending` has no row for revision A.
 
 Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
-rounds of `make XBAR_REV=b eco-b` and is **not signed off**. Its best database, from
-the first try of the rounds (run [eco-b1](runs/eco-b1.rst)), misses setup at SS by
-16.4 ps on 7 endpoints after three rounds that touched 459 instances against the limit of
-2,550. Every other check of its sign-off passed except power and drop, whose locked
-`axi_clk` period is revision A's (see the pending rows). The worst paths run from a
-transmit port's `link_failed` flop to the allocator's clock-gate enables, whose gates the
-frozen tree clocks 121 ps before the flops. A second try with a wider sizing margin
-stopped in its second round on nets whose routed wires the global router cannot read back
-as trees (run [eco-b2](runs/eco-b2.rst)), and a third, which rerouted those nets, stopped
-in its first round (run [eco-b3](runs/eco-b3.rst)). The round script is that of the first
-try, so `make XBAR_REV=b eco-b` rebuilds the best database. The miss stays in
-`signoff/pending` with its figure and cause.
+rounds of `make XBAR_REV=b eco-b`. Its sign-off gave **SIGNOFF OPEN**, so it is **not
+signed off**: every check passed (26) except power and static drop, which stay open under
+their pending rows because the locked limits give `axi_clk` revision A's period (see
+below). Setup at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that
+touched 662 instances against the limit of 2,550 (run [eco-b4](runs/eco-b4.rst), the
+fourth try). Each round gives the far loads of the allocator's long fanout nets a buffer
+of their own, estimates the nets that it changes from placement, and sizes with a
+20 ps aim. The first three tries ended at -16.4 ps or stopped early (runs
+[eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
+
+Revision B's rounds ran in a checkout of their own, from a copy of clean-a2's final
+database of revision A. One `make signoff` from a clean checkout that rebuilds A and
+then makes and signs off B has not been run to its end: this session's clean run
+(clean-a3) reproduced clean-a2's placed and clock-tree databases bit for bit and was
+stopped by mistake during detailed routing.
 
 ### Pending rows
 
@@ -49,7 +52,6 @@ try, so `make XBAR_REV=b eco-b` rebuilds the best database. The miss stays in
 |---|---|
 | `xbar-b:power` | The locked limits give `axi_clk` revision A's period (2.439 ns), and sign-off holds the workload's `axi_clk` to it. Revision B's `axi_clk` is half its core clock (2.353 ns), as the requirements state, and the bench makes both clocks from one source, so no workload meets both. This limit misstates the requirements for revision B. |
 | `xbar-b:ir` | No power figure for revision B, for the same reason. Estimate at B's power on A's grid: 1.99% VDD, 1.92% VSS (run grid-b). |
-| `xbar-b:slack` | Setup at SS -16.4 ps on 7 endpoints (eco-b1), cause above. |
 
 ## Targets and results
 
@@ -87,23 +89,26 @@ after global routing is the flow's own estimate. All figures of revision A are f
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B's best database so far (run [eco-b1](runs/eco-b1.rst), sign-off of its third
-round) against its own targets:
+Revision B (run [eco-b4](runs/eco-b4.rst), sign-off of its third round) against its
+own targets:
 
 | Target | Limit | Revision B |
 |---|---|---|
 | Period | 1,176.4 ps | 1,176.4 ps |
-| Setup slack, `func`, SS | 0 | -16.4 ps on 7 endpoints |
-| Hold slack, `func`, FF | 0 | +6.0 ps |
-| Instances touched by the rounds | at most 2,550 (4% of 63,772) | 452 by sign-off's count (8 added, 444 resized or Vt-swapped), 459 by the rounds' own lists |
-| Nets whose wires changed | | 1,243 by sign-off's count, of them 93 that the rounds rerouted and the rest moved by the detailed router |
+| Setup slack, `func` | 0 | +20.5 ps at SS, +314.6 at TT, +439.4 at FF |
+| Hold slack, `func` | 0 | +26.8 ps at SS, +16.2 at TT, +5.1 at FF |
+| Setup slack, `shift` | 0 | +5.43 ns at SS, hold as in `func` |
+| Instances touched by the rounds | at most 2,550 (4% of 63,772) | 662 by sign-off's count (77 added, 585 resized or Vt-swapped), 670 by the rounds' own lists (490, 166 and 36 a round) |
+| Nets whose wires changed | | 1,771 by sign-off's count, of them 267 that the rounds rerouted and the rest moved by the detailed router |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11) |
 | Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
-| SLVT share | at most 25% | 6.18% (own check) |
-| Own checks (scan shift, Vt, port skew) | pass | pass (port skew 52.0 ps against 58.8) |
-| Power and static IR drop | 3% per rail | not judged (see `xbar-b:power`); 1.99% estimated |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (slack; power and drop pending) |
+| Clock-pin slew at TT | at most 60 ps | 32.3 ps |
+| Port-register skew | 5% of the period | 52.5 ps at SS against 58.8 (own check 52.6) |
+| SLVT share | at most 25% | 6.42% of 63,837 cells (own check) |
+| Own checks (scan shift, Vt, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
+| Power and static IR drop | 3% per rail | not judged (see `xbar-b:power`); 1.99% VDD estimated at B's power (run grid-b) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power and drop pending) |
 
 ## Open items
 
@@ -126,7 +131,13 @@ round) against its own targets:
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-- Revision B is not signed off (see Status).
+- Revision B is not signed off: sign-off ends at SIGNOFF OPEN on power and drop, whose
+  locked `axi_clk` period is revision A's (see Status).
+- One `make signoff` from a clean checkout, giving both revisions' verdicts, has not
+  been run to its end.
+- Revision B's repair estimate is still optimistic: round b1 of eco-b4 estimated
+  +23.3 ps and its extraction gave -1.6 ps. In round b2 the repair swapped cells on a
+  path back from SLVT to LVT and that path failed by 6.3 ps, which round b3 mended.
 - The revision B round script repeats about a hundred lines of the repair stage (clock
   freezing, the lists of changed cells and nets, the detailed route with its retry). They
   were not moved into one shared file, because that would change the inputs of revision
@@ -134,8 +145,8 @@ round) against its own targets:
 - In revision B's rounds the detailed router starts with hundreds to thousands of
   violations around cells swapped to SLVT, whose pins and outlines are those of their
   LVT twins, and needs up to seven passes to clear them. Which rule it reports was not
-  found. The global router also cannot read back some routed nets as trees (RSZ-0074),
-  and the rounds leave those nets out of the repair.
+  found. The global router also cannot read back some routed nets as trees (RSZ-0074).
+  The rounds leave such nets out of the repair, and eco-b4 met none.
 
 ## Using it
 
@@ -157,8 +168,8 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit a84cd28 with an empty HOME and 4
-threads it took 21.8 minutes while an ECO run shared the machine. The bench, mutants and
-coverage passed, the flow through placement passed its checks, and `signoff --early` on
-the placed database ended with SIGNOFF PARTIAL and no failure. `lock` is not applicable
-in a clone without the locked limits beside it.
+`.ci/run` calls `make ci`. In a fresh clone of commit a0e886d with an empty HOME and 4
+threads it took 21.0 minutes while revision B's sign-off shared the machine. The bench,
+mutants and coverage passed, the flow through placement passed its checks, and
+`signoff --early` on the placed database ended with SIGNOFF PARTIAL and no failure.
+`lock` is not applicable in a clone without the locked limits beside it.
