@@ -11,7 +11,9 @@ These notes give what the chip needs to place, power, clock and constrain the bl
 Figures name the run they come from. Revision A is signed off, with SIGNOFF PASS from
 run clean-a2 at commit ac91927. Positions and strap shapes were read from its final
 database, which is also where the hand-off views of revision A come from (see
-`Views`_). Revision B is still being made (see `Open items`_).
+`Views`_). Revision B is made from that database by timing ECO (run eco-b4). It meets
+every sign-off check except power and static drop, which were not judged (see
+`Open items`_).
 
 Outline and layers
 ------------------
@@ -503,8 +505,8 @@ functional mode and scan shift only. Capture has no mode of its own.
 Revisions A and B
 -----------------
 
-Both revisions ship. Revision B is being made from revision A's routed database by
-timing ECO, with no RTL change, so the chip sees the same outline, pins, macros, supply
+Both revisions ship. Revision B is made from revision A's routed database by timing
+ECO, with no RTL change, so the chip sees the same outline, pins, macros, supply
 straps and clock tree in both. Only the ECO's cells differ: resized cells, Vt swaps
 within the 25% SLVT cap and added buffers, on at most 4% of the instances.
 
@@ -520,16 +522,22 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - 1,176.4 ps
    * - Netlist
      - the frozen RTL
-     - the same, with the ECO's cells
+     - the same, with 77 added buffers and 585 cells resized or swapped to SLVT (eco-b4)
    * - SLVT share
      - 5.59% (clean-a2)
-     - at most 25%
+     - 6.42% (eco-b4)
+   * - Worst setup at SS, hold at FF
+     - +16.8 ps, +7.2 ps (clean-a2)
+     - +20.5 ps, +5.1 ps (eco-b4)
+   * - Port-register skew at SS
+     - 51.9 ps (clean-a2)
+     - 52.5 ps (eco-b4)
    * - Power at TT on the workload
      - 109.45 mW (clean-a2)
      - about 113.3 mW (grid-b, estimate)
    * - State
      - signed off (clean-a2, commit ac91927)
-     - ECO rounds in progress, not signed off
+     - SIGNOFF OPEN (eco-b4): power and drop not judged, every other check passed
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the
@@ -542,7 +550,9 @@ Views
 ``b``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
 views of revision A were built from the final database of run clean-a2 and carry
-sign-off's parasitics.
+sign-off's parasitics. Those of revision B were built the same way from the final database
+of run eco-b4. Its netlist has 63,837 cells and the 12 macros, and its LEF and pins are
+those of revision A.
 
 .. list-table::
    :header-rows: 1
@@ -580,11 +590,12 @@ router has been run against the LEF.
 Open items
 ----------
 
-- Revision B is being made by ECO rounds on the final database of clean-a2 and is not
-  signed off, so every figure of revision B above is an estimate. Revision A's database
-  timed with the revision B constraints misses setup at SS by 26.3 ps on 48 endpoints,
-  42 of them in the allocator (run rev-b-preview). Revision B's views will come from
-  ``make XBAR_REV=b views`` once its rounds are signed off.
+- Revision B is not signed off. Sign-off judges neither its power nor its drop,
+  because the locked limits give ``axi_clk`` revision A's period (2,439 ps) and the
+  testbench makes ``axi_clk`` at half the core clock, 2,352.8 ps for revision B. Its
+  power and drop above are therefore estimates. Revision B's views come from
+  ``make XBAR_REV=b views`` on the final database of eco-b4. They have been built but
+  not read by any chip tool.
 - STATUS can read UP for one or two cycles before the port fails in the window of the
   start exchange. The Erriapus-XBAR interface document describes it (section Start
   exchange), and the testbench does not check those cycles.
