@@ -41,10 +41,10 @@ of their own, estimates the nets that it changes from placement, and sizes with 
 [eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
 
 Revision B's rounds ran in a checkout of their own, from a copy of clean-a2's final
-database of revision A. One `make signoff` from a clean checkout that rebuilds A and
-then makes and signs off B has not been run to its end: this session's clean run
-(clean-a3) reproduced clean-a2's placed and clock-tree databases bit for bit and was
-stopped by mistake during detailed routing.
+database of revision A (the same SHA-1 as clean-a2's). One `make signoff` from a clean
+checkout that rebuilds A and then makes and signs off B has not been run to its end. The
+clean run clean-a3 reproduced clean-a2's placed and clock-tree databases bit for bit and
+was stopped by mistake during detailed routing.
 
 ### Pending rows
 
