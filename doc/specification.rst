@@ -847,8 +847,8 @@ router's patches from the wires that it reads. A round then does the following:
    corner, and reports the worst paths.
 #. It marks the clock nets and every cell on them as fixed, removes the fill cells and
    starts incremental global routing.
-#. Path by path, worst first, it swaps every LVT cell on a path with less than 20 ps of
-   setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
+#. If setup fails, it swaps path by path, worst first, every LVT cell on a path with
+   less than 20 ps of setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
    stay as routed.
 #. On each path still below 20 ps, a net of several loads whose extracted wire takes more
    than 20 ps to reach a load on the path gets a buffer (BUFx6f, SLVT) for its far loads:
@@ -858,8 +858,8 @@ router's patches from the wires that it reads. A round then does the following:
    placement with the signal wire resistance raised by half. Without a parasitics source,
    repair keeps a changed net's extracted parasitics, which no longer fit its pins. Every
    other net keeps its extracted parasitics.
-#. Where the paths are still below 20 ps, timing repair sizes up cells and adds buffers
-   on them. Later rounds may also clone gates, split loads and size down side loads. Pin
+#. If setup failed at the start, timing repair then sizes up cells and adds buffers on
+   the paths still below 20 ps. Later rounds may also clone gates, split loads and size down side loads. Pin
    swaps are not used, since one moved a critical load to a slower pin in run eco-b1.
    Buffer removal is never used, since it would remove a start cell.
 #. A net whose routed wire the global router can't read back as a tree (RSZ-0074), or
