@@ -181,6 +181,22 @@ Own checks on the same database all passed, and each rejected its damaged input:
    vt_mix: PASS SLVT 6.42% of 63837 cells (4100 SLVT), limit 25%
    port_skew: PASS 1141 port registers, worst skew clk slow -52.6 ps against 58.8 ps
 
+Repeat
+------
+
+``make XBAR_REV=b eco-b NUM_CORES=8`` ran again in a fresh clone of commit 868d9ae, from
+the same start database and extraction. Rounds b1, b2 and b3 took 23.1, 23.0 and
+19.1 minutes, and every round's database and the final database were identical to this
+run's::
+
+   f616a1b6ad309fd10de4e83f3fa3490bff7ff0cf  6_eco_b1.odb
+   f942eb2ecd8c0b4d2215fcbd15e2cf5692751050  6_eco_b2.odb
+   2c20f1a7347222ab415b9551a36ad2686333349d  6_eco_b3.odb, 6_final.odb
+
+The two GDS files have the same size and differ only in the dates of their library and
+structure headers (1 BGNLIB and 174 BGNSTR records). Sign-off was not run again on the
+repeat.
+
 Not run here: a single ``make signoff`` from a clean checkout that rebuilds revision A
 and then makes revision B. The start database is clean-a2's. The clean run clean-a3
 reproduced clean-a2's placed and clock-tree databases bit for bit, and was stopped by

@@ -44,7 +44,8 @@ Revision B's rounds ran in a checkout of their own, from a copy of clean-a2's fi
 database of revision A (the same SHA-1 as clean-a2's). One `make signoff` from a clean
 checkout that rebuilds A and then makes and signs off B has not been run to its end. The
 clean run clean-a3 reproduced clean-a2's placed and clock-tree databases bit for bit and
-was stopped by mistake during detailed routing.
+was stopped by mistake during detailed routing. A second run of `make XBAR_REV=b eco-b`
+in a fresh clone gave the same round and final databases bit for bit (eco-b4, Repeat).
 
 ### Pending rows
 
