@@ -11,8 +11,8 @@ identical to those of clean-a2::
 
 Global routing passed, and detailed routing was in its fourth guides-tiles pass, after
 about 90 minutes, when the run was stopped by mistake: a script meant to stop it at the
-start of revision B matched the command line of ``make signoff`` itself. The time left
-in the session was too short to start it again, so revision B's rounds (eco-b4) ran on a
+start of revision B matched the command line of ``make signoff`` itself. There was not
+enough time left to start it again, so revision B's rounds (eco-b4) ran on a
 copy of clean-a2's final database instead.
 
 Not run: detailed routing to its end, the repair stage, final stage, GDS and both
