@@ -51,8 +51,8 @@ in a fresh clone gave the same round and final databases bit for bit (eco-b4, Re
 
 | Row | Figure and cause |
 |---|---|
-| `xbar-b:power` | The locked limits give `axi_clk` revision A's period (2.439 ns), and sign-off holds the workload's `axi_clk` to it. Revision B's `axi_clk` is half its core clock (2.353 ns), as the requirements state, and the bench makes both clocks from one source, so no workload meets both. This limit misstates the requirements for revision B. |
-| `xbar-b:ir` | No power figure for revision B, for the same reason. Estimate at B's power on A's grid: 1.99% VDD, 1.92% VSS (run grid-b). |
+| `xbar-b:power` | `tool:` sign-off holds the workload's `axi_clk` to 2.439 ns, the locked limits' figure for revision A, although the `func` SDC of revision B gives `axi_clk` 2.3528 ns (half of 1.1764 ns, as the requirements state, and sign-off's own figure `period_axi_clk_ns`). Its power rule lets clocks other than the first be slower than the SDC's, never faster, and in the same check it holds `clk` to the SDC's 1.1764 ns. The bench makes both clocks from one source. The check still gives 111.7 mW at revision B's period (eco-b4). |
+| `xbar-b:ir` | `tool:` no power figure, for the same reason. The own check `make XBAR_REV=b check-ir` stands in, with sign-off's instance powers of the workload: 1.98% VDD, 1.92% VSS at 111.7 mW (eco-b4). On revision A it gives 1.94% and 1.88%, where sign-off measured 1.95% and 1.88% (clean-a2). |
 
 ## Targets and results
 
@@ -107,8 +107,8 @@ own targets:
 | Clock-pin slew at TT | at most 60 ps | 32.3 ps |
 | Port-register skew | 5% of the period | 52.5 ps at SS against 58.8 (own check 52.6) |
 | SLVT share | at most 25% | 6.42% of 63,837 cells (own check) |
-| Own checks (scan shift, Vt, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
-| Power and static IR drop | 3% per rail | not judged (see `xbar-b:power`); 1.99% VDD estimated at B's power (run grid-b) |
+| Own checks (scan shift, Vt, port skew, IR drop) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
+| Power and static IR drop | 3% per rail | not judged by sign-off (see `xbar-b:power`); 111.7 mW, and 1.98% VDD, 1.92% VSS by the own check |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power and drop pending) |
 
 ## Open items
@@ -165,6 +165,7 @@ runs the Murphi models.
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization and port-register skew, each also on a damaged input that it must reject |
+| `make XBAR_REV=b check-ir check-ir-bad` | static IR drop of revision B's final database at sign-off's instance powers of the workload, and the same with every instance at twice its power, which it must reject (standing in for sign-off's drop check, see `xbar-b:ir`) |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
