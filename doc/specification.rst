@@ -668,6 +668,13 @@ built left 0.14 point, so M7 is now at half pitch over the west band, which the 
 already had. The M5 straps stay at 5.4 um, because the M7 change alone leaves about one
 point and costs fewer signal tracks.
 
+Sign-off measures the drop of revision A. For revision B it does not (see the README's
+pending rows), and ``make XBAR_REV=b check-ir`` solves it instead on B's final database,
+with sign-off's instance powers of the workload at B's period, the specification's macro
+powers added, and the M9 pins as sources. It gave 1.98% on VDD and 1.92% on VSS at
+111.7 mW (eco-b4). On revision A the same check gives 1.94% and 1.88%, against sign-off's
+1.95% and 1.88%.
+
 Timing budget
 -------------
 

@@ -171,9 +171,29 @@ markers, 32,268 in the 18 rules that stock blocks break too), LVS, equivalence a
 frozen items passed. Port-register skew was 52.5 ps against 58.8, clock-pin slew
 32.3 ps.
 
-Power and static drop stay open under their pending rows: the locked limits give
-``axi_clk`` revision A's period, and no workload can run it there while its core clock
-runs at revision B's.
+Power and static drop stay open under their pending rows. Sign-off holds the workload's
+``axi_clk`` to the locked 2.439 ns, although its own figure for the mode's ``axi_clk`` is
+2.3528 ns, and no workload can run ``axi_clk`` there while its core clock runs at
+revision B's::
+
+   FAIL  period/axi_clk  the workload test=workload +period_ns=1.1764 runs axi_clk at
+         2.352 ns, and the mode func signs it off at 2.439 ns
+   PASS  total           111.7 mW on the run test=workload +period_ns=1.1764, mode func,
+         corner TT
+
+The rows were first written as a limit that misstates the requirements. We now list them
+as a fault of the command, because the same check holds ``clk`` to the SDC's period and
+its rule lets only slower clocks through. The own drop check, added later (commit
+e07e704), ran on this run's final database with sign-off's instance powers::
+
+   power: 159824 instances, 111.7 mW, 95.6 mW of it in macros
+   VDD PASS 1.98% (at most 3%), 13.9 mV at g_port\[3\].u_buffer.u_sram_high.u_macro
+   VSS PASS 1.92% (at most 3%), 13.4 mV at g_port\[2\].u_buffer.u_sram_high.u_macro
+   check-ir-bad: PASS ir_drop rejects twice the instance powers (ir_drop: FAIL VDD 3.21%,
+   VSS 3.10% at 175.4 mW)
+
+On clean-a2's database of revision A it gave 1.94% and 1.88%, where sign-off measured
+1.95% and 1.88%.
 
 Own checks on the same database all passed, and each rejected its damaged input::
 
