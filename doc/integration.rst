@@ -9,11 +9,12 @@ block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
 Figures name the run they come from. Revision A is signed off, with SIGNOFF PASS from
-run clean-a2 at commit ac91927. Positions and strap shapes were read from its final
-database, which is also where the hand-off views of revision A come from (see
-`Views`_). Revision B is made from that database by timing ECO (run eco-b4). It meets
-every sign-off check except power and static drop, which were not judged (see
-`Open items`_).
+run clean-a2 at commit ac91927 and again from the clean run release-1 of release 1.0,
+which rebuilt the same final database bit for bit. Positions and strap shapes were read
+from that database, which is also where the hand-off views of revision A come from (see
+`Views`_). Revision B is made from it by timing ECO (runs eco-b4 and release-1, with the
+same result). It meets every sign-off check except power and static drop, which
+sign-off did not judge (see `Open items`_).
 
 Outline and layers
 ------------------
@@ -537,8 +538,8 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - 109.45 mW (clean-a2)
      - 111.7 mW (eco-b4)
    * - State
-     - signed off (clean-a2, commit ac91927)
-     - SIGNOFF OPEN (eco-b4): power and drop not judged, every other check passed
+     - signed off (clean-a2, commit ac91927, and release-1)
+     - SIGNOFF OPEN (eco-b4, release-1): power and drop not judged, every other check passed
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the

@@ -218,6 +218,6 @@ structure headers (1 BGNLIB and 174 BGNSTR records). Sign-off was not run again 
 repeat.
 
 Not run here: a single ``make signoff`` from a clean checkout that rebuilds revision A
-and then makes revision B. The start database is clean-a2's. The clean run clean-a3
+and then makes revision B (run later as release-1). The start database is clean-a2's. The clean run clean-a3
 reproduced clean-a2's placed and clock-tree databases bit for bit, and was stopped by
 mistake during detailed routing.

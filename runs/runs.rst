@@ -243,3 +243,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - \-
      - `eco-b4 <eco-b4.rst>`_
+   * - release-1
+     - make signoff from a clean checkout, both revisions (figures A / B, B at 850 MHz): A SIGNOFF PASS, B SIGNOFF OPEN on the two tool rows (power, drop)
+     - +16.8 / +20.5
+     - 0 / 0
+     - +7.2 / +5.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,528 / 16,536
+     - `release-1 <release-1.rst>`_

@@ -20,32 +20,27 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-Revision A is **signed off**: `signoff run` gave **SIGNOFF PASS** for `xbar-a` on the
-layout of run clean-a2, and the project's own checks pass on it. The run was made in a
-fresh clone with an empty build folder. The flow ran there to the routed database at
-commit 63c0ff7. The repair stage on the routed database was then reworked (eco-3,
-eco-4) and run again in the same checkout at commit 71cfb60, with every earlier stage
-kept because the content of its inputs had not changed. The sign-off run that passed is
-at commit ac91927, which only removed the pending rows that the first sign-off run of
-that layout asked to remove. `signoff/pending` has no row for revision A.
+Revision A is **signed off**: `make signoff` in a fresh clone with an empty build folder
+(run [release-1](runs/release-1.rst)) gave **SIGNOFF PASS** for `xbar-a`, with the locked
+limits compared, and the project's own checks pass on it. Every database of that run,
+from placement to the final one, is identical to those of the earlier clean run clean-a2.
+`signoff/pending` has no row for revision A.
 
-Revision B (`xbar-b`, 850 MHz) is made from revision A's final database by the ECO
-rounds of `make XBAR_REV=b eco-b`. Its sign-off gave **SIGNOFF OPEN**, so it is **not
-signed off**: every check passed (26) except power and static drop, which stay open under
-their pending rows because the locked limits give `axi_clk` revision A's period (see
-below). Setup at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that
-touched 662 instances against the limit of 2,550 (run [eco-b4](runs/eco-b4.rst), the
-fourth try). Each round gives the far loads of the allocator's long fanout nets a buffer
-of their own, estimates the nets that it changes from placement, and sizes with a
-20 ps aim. The first three tries ended at -16.4 ps or stopped early (runs
-[eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
+Revision B (`xbar-b`, 850 MHz) is made in the same run from revision A's final database
+by the ECO rounds of `make XBAR_REV=b eco-b`. Its sign-off gave **SIGNOFF OPEN**, so it is
+**not signed off**: every check passed (27, the frozen start and the lock among them)
+except power and static drop. Sign-off holds the workload's `axi_clk` to revision A's
+period, which we list as a fault of the command under rows that start with `tool:` (see
+below), and the own drop check stands in for its drop check. Setup at SS is met by
+20.5 ps and hold at FF by 5.1 ps, after three rounds that touched 662 instances against
+the limit of 2,550. The rounds were first run as [eco-b4](runs/eco-b4.rst), the fourth
+try, and release-1 gave the same databases bit for bit. Each round gives the far loads of
+the allocator's long fanout nets a buffer of their own, estimates the nets that it
+changes from placement, and sizes with a 20 ps aim. The first three tries ended at
+-16.4 ps or stopped early (runs [eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and
+[eco-b3](runs/eco-b3.rst)).
 
-Revision B's rounds ran in a checkout of their own, from a copy of clean-a2's final
-database of revision A (the same SHA-1 as clean-a2's). One `make signoff` from a clean
-checkout that rebuilds A and then makes and signs off B has not been run to its end. The
-clean run clean-a3 reproduced clean-a2's placed and clock-tree databases bit for bit and
-was stopped by mistake during detailed routing. A second run of `make XBAR_REV=b eco-b`
-in a fresh clone gave the same round and final databases bit for bit (eco-b4, Repeat).
+Release 1.0 (tag `v1.0`) holds both revisions as release-1 built them.
 
 ### Pending rows
 
@@ -59,7 +54,8 @@ in a fresh clone gave the same round and final databases bit for bit (eco-b4, Re
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[clean-a2](runs/clean-a2.rst) unless another run is named.
+[clean-a2](runs/clean-a2.rst), which release-1 repeated exactly, unless another run is
+named.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
@@ -90,8 +86,8 @@ after global routing is the flow's own estimate. All figures of revision A are f
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B (run [eco-b4](runs/eco-b4.rst), sign-off of its third round) against its
-own targets:
+Revision B (runs [eco-b4](runs/eco-b4.rst) and [release-1](runs/release-1.rst), which
+gave the same databases) against its own targets:
 
 | Target | Limit | Revision B |
 |---|---|---|
@@ -109,7 +105,7 @@ own targets:
 | SLVT share | at most 25% | 6.42% of 63,837 cells (own check) |
 | Own checks (scan shift, Vt, port skew, IR drop) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
 | Power and static IR drop | 3% per rail | not judged by sign-off (see `xbar-b:power`); 111.7 mW, and 1.98% VDD, 1.92% VSS by the own check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power and drop pending) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power and drop under `tool:` rows), run release-1 |
 
 ## Open items
 
@@ -132,10 +128,9 @@ own targets:
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-- Revision B is not signed off: sign-off ends at SIGNOFF OPEN on power and drop, whose
-  locked `axi_clk` period is revision A's (see Status).
-- One `make signoff` from a clean checkout, giving both revisions' verdicts, has not
-  been run to its end.
+- Revision B is not signed off: sign-off ends at SIGNOFF OPEN on power and drop, because
+  it holds the workload's `axi_clk` to revision A's period (see the pending rows). The
+  own drop check that stands in was seen to agree with sign-off only on revision A.
 - Revision B's repair estimate is still optimistic: round b1 of eco-b4 estimated
   +23.3 ps and its extraction gave -1.6 ps. In round b2 the repair swapped cells on a
   path back from SLVT to LVT and that path failed by 6.3 ps, which round b3 mended.
@@ -160,7 +155,7 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks with the drop check (figures to `runs/signoff.csv`); about 4.5 hours at 8 threads (release-1) |
 | `make XBAR_REV=b eco-b` | revision B's ECO rounds, final stage and GDS on revision A's final database |
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
@@ -170,8 +165,8 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit a0e886d with an empty HOME and 4
-threads it took 21.0 minutes while revision B's sign-off shared the machine. The bench,
+`.ci/run` calls `make ci`. In a fresh clone of commit e07e704 with an empty HOME and 4
+threads it took 20.9 minutes while release-1 shared the machine. The bench,
 mutants and coverage passed, the flow through placement passed its checks, and
 `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no failure.
 `lock` is not applicable in a clone without the locked limits beside it.
