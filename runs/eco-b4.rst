@@ -122,6 +122,9 @@ those of the rounds' own lists; the running total counts a cell once.
      - 20.1
 
 SS hold stayed at +27.7 ps and FF setup at +224.6 ps. No round needed hold repair.
+Sign-off later judged the databases of rounds b1 and b2 as well (release-1, which made
+them again bit for bit). It found the same setup misses at SS, -1.6 ps and -6.3 ps on one
+endpoint each, and both rounds equivalent to the frozen RTL.
 Round b1's time includes about 40 minutes in which it was held while another run's
 detailed route had the machine's memory.
 

@@ -82,6 +82,52 @@ sign-off's ``ir``::
 The whole run took 4 h 31 min, from 01:24 to 05:55 on the machine's clock, and
 ``runs/signoff.csv`` did not change.
 
+Release bars of revision A
+--------------------------
+
+``signoff run signoff/xbar.toml -D rev=a --release`` then ran in the same checkout, with
+its own output folder. It also compares the figures with ``runs/signoff.csv``::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS xbar-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Revision B's release bars were not run, because two of its checks are open.
+
+Rounds b1 and b2
+----------------
+
+Sign-off had judged only the last round's database in eco-b4. To judge the first two, we
+merged each round's own DEF into a GDS with the flow's ``do-gds`` (variants ``b1`` and
+``b2``), and ran ``signoff run signoff/xbar-b.toml -j 4`` in two fresh clones of commit
+217f726 whose build folders held that round's database and GDS as revision B's final
+ones, with revision A's netlist and final database beside them. The lock is not
+compared in those clones. Both rounds are equivalent to the frozen RTL, keep the frozen
+start, and pass routing, DRC and LVS. Each fails setup at SS on one endpoint, by the
+figure that the round's own extraction gave, and power and drop stay open on the tool
+rows::
+
+   round b1
+   FAIL  slack        47 of 48 items passed
+         fail setup/func/SS: -0.001634 ns (at least 0),
+         u_allocator.g_input[0].g_vc[5].head_valid_q$_SDFF_PP0_/QN to
+         u_allocator.g_input[3].g_vc[4].u_second_gate.u_icg/ENA; 1 of 19282 endpoints miss
+   round b2
+   FAIL  slack        47 of 48 items passed
+         fail setup/func/SS: -0.006256 ns (at least 0),
+         g_port[2].u_tx.link_failed$_SDFF_PP0_/QN to
+         u_allocator.g_output[1].g_vc[6].count_q[6]$_DFF_P_/D; 1 of 19282 endpoints miss
+
+The ``record`` check fails as well, because ``runs/signoff.csv`` holds the final round's
+figures (662 touched instances, +20.5 ps). Sign-off counts 490 touched instances after
+round b1 and 639 after round b2, against the start::
+
+   round b1: SIGNOFF FAIL xbar-b (not signed off): 25 passed; failed: slack, record;
+   open: power, ir; not applicable: lock, antenna, rebuilt, levels, faults
+   round b2: SIGNOFF FAIL xbar-b (not signed off): 25 passed; failed: slack, record;
+   open: power, ir; not applicable: lock, antenna, rebuilt, levels, faults
+
+Not run: the own checks on the databases of rounds b1 and b2.
+
 Not run
 -------
 

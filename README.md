@@ -98,7 +98,8 @@ gave the same databases) against its own targets:
 | Instances touched by the rounds | at most 2,550 (4% of 63,772) | 662 by sign-off's count (77 added, 585 resized or Vt-swapped), 670 by the rounds' own lists (490, 166 and 36 a round) |
 | Nets whose wires changed | | 1,771 by sign-off's count, of them 267 that the rounds rerouted and the rest moved by the detailed router |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11) |
-| Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
+| Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) for every round's database |
+| Sign-off of rounds b1 and b2 | open on slack only | setup at SS -1.6 and -6.3 ps on one endpoint each, every other check as in the final round (release-1) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
 | Clock-pin slew at TT | at most 60 ps | 32.3 ps |
 | Port-register skew | 5% of the period | 52.5 ps at SS against 58.8 (own check 52.6) |
