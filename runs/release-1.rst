@@ -126,11 +126,47 @@ round b1 and 639 after round b2, against the start::
    round b2: SIGNOFF FAIL xbar-b (not signed off): 25 passed; failed: slack, record;
    open: power, ir; not applicable: lock, antenna, rebuilt, levels, faults
 
-Not run: the own checks on the databases of rounds b1 and b2.
+Final figures
+-------------
+
+Slack from sign-off's extraction with 5% OCV, in ps (setup / hold). Shift hold equals
+func hold at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Revision A (1,219.5 ps)
+     - Revision B (1,176.4 ps)
+   * - func SS
+     - +16.8 / +27.7
+     - +20.5 / +26.8
+   * - func TT
+     - +315.4 / +16.8
+     - +314.6 / +16.2
+   * - func FF
+     - +461.8 / +7.2
+     - +439.4 / +5.1
+   * - shift SS, TT, FF setup
+     - +5,428, +5,600, +5,687
+     - +5,428, +5,600, +5,687
+   * - DRC, LVS
+     - 0 judged markers, clean
+     - 0 judged markers, clean
+   * - Static drop VDD / VSS
+     - 1.95% / 1.88% (sign-off)
+     - 1.98% / 1.92% (own check)
+   * - SLVT share
+     - 5.59% of 63,760 cells
+     - 6.42% of 63,837 cells
+   * - Touched by the ECO rounds
+     - \-
+     - 662 of 2,550 (b1 490, b2 166, b3 36 by the rounds' own lists)
 
 Not run
 -------
 
-The hand-off views (``make views``) were not built again from this run. Revision A's
-final database is the one that the views of clean-a2 came from, and revision B's the one
-of eco-b4's views, with the same SHA-1.
+The own checks on the databases of rounds b1 and b2 were not run. The hand-off views
+(``make views``) were not built again from this run. Revision A's final database is the
+one that the views of clean-a2 came from, and revision B's the one of eco-b4's views,
+with the same SHA-1.
