@@ -7,7 +7,7 @@ cycle in each direction, with go-back-N retry and credit flow control per virtua
 channel. The receive halves sit on the west edge and the transmit halves on the east
 edge, so every flit crosses the block once. The block is one flat level, `xbar`, in
 ASAP7, built with OpenROAD-flow-scripts and our own Tcl hooks. Revision A (`xbar-a`)
-runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is to be made from revision A's routed
+runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is made from revision A's routed
 database by timing ECO.
 
 <img src="runs/route.png" width="300" alt="routed layout of xbar-a, run clean-a2">
@@ -21,8 +21,8 @@ record in [runs/](runs/runs.rst).
 ## Status
 
 Revision A is **signed off**: `make signoff` in a fresh clone with an empty build folder
-(run [release-1](runs/release-1.rst)) gave **SIGNOFF PASS** for `xbar-a`, with the locked
-limits compared, and the project's own checks pass on it. Every database of that run,
+(run [release-1](runs/release-1.rst), commit 1e3dca4, with e07e704 for revision B's part)
+gave **SIGNOFF PASS** for `xbar-a`, with the locked limits compared, and the project's own checks pass on it. Every database of that run,
 from placement to the final one, is identical to those of the earlier clean run clean-a2.
 `signoff/pending` has no row for revision A.
 
