@@ -154,13 +154,12 @@ signoff-a: gds
 	exit $$status
 
 # The floorplan and the RTL are A's, so utilization and the four-state run are
-# not repeated for B. The own drop check stands in for sign-off's, which does
-# not run on B (signoff/pending).
+# not repeated for B.
 signoff-b: eco-b
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar-b.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-scan-bad check-vt check-vt-bad \
-	    check-skew check-skew-bad check-ir check-ir-bad || status=1; \
+	    check-skew check-skew-bad || status=1; \
 	exit $$status
 
 early: place

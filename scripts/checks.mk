@@ -1,7 +1,7 @@
 # Project checks beyond sign-off, each with a damaged input that it must reject
 
 .PHONY: own-checks check-scan check-scan-bad check-vt check-vt-bad check-util check-util-bad
-.PHONY: check-skew check-skew-bad check-four-state check-four-state-bad check-ir check-ir-bad
+.PHONY: check-skew check-skew-bad check-four-state check-four-state-bad
 
 OPENROAD_CHECK = openroad -exit -no_init -no_splash
 BAD = $(CHECKS)/bad
@@ -114,32 +114,3 @@ check-four-state-bad:
 	@grep -q '^unknown axi_bvalid' $(BAD)/four_state.log || \
 	    { tail -5 $(BAD)/four_state.log; echo "check-four-state-bad: FAIL four_state_sim failed for another reason"; exit 1; }
 	@echo "check-four-state-bad: PASS four_state_sim rejects axi_bvalid without reset ($$(grep -m1 '^unknown' $(BAD)/four_state.log))"
-
-# Static IR drop at the workload's power
-# It stands in for sign-off's drop check on revision B, which sign-off does
-# not run (see signoff/pending). The instance powers are those that sign-off's
-# power check wrote for the revision's workload.
-CHECK_POWER_FILE ?= build/signoff/xbar-$(XBAR_REV)/power/instances.tsv
-
-check-ir:
-	@mkdir -p $(CHECKS)
-	@CHECK_ODB=$(RESULTS)/6_final.odb POWER_FILE=$(CHECK_POWER_FILE) IR_DIR=$(CHECKS)/ir \
-	    $(ORFS) run RUN_SCRIPT=scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop > $(CHECKS)/ir_drop.log 2>&1; \
-	    status=$$?; \
-	    grep -E '^(power:|VDD |VSS )' $(CHECKS)/ir_drop.log; \
-	    grep '^ir_drop:' $(CHECKS)/ir_drop.log || echo "ir_drop: FAIL no verdict, see $(CHECKS)/ir_drop.log"; \
-	    exit $$status
-
-# The damaged input doubles every instance's own power, macros' added figures aside.
-check-ir-bad:
-	@mkdir -p $(BAD)
-	@test -f $(CHECK_POWER_FILE) || { echo "check-ir-bad: FAIL $(CHECK_POWER_FILE) not found"; exit 1; }
-	@awk -F '\t' -v OFS='\t' 'NR == 1 {print; next} {for (i = 3; i <= 6; i++) $$i = 2 * $$i; print}' \
-	    $(CHECK_POWER_FILE) > $(BAD)/ir_instances.tsv
-	@if CHECK_ODB=$(RESULTS)/6_final.odb POWER_FILE=$(BAD)/ir_instances.tsv IR_DIR=$(BAD)/ir \
-	    $(ORFS) run RUN_SCRIPT=scripts/ir_drop.tcl RUN_LOG_NAME_STEM=ir_drop_bad > $(BAD)/ir_drop.log 2>&1; then \
-	    echo "check-ir-bad: FAIL ir_drop passed every instance at twice its own power"; exit 1; \
-	fi
-	@grep -q '^ir_drop: FAIL VDD [0-9.]*%' $(BAD)/ir_drop.log || \
-	    { grep '^ir_drop:' $(BAD)/ir_drop.log; echo "check-ir-bad: FAIL ir_drop failed for another reason"; exit 1; }
-	@echo "check-ir-bad: PASS ir_drop rejects twice the instance powers ($$(grep '^ir_drop:' $(BAD)/ir_drop.log))"

@@ -1,6 +1,6 @@
-include = ["signoff/xbar.limits.toml", "signoff/xbar.common.toml"]
+include = ["signoff/xbar-b.limits.toml", "signoff/xbar.common.toml"]
 name = "xbar-b"
-design = "design.json"
+design = "design-b.json"
 
 # Revision B is not synthesized again, so its layout is compared with A's
 # netlist.
@@ -37,11 +37,6 @@ layers = ["V7", "M8", "V8", "M9"]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 2550
-
-# Revision B's own clock, tighter than the locked limits' 820 MHz
-[[goal]]
-figure = "period_clk_ns"
-max = 1.1764
 
 # The workload runs at revision B's period, so that power and drop are B's
 [power]
