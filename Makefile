@@ -262,12 +262,39 @@ VIEW_FILES = xbar.gds xbar.lef $(foreach corner,$(VIEW_CORNERS),xbar_$(corner).l
     $(sort $(foreach corner,$(VIEW_CORNERS),$(notdir $(call view_spef,$(corner))))) xbar_func.sdc xbar_shift.sdc
 
 VIEW_LIBERTY = $(addprefix views-liberty-,$(VIEW_CORNERS))
-.PHONY: views views-prepare views-gds views-lef views-netlist views-spef views-sdc $(VIEW_LIBERTY)
+.PHONY: views views-prepare views-gds views-lef views-netlist views-spef views-sdc $(VIEW_LIBERTY) views-read views-read-bad
 
 views: views-gds views-lef views-spef $(VIEW_LIBERTY) views-netlist views-sdc
 	@cd $(VIEWS) && for file in $(VIEW_FILES); do \
 	    test -s $$file || { echo "views: $(VIEWS)/$$file is missing or empty"; exit 1; }; done
 	@cd $(VIEWS) && ls -l $(VIEW_FILES)
+	@$(MAKE) --no-print-directory views-read
+
+# Read-back in fresh sessions, the way the chip's tools take the views
+view_tool_var = $(shell $(ORFS) CORNER=$(2) print-$(1) | sed -n 's/^$(1): //p')
+VIEW_READ = TECH_LEF="$(call view_tool_var,TECH_LEF,WC)" \
+    VIEW_LIBS_SS="$(call view_tool_var,LIB_FILES,WC)" \
+    VIEW_LIBS_TT="$(call view_tool_var,LIB_FILES,TC)" \
+    VIEW_LIBS_FF="$(call view_tool_var,LIB_FILES,BC)" \
+    PYTHON_EXE=$(PYTHON_EXE) flow/views_read.sh
+
+views-read:
+	$(VIEW_READ) $(VIEWS) $(VIEW_WORK)/read
+
+# The damaged copy has the slow Liberty view cut off in the middle of a cell.
+VIEW_BAD = $(VIEW_WORK)/bad
+views-read-bad:
+	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
+	cd $(VIEW_BAD) && for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$file .; done
+	rm $(VIEW_BAD)/xbar_SS.lib
+	head -c $$(( $$(stat -c %s $(VIEWS)/xbar_SS.lib) / 2 )) $(VIEWS)/xbar_SS.lib > $(VIEW_BAD)/xbar_SS.lib
+	@if $(VIEW_READ) $(VIEW_BAD) $(VIEW_WORK)/read_bad > $(VIEW_WORK)/read_bad.log 2>&1; then \
+	    cat $(VIEW_WORK)/read_bad.log; echo "views-read-bad: FAIL the read-back passed a truncated Liberty view"; exit 1; \
+	fi
+	@grep '^views_read: FAIL' $(VIEW_WORK)/read_bad.log
+	@grep -q '^views_read: FAIL liberty_SS exited' $(VIEW_WORK)/read_bad.log || \
+	    { echo "views-read-bad: FAIL the read-back failed for another reason"; exit 1; }
+	@echo "views-read-bad: PASS the read-back rejects a truncated Liberty view"
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the models are written from a copy of the functional constraints without
