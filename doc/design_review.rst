@@ -266,9 +266,9 @@ the verification plan in the Erriapus-XBAR specification.
        but the margin was still 0.14 point.
      - Minor
      - M7 straps at half pitch over the west band, as the plan had them. Estimate 1.95% at
-       A's power and 1.99% at B's. Sign-off measured 1.95% on clean-a2, and the own drop
-       check gave 1.98% on B's final database at B's workload power (eco-b4).
-     - run grid-b, sign-off ``ir`` of clean-a2, ``make XBAR_REV=b check-ir`` on eco-b4
+       A's power and 1.99% at B's. Sign-off measured 1.95% on revision A and 1.99% on
+       revision B at B's workload power (release-2).
+     - run grid-b, sign-off ``ir`` of both revisions in release-2
    * - C-5
      - Hold at the fast corner was +0.6 ps in clean-a1, and B's resizing and Vt swaps make
        hold worse.

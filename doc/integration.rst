@@ -8,13 +8,12 @@ registers are reached through an AXI4-Lite slave on the north edge. It is one fl
 block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
-Figures name the run they come from. Revision A is signed off, with SIGNOFF PASS from
-run clean-a2 at commit ac91927 and again from the clean run release-1 of release 1.0,
-which rebuilt the same final database bit for bit. Positions and strap shapes were read
-from that database, which is also where the hand-off views of revision A come from (see
-`Views`_). Revision B is made from it by timing ECO (runs eco-b4 and release-1, with the
-same result). It meets every sign-off check except power and static drop, which
-sign-off did not judge (see `Open items`_).
+Figures name the run they come from. Both revisions are signed off, with SIGNOFF PASS
+from the clean run release-2 of release 1.1, which rebuilt revision A's final database
+bit for bit as clean-a2 (commit ac91927) and release-1 had built it. Positions and strap
+shapes were read from that database. Revision B is made from it by timing ECO, with the
+same result in runs eco-b4, release-1 and release-2. The hand-off views of both
+revisions come from release-2's final databases (see `Views`_).
 
 Outline and layers
 ------------------
@@ -229,14 +228,12 @@ specification (section Power grid).
      - clean-a2
    * - Power of revision B at TT
      - 111.7 mW, 160 mA
-     - eco-b4, sign-off's power check
+     - release-2
    * - Static drop of revision B
-     - 1.98% VDD, 1.92% VSS
-     - eco-b4, own check ``make XBAR_REV=b check-ir``
+     - 1.99% VDD, 1.92% VSS
+     - release-2
 
-All of these are estimates, because the SRAM models are abstract. Revision B's drop
-comes from the project's own check, because sign-off does not judge B's power and drop
-(see Open items). Sign-off adds the specification's 3 mW per VC buffer macro and 6 mW
+All of these are estimates, because the SRAM models are abstract. Sign-off adds the specification's 3 mW per VC buffer macro and 6 mW
 per retry buffer macro to each macro's own Liberty power, and a VC buffer macro then
 draws 7.6 mW. The eight VC
 buffers therefore put about 61 mW into the west band, which is why the block's M9 and
@@ -536,10 +533,10 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - 52.5 ps (eco-b4)
    * - Power at TT on the workload
      - 109.45 mW (clean-a2)
-     - 111.7 mW (eco-b4)
+     - 111.7 mW (release-2)
    * - State
-     - signed off (clean-a2, commit ac91927, and release-1)
-     - SIGNOFF OPEN (eco-b4, release-1): power and drop not judged, every other check passed
+     - signed off (clean-a2, release-1 and release-2)
+     - signed off (release-2)
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the
@@ -551,10 +548,9 @@ Views
 ``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
 ``b``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
-views of revision A were built from the final database of run clean-a2 and carry
-sign-off's parasitics. Those of revision B were built the same way from the final database
-of run eco-b4. Its netlist has 63,837 cells and the 12 macros, and its LEF and pins are
-those of revision A.
+views of both revisions were built from the final databases of run release-2 and carry
+sign-off's parasitics. Revision B's netlist has 63,837 cells and the 12 macros, and its
+LEF and pins are those of revision A.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +569,9 @@ those of revision A.
        mode without the port drivers and loads. ``VDD`` and ``VSS`` appear in them as
        inputs without timing, and the chip's tools should take them as supply pins.
    * - ``xbar.v``, ``xbar_pg.v``
-     - the netlist without fill, tap and decap cells (63,760 cells and 12 macros) for
-       timing and simulation, and the netlist with supplies and every cell for LVS
+     - the netlist without fill, tap and decap cells (63,760 cells and 12 macros in
+       revision A) for timing and simulation, and the netlist with supplies and every
+       cell for LVS
    * - ``xbar_SS.spef``, ``xbar_TT.spef``, ``xbar_FF.spef``
      - sign-off's parasitics. The three files are the same, because the kit has one set of
        RC rules.
@@ -586,20 +583,85 @@ setup and hold arcs and 579 outputs have clock-to-output arcs. The pins without 
 the clocks, the unused AXI address and protection bits, the two constant response bits and
 ``scan_en``, which the functional constraints hold low. The shift mode has no timing
 model, so the chip times ``scan_en`` and the shift paths with ``xbar_shift.sdc`` on the
-netlist and SPEF. The views have not been read into a chip-level run yet, and no chip
-router has been run against the LEF.
+netlist and SPEF.
+
+What the arcs contain
+~~~~~~~~~~~~~~~~~~~~~
+
+The arcs start at the clock pins and contain the block's clock tree, with its spread
+given as the minimum and maximum clock tree paths (see `Clocks`_). They hold neither the
+5% OCV derates nor the clock uncertainty of the block's constraints. We compared them with
+the netlist and SPEF at SS on revision A (release-2's database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Liberty view (ps)
+     - Netlist, no derate (ps)
+     - Netlist, 5% OCV (ps)
+   * - ``clk`` to ``tx0_flit[0]``, rising output
+     - 390.2 (446.5 of tree path and -56.3)
+     - 390.2
+     - 409.7
+   * - ``rx0_flit[0]`` setup to ``clk``, falling input
+     - -100.4
+     - -100.4
+     - -76.2
+
+The chip must therefore add the block's OCV itself, and a derate on the model's arcs
+does not do it, because it scales a negative setup value the wrong way. The loss is 5%
+of the block's clock path plus 5% of its internal data path, 19.5 ps and 24.2 ps in the
+two arcs above. We measured no other arc. A margin of 5% of the largest insertion delay
+(22.3 ps at SS) plus 5% of the arc's own value covers both, and the chip should add its
+own clock uncertainty on top. Where the margin matters, the chip should time the block's
+port paths from the netlist, the SPEF and ``xbar_func.sdc``, which hold the derates.
+
+Read-back
+~~~~~~~~~
+
+``make views`` ends by reading every view back in fresh tool sessions
+(``flow/views_read.sh``). The GDS is read in KLayout, the LEF with the kit's technology
+LEF in OpenROAD, each Liberty view in OpenSTA, and the netlist in OpenSTA against each
+corner's cell and macro Liberty, with that corner's SPEF and then each mode's SDC, six
+sessions in all. It fails on a crash, on a script that did not finish, on a driver that
+has loads but no parasitics, on port counts that differ between views, and on any
+warning or error that ``flow/views_read_known.tsv`` does not explain with its reason.
+``make views-read-bad`` cuts the slow Liberty view in half, and the read-back rejects
+it. The netlist with supplies (``xbar_pg.v``) is not read back.
+
+On both revisions of release-2 the read-back passed. Every view has 1,197 signal ports,
+and 917 drivers have no parasitics, each of them without load (dummy loads of the clock
+tree, unused macro outputs and the ignored AXI inputs). The slack that the netlist
+sessions report is sign-off's to within 0.3 ps in functional mode (revision A at SS
++16.8 ps setup and +27.7 ps hold, at FF +462.1 ps and +7.2 ps).
+
+Three messages are explained. Two come from the platform's Liberty and from
+``axi_clk`` being divided outside the block. The third is a limit of the shift view. In
+``xbar_shift.sdc`` the case analysis holds ``scan_en`` high, and with the platform's
+ICGx1 model, whose latch is a state table, OpenSTA then disables the clock arc of every
+clock gate ("CLK GCLK constant SE=1" in ``report_disabled_edges``). The registers behind
+clock gates lose their clock in shift mode, and 12,316 endpoints are unconstrained. With
+the case analysis on the SE pins of the 8,866 scan flops in place of ``scan_en``, every
+endpoint is constrained, and shift at SS gives +5,332.9 ps of setup and +27.7 ps of hold
+on revision A. A chip that times shift with OpenSTA should make that change.
+
+No chip-level run has read the views yet, and no chip router has been run against the
+LEF.
 
 Open items
 ----------
 
-- Revision B is not signed off. Sign-off judges neither its power nor its drop,
-  because it holds the workload's ``axi_clk`` to the locked limits' 2,439 ps, revision
-  A's figure, while revision B's SDC and testbench make ``axi_clk`` at half the core
-  clock, 2,352.8 ps. We take that as a fault of the sign-off command. Its power check
-  still gives 111.7 mW, and the project's own drop check gives 1.98% on VDD and 1.92%
-  on VSS at those powers. Revision B's views come from
-  ``make XBAR_REV=b views`` on the final database of eco-b4. They have been built but
-  not read by any chip tool.
+- The shift constraints put the case analysis on ``scan_en``, with which OpenSTA
+  leaves the registers behind clock gates without a clock in shift mode (see
+  `Read-back`_). The block's own ``constraints/xbar_shift.sdc`` is unchanged in
+  release 1.1, because both revisions were signed off with it.
+- Until release 1.0 revision B was not signed off, because sign-off did not judge its
+  power and drop. The rows that listed it blamed the sign-off command, wrongly. The
+  design description named by revision B's configuration gave it revision A's clocks,
+  and sign-off takes the period of ``axi_clk`` from there. Release 1.1 gives revision B
+  its own.
 - STATUS can read UP for one or two cycles before the port fails in the window of the
   start exchange. The Erriapus-XBAR interface document describes it (section Start
   exchange), and the testbench does not check those cycles.

@@ -668,12 +668,10 @@ built left 0.14 point, so M7 is now at half pitch over the west band, which the 
 already had. The M5 straps stay at 5.4 um, because the M7 change alone leaves about one
 point and costs fewer signal tracks.
 
-Sign-off measures the drop of revision A. For revision B it does not (see the README's
-pending rows), and ``make XBAR_REV=b check-ir`` solves it instead on B's final database,
-with sign-off's instance powers of the workload at B's period, the specification's macro
-powers added, and the M9 pins as sources. It gave 1.98% on VDD and 1.92% on VSS at
-111.7 mW (eco-b4). On revision A the same check gives 1.94% and 1.88%, against sign-off's
-1.95% and 1.88%.
+Sign-off measures the drop of both revisions, each at its own workload power. Revision B
+gave 1.99% on VDD and 1.92% on VSS at 111.7 mW (run release-2). Until release 1.0 it did
+not judge B's, because the design description named by B's configuration gave B
+revision A's clocks, and its power check takes the period of ``axi_clk`` from there.
 
 Timing budget
 -------------
@@ -887,8 +885,8 @@ A round changes no cell if it starts with no setup or hold miss and no path belo
 and GDS like a routed database.
 
 With these rounds revision B meets setup at SS by 20.5 ps and hold at FF by 5.1 ps after
-touching 662 instances (run eco-b4). Power and drop are not judged, because the locked
-limits give ``axi_clk`` revision A's period. Three earlier tries without the long-wire
+touching 662 instances (run eco-b4), and signs off with its own clocks (run release-2).
+Three earlier tries without the long-wire
 buffers and the placement estimate ended at -16.4 ps or stopped early (runs eco-b1 to
 eco-b3). Their repair had kept the extracted parasitics of the nets it changed, so its
 estimate came out 25 to 30 ps better than each round's extraction.

@@ -224,3 +224,8 @@ Not run here: a single ``make signoff`` from a clean checkout that rebuilds revi
 and then makes revision B (run later as release-1). The start database is clean-a2's. The clean run clean-a3
 reproduced clean-a2's placed and clock-tree databases bit for bit, and was stopped by
 mistake during detailed routing.
+
+The cause of the open power check was found later, and it was not the command. The
+design description that ``signoff/xbar-b.toml`` named gave revision B revision A's
+clocks, and the power check takes ``axi_clk``'s period from there. Revision B now has a
+design description of its own (commit 7cd313d), and run release-2 records its sign-off.

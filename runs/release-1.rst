@@ -170,3 +170,14 @@ The own checks on the databases of rounds b1 and b2 were not run. The hand-off v
 (``make views``) were not built again from this run. Revision A's final database is the
 one that the views of clean-a2 came from, and revision B's the one of eco-b4's views,
 with the same SHA-1.
+
+Later finding
+-------------
+
+The reason given for the two ``tool:`` rows was wrong, and the command was not at fault.
+Sign-off's power check holds a clock other than the first to the period that the design
+description gives it, and ``signoff/xbar-b.toml`` named the same design description as
+revision A, with ``clk`` at 1.2195 ns and ``axi_clk`` at 2.439 ns. Revision B now has a
+design description of its own with its clocks (commit 7cd313d), its configuration
+includes the locked limits of revision B, and the rows and the own drop check that
+stood in for ``ir`` are gone. Run release-2 signs revision B off with them.

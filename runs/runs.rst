@@ -252,3 +252,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,528 / 16,536
      - `release-1 <release-1.rst>`_
+   * - release-2
+     - make signoff from a clean checkout, both revisions (figures A / B, B at 850 MHz): SIGNOFF PASS for both, and the release bars
+     - +16.8 / +20.5
+     - 0 / 0
+     - +7.2 / +5.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,528 / 16,536
+     - `release-2 <release-2.rst>`_

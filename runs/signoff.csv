@@ -23,6 +23,7 @@ xbar-b,excepted_endpoints,0
 xbar-b,exceptions,2
 xbar-b,hold_slack_ns,0.005073
 xbar-b,period_ns,1.1764
+xbar-b,power_mw,111.708
 xbar-b,setup_slack_ns,0.020515
 xbar-b,synth_cells,49843
 xbar-b,timed_endpoints,39730

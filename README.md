@@ -20,41 +20,41 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-Revision A is **signed off**: `make signoff` in a fresh clone with an empty build folder
-(run [release-1](runs/release-1.rst), commit 1e3dca4, with e07e704 for revision B's part)
-gave **SIGNOFF PASS** for `xbar-a`, with the locked limits compared, and the project's own checks pass on it. Every database of that run,
-from placement to the final one, is identical to those of the earlier clean run clean-a2.
-`signoff/pending` has no row for revision A.
+Both revisions are **signed off**. `make signoff` in a fresh clone with an empty build
+folder and the locked limits beside it (run [release-2](runs/release-2.rst), commit
+7cd313d) gave **SIGNOFF PASS** for `xbar-a` and `xbar-b`, with the lock compared, and the
+project's own checks passed and rejected their damaged inputs. `signoff run --release`
+then passed for both. Nothing is pending, so the project has no `signoff/pending`.
 
-Revision B (`xbar-b`, 850 MHz) is made in the same run from revision A's final database
-by the ECO rounds of `make XBAR_REV=b eco-b`. Its sign-off gave **SIGNOFF OPEN**, so it is
-**not signed off**: every check passed (27, the frozen start and the lock among them)
-except power and static drop. Sign-off holds the workload's `axi_clk` to revision A's
-period, which we list as a fault of the command under rows that start with `tool:` (see
-below), and the own drop check stands in for its drop check. Setup at SS is met by
-20.5 ps and hold at FF by 5.1 ps, after three rounds that touched 662 instances against
-the limit of 2,550. The rounds were first run as [eco-b4](runs/eco-b4.rst), the fourth
-try, and release-1 gave the same databases bit for bit. Each round gives the far loads of
-the allocator's long fanout nets a buffer of their own, estimates the nets that it
-changes from placement, and sizes with a 20 ps aim. The first three tries ended at
--16.4 ps or stopped early (runs [eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and
-[eco-b3](runs/eco-b3.rst)).
+Revision A's databases in that run, from placement to the final one, are identical to
+those of the earlier clean runs clean-a2 and release-1. Revision B is made in the same
+run from revision A's final database by the ECO rounds of `make XBAR_REV=b eco-b`. Setup
+at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that touched 662
+instances against the limit of 2,550. The rounds were first run as
+[eco-b4](runs/eco-b4.rst), the fourth try. Release-1 gave the same databases bit for
+bit. In release-2 rounds b2 and b3 gave databases that differ in bytes, for a cause not
+found, with the same changed instances, the same slack and every sign-off figure the
+same. Each round gives the far loads of the allocator's long fanout nets a buffer
+of their own, estimates the nets that it changes from placement, and sizes with a 20 ps
+aim. The first three tries ended at -16.4 ps or stopped early (runs
+[eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
 
-Release 1.0 (tag `v1.0`) holds both revisions as release-1 built them.
-
-### Pending rows
-
-| Row | Figure and cause |
-|---|---|
-| `xbar-b:power` | `tool:` sign-off holds the workload's `axi_clk` to 2.439 ns, the locked limits' figure for revision A, although the `func` SDC of revision B gives `axi_clk` 2.3528 ns (half of 1.1764 ns, as the requirements state, and sign-off's own figure `period_axi_clk_ns`). Its power rule lets clocks other than the first be slower than the SDC's, never faster, and in the same check it holds `clk` to the SDC's 1.1764 ns. The bench makes both clocks from one source. The check still gives 111.7 mW at revision B's period (eco-b4). |
-| `xbar-b:ir` | `tool:` no power figure, for the same reason. The own check `make XBAR_REV=b check-ir` stands in, with sign-off's instance powers of the workload: 1.98% VDD, 1.92% VSS at 111.7 mW (eco-b4). On revision A it gives 1.94% and 1.88%, where sign-off measured 1.95% and 1.88% (clean-a2). |
+Release 1.0 (tag `v1.0`, run [release-1](runs/release-1.rst)) left revision B at
+SIGNOFF OPEN on power and static drop, under two pending rows that blamed the sign-off
+command. Their reason was wrong. The design description that revision B's configuration
+named gave it revision A's clocks, and sign-off's power check takes the period of
+`axi_clk` from there. Revision B now has a design description of its own
+(`design-b.json`) and includes the locked limits of revision B
+(`signoff/xbar-b.limits.toml`). The rows are gone, and so is the project's own drop
+check that stood in for sign-off's, because it copied a check that sign-off makes.
+Release 1.1 (tag `v1.1`) holds both revisions as release-2 built them.
 
 ## Targets and results
 
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[clean-a2](runs/clean-a2.rst), which release-1 repeated exactly, unless another run is
+[clean-a2](runs/clean-a2.rst), which release-1 and release-2 repeated exactly, unless another run is
 named.
 
 | Target | Limit | Revision A | Run |
@@ -86,8 +86,8 @@ named.
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B (runs [eco-b4](runs/eco-b4.rst) and [release-1](runs/release-1.rst), which
-gave the same databases) against its own targets:
+Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
+[release-2](runs/release-2.rst), which gave the same figures) against its own targets:
 
 | Target | Limit | Revision B |
 |---|---|---|
@@ -104,9 +104,10 @@ gave the same databases) against its own targets:
 | Clock-pin slew at TT | at most 60 ps | 32.3 ps |
 | Port-register skew | 5% of the period | 52.5 ps at SS against 58.8 (own check 52.6) |
 | SLVT share | at most 25% | 6.42% of 63,837 cells (own check) |
-| Own checks (scan shift, Vt, port skew, IR drop) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
-| Power and static IR drop | 3% per rail | not judged by sign-off (see `xbar-b:power`); 111.7 mW, and 1.98% VDD, 1.92% VSS by the own check |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power and drop under `tool:` rows), run release-1 |
+| Own checks (scan shift, Vt, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
+| Static IR drop | at most 3% per rail | 1.99% VDD, 1.92% VSS (release-2) |
+| Power on the workload | | 111.7 mW at 850 MHz (release-2) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars (release-2) |
 
 ## Open items
 
@@ -129,9 +130,6 @@ gave the same databases) against its own targets:
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-- Revision B is not signed off: sign-off ends at SIGNOFF OPEN on power and drop, because
-  it holds the workload's `axi_clk` to revision A's period (see the pending rows). The
-  own drop check that stands in was seen to agree with sign-off only on revision A.
 - Revision B's repair estimate is still optimistic: round b1 of eco-b4 estimated
   +23.3 ps and its extraction gave -1.6 ps. In round b2 the repair swapped cells on a
   path back from SLVT to LVT and that path failed by 6.3 ps, which round b3 mended.
@@ -139,6 +137,16 @@ gave the same databases) against its own targets:
   freezing, the lists of changed cells and nets, the detailed route with its retry). They
   were not moved into one shared file, because that would change the inputs of revision
   A's signed repair stage and rebuild it.
+- The shift constraints hold `scan_en` high by case analysis, and with the platform's
+  ICGx1 model OpenSTA then disables the clock arc of every clock gate, so in the views'
+  read-back 12,316 endpoints of the registers behind clock gates are unconstrained in
+  shift mode. With the case analysis on the scan flops' SE pins instead, every endpoint
+  is constrained (+5,332.9 ps setup, +27.7 ps hold at SS on revision A). The block's
+  shift constraints were not changed, because both revisions were signed off with them.
+  The integration notes give the change to the chip.
+- The views' Liberty arcs hold the block's clock tree but not its 5% OCV derates, so the
+  chip must add that margin (integration notes, section Views). The netlist with
+  supplies (`xbar_pg.v`) is not read back, and no chip-level tool has used the views.
 - In revision B's rounds the detailed router starts with hundreds to thousands of
   violations around cells swapped to SLVT, whose pins and outlines are those of their
   LVT twins, and needs up to seven passes to clear them. Which rule it reports was not
@@ -156,18 +164,18 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks with the drop check (figures to `runs/signoff.csv`); about 4.5 hours at 8 threads (release-1) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 5 h 15 min at 8 threads (release-2) |
 | `make XBAR_REV=b eco-b` | revision B's ECO rounds, final stage and GDS on revision A's final database |
-| `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode |
+| `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
+| `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half, which it must reject |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization and port-register skew, each also on a damaged input that it must reject |
-| `make XBAR_REV=b check-ir check-ir-bad` | static IR drop of revision B's final database at sign-off's instance powers of the workload, and the same with every instance at twice its power, which it must reject (standing in for sign-off's drop check, see `xbar-b:ir`) |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit e07e704 with an empty HOME and 4
-threads it took 20.9 minutes while release-1 shared the machine. The bench,
+`.ci/run` calls `make ci`. In a fresh clone of commit 7cd313d with an empty HOME and 4
+threads it took 19.3 minutes while release-2 shared the machine. The bench,
 mutants and coverage passed, the flow through placement passed its checks, and
 `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no failure.
 `lock` is not applicable in a clone without the locked limits beside it.
