@@ -41,7 +41,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=protocol_errors",
-      "+test=start_races"
+      "+test=start_races",
+      "+test=status_window"
     ]
   },
   "spec": "doc/specification.rst",

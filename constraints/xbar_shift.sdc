@@ -26,8 +26,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # Scan on
 # scan_en is held high for the whole shift, which selects the scan input of
-# every flop and keeps every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# every flop and keeps every clock gate open. The case analysis goes on the
+# scan flops' SE pins and not on the port. In the platform Liberty of ICGx1,
+# SE=1 makes a conditional CLK to GCLK arc true, and the timer then disables
+# the unconditional arc that carries the rising edge, so every register behind
+# a clock gate would have no clock. The gates still see scan_en on their SE pin.
+set scan_flops [get_cells -hierarchical -filter "ref_name=~SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name==SE"]
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -637,15 +637,21 @@ tree, unused macro outputs and the ignored AXI inputs). The slack that the netli
 sessions report is sign-off's to within 0.3 ps in functional mode (revision A at SS
 +16.8 ps setup and +27.7 ps hold, at FF +462.1 ps and +7.2 ps).
 
-Three messages are explained. Two come from the platform's Liberty and from
-``axi_clk`` being divided outside the block. The third is a limit of the shift view. In
-``xbar_shift.sdc`` the case analysis holds ``scan_en`` high, and with the platform's
-ICGx1 model, whose latch is a state table, OpenSTA then disables the clock arc of every
-clock gate ("CLK GCLK constant SE=1" in ``report_disabled_edges``). The registers behind
-clock gates lose their clock in shift mode, and 12,316 endpoints are unconstrained. With
-the case analysis on the SE pins of the 8,866 scan flops in place of ``scan_en``, every
-endpoint is constrained, and shift at SS gives +5,332.9 ps of setup and +27.7 ps of hold
-on revision A. A chip that times shift with OpenSTA should make that change.
+Two messages are explained. One comes from the platform's Liberty, which gives FAx1 and
+HAxp5 an arc between two outputs, and the other from ``axi_clk`` being divided outside
+the block. Any other message fails the read-back, an unconstrained endpoint included.
+
+The shift SDC times every register. Its case analysis sits on the SE pins of the 8,866
+scan flops and not on ``scan_en``. With ``scan_en`` held high instead, OpenSTA takes the
+platform's ICGx1 model at its word: SE = 1 makes the condition of one conditional CLK to
+GCLK arc true, so the timer disables the unconditional arc that carries the rising edge
+("CLK GCLK constant SE=1" in ``report_disabled_edges``), and 12,316 endpoints behind the
+476 clock gates have no clock. Sign-off reads its own copy of the sequential Liberty, in
+which that condition is removed, so it timed those registers either way. With the
+constraint on the flops, the gates' SE pins see ``scan_en`` as data, and its path to
+them is timed as well. The read-back of release-2's databases with these constraints
+gives, in shift mode at SS, +5,338.7 ps of setup (``scan_en`` to a clock gate) and +27.7
+ps of hold on revision A, the same as sign-off.
 
 No chip-level run has read the views yet, and no chip router has been run against the
 LEF.
@@ -653,10 +659,6 @@ LEF.
 Open items
 ----------
 
-- The shift constraints put the case analysis on ``scan_en``, with which OpenSTA
-  leaves the registers behind clock gates without a clock in shift mode (see
-  `Read-back`_). The block's own ``constraints/xbar_shift.sdc`` is unchanged in
-  release 1.1, because both revisions were signed off with it.
 - Until release 1.0 revision B was not signed off, because sign-off did not judge its
   power and drop. The rows that listed it blamed the sign-off command, wrongly. The
   design description named by revision B's configuration gave it revision A's clocks,

@@ -287,7 +287,11 @@ The port decides to go UP from the flits received up to two cycles before its fi
 counted start with SEEN = 1. A data flit that arrives in those two cycles still fails the
 port (NOT_UP), and a good start with a session other than the partner session fails it
 (START), as it would once the port is UP. In both cases STATUS can read
-UP for one or two cycles first, and nothing is granted to the port in them.
+UP for one or two cycles first. A flit that waits for the port can be granted in those
+cycles, as it would be in an exchange that succeeds. The transmit half has failed by the
+time the flit reaches it and drops it, as under `Collisions and ordering`_ for a grant
+against a failing output, so no data flit leaves on ``txP_flit``, and the flit's credit
+still goes back to its own input's partner.
 
 A good start whose session differs from the partner session held, or the first one after
 the port left OFF or FAILED, sets the partner session anew. Starts with SEEN = 1 that the

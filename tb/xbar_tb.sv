@@ -2504,6 +2504,7 @@ module xbar_tb;
   longint tx_start_first = -1;
   longint tx_other_first = -1;
   int tx_data_count = 0;
+  longint source_credit_first = -1;
 
   function automatic void clear_exchange(int port);
     exchange_port = port;
@@ -2514,6 +2515,7 @@ module xbar_tb;
     tx_start_first = -1;
     tx_other_first = -1;
     tx_data_count = 0;
+    source_credit_first = -1;
     for (int s = 0; s < 256; s++) begin
       rx_start_first[s] = -1;
       rx_answer_first[s] = -1;
@@ -2550,6 +2552,10 @@ module xbar_tb;
           rx_data_cycle = pin_cycle;
         end
       end
+
+      // the credit of the flit that waits for the port, at the other input of the pair
+      if (rx_credit_valid[exchange_port ^ 1] === 1'b1 && source_credit_first < 0)
+        source_credit_first = pin_cycle;
 
       // sent
       flit = tx_flit[exchange_port];
@@ -2647,9 +2653,29 @@ module xbar_tb;
     return EXPECT_UP;
   endfunction
 
+  // What one STATUS read in the middle of an exchange saw. Its index is the cycle of the
+  // read's address handshake minus that of the answer, and the credit's index is the cycle
+  // of the waiting flit's credit minus that of the answer.
+  typedef struct {
+    int index;
+    bit [31:0] value;
+    int credit;
+    bit waiting_delivered;
+  } window_sample;
+
   // One case of the sweep. Offset 0 sends the answer alone and measures the window.
   task automatic window_case(int port, bit port_first, int third, int offset, int window,
                              output int measured);
+    window_sample probe;
+    window_run(port, port_first, third, offset, window, -1, -1, measured, probe);
+  endtask
+
+  // A case of the sweep, with one STATUS read issued read_delay cycles after the partner
+  // is enabled in a cycle of the given parity
+  task automatic window_run(int port, bit port_first, int third, int offset, int window,
+                            int read_delay, int parity, output int measured,
+                            output window_sample probe);
+    ref_packet waiting;
     bit [111:0] answer;
     bit [111:0] extra;
     ref_packet data;
@@ -2671,7 +2697,7 @@ module xbar_tb;
     // A flit for the port waits in the other socket's input, except where the port is up
     // before the third flit arrives and may send it before failing.
     if (expected != EXPECT_START || !((port_first && offset > 0) || offset >= window || -offset >= window))
-      void'(make_packet(port ^ 1, port, 0, 0));
+      waiting = make_packet(port ^ 1, port, 0, 0);
 
     // the script
     answer_session = mod256(partner[port].session + 5);
@@ -2707,11 +2733,23 @@ module xbar_tb;
     end
     length = partner[port].start_script.size();
     credit_quiet[port] = expected != EXPECT_DATA;
+    if (parity >= 0)
+      while (cycle % 2 != parity)
+        clocks(1);
+    start = cycle;
     partner[port].enable();
-    clocks(length + partner[port].delay + 40);
+    if (read_delay >= 0) begin
+      clocks(read_delay);
+      reg_read(port_reg(port, OFS_STATUS), probe.value);
+      probe.index = int'(ar_edge);
+    end
+    while (cycle - start < length + partner[port].delay + 40)
+      clocks(1);
 
     // where the flits landed
     answer_cycle = rx_answer_first[answer_session];
+    probe.index -= int'(answer_cycle);
+    probe.credit = source_credit_first < 0 ? -1000 : int'(source_credit_first - answer_cycle);
     third_cycle = third == 2 ? rx_data_cycle : rx_start_first[third_session];
     measured = int'(tx_answer_first[answer_session] - answer_cycle);
     if (answer_cycle < 0 || (offset != 0 && third_cycle - answer_cycle != offset))
@@ -2773,6 +2811,7 @@ module xbar_tb;
       if (expected != EXPECT_DATA && data.delivered != 0)
         fail($sformatf("port %0d passed on the data flit (%s)", port, name));
     end
+    probe.waiting_delivered = waiting != null && waiting.delivered != 0;
     credit_quiet[port] = 0;
   endtask
 
@@ -2804,6 +2843,196 @@ module xbar_tb;
     exchange_port = -1;
     silent_restart(1);
     wake_partner(1);
+  endtask
+
+  // ------------------------------------------------------------------ STATUS in the window
+
+  // The STATUS of one case, one read a cycle, put together from repeated runs of the case
+  // with the read moved by a cycle each time. Every run must return the waiting flit's
+  // credit in the same cycle.
+  task automatic window_trace(int port, int third, int offset, int window, int first_delay,
+                              int last_delay, output bit [31:0] trace[int], output int credit,
+                              output bit delivered);
+    window_sample probe;
+    int measured;
+    trace.delete();
+    credit = -2000;
+    delivered = 0;
+    for (int delay = first_delay; delay <= last_delay; delay += 2)
+      for (int parity = 0; parity < 2; parity++) begin
+        window_run(port, 0, third, offset, window, delay, parity, measured, probe);
+        trace[probe.index] = probe.value;
+        delivered |= probe.waiting_delivered;
+        if (credit == -2000)
+          credit = probe.credit;
+        else if (probe.credit != credit)
+          fail($sformatf("port %0d, %s at the answer %s: the waiting flit's credit came at %0d and at %0d in two runs",
+                         port, third_names[third], signed_text(offset), credit, probe.credit));
+      end
+  endtask
+
+  function automatic string state_text(bit [31:0] value);
+    case (int'(value[2:0]))
+      LINK_OFF:      return "OFF";
+      LINK_WAIT:     return "WAIT";
+      LINK_STARTING: return "STARTING";
+      LINK_UP:       return "UP";
+      LINK_FAILED:   return $sformatf("FAILED/%h", value[12:4]);
+      default:       return $sformatf("%0d", value[2:0]);
+    endcase
+  endfunction
+
+  function automatic void trace_span(bit [31:0] trace[int], output int first_index,
+                                     output int last_index);
+    first_index = 1 << 30;
+    last_index = -(1 << 30);
+    foreach (trace[index]) begin
+      if (index < first_index)
+        first_index = index;
+      if (index > last_index)
+        last_index = index;
+    end
+  endfunction
+
+  function automatic string trace_text(bit [31:0] trace[int]);
+    string text;
+    int first_index;
+    int last_index;
+    trace_span(trace, first_index, last_index);
+    text = "";
+    for (int index = first_index; index <= last_index; index++)
+      text = {text, trace.exists(index) ? $sformatf(" %0d:%s", index, state_text(trace[index]))
+                                        : $sformatf(" %0d:none", index)};
+    return text;
+  endfunction
+
+  // A port whose exchange meets a data flit (NOT_UP) or a start of another session (START)
+  // in the last two cycles before its counted start reads UP in STATUS for at most two
+  // cycles and then reads FAILED with that cause. The flit that waits for the port can be
+  // granted in those cycles, and the failed transmit half then drops it, so it is never
+  // delivered, no data flit leaves the port, and its credit still goes back to its own
+  // input's partner. The pins do not show the cycle of the grant, so its credit's cycle is
+  // only reported, against the one of an exchange that succeeds.
+  task automatic status_window_port(int port);
+    int window;
+    int measured;
+    int up_delay;
+    int credit;
+    int failed_first;
+    int up_count;
+    int starting_last;
+    int success_credit;
+    bit delivered;
+    int delay;
+    int thirds[5] = '{2, 2, 2, 0, 0};
+    int offsets[5];
+    int causes[5] = '{CAUSE_NOT_UP, CAUSE_NOT_UP, CAUSE_NOT_UP, CAUSE_START, CAUSE_START};
+    bit [31:0] trace[int];
+    window_sample probe;
+    string name;
+
+    window_case(port, 0, 0, 0, 0, window);
+    $display("status window, port %0d: first counted start %0d cycles after the answer", port, window);
+
+    // the read delay at which a successful exchange first reads UP
+    up_delay = -1;
+    success_credit = -2000;
+    for (delay = 0; delay <= 120 && up_delay < 0; delay += 6) begin
+      window_run(port, 0, 0, 0, window, delay, 0, measured, probe);
+      if (int'(probe.value[2:0]) == LINK_UP)
+        up_delay = delay;
+      if (success_credit == -2000)
+        success_credit = probe.credit;
+    end
+    if (up_delay < 0)
+      fail($sformatf("port %0d never read UP in a successful exchange", port));
+    for (delay = up_delay - 4; delay < up_delay; delay += 2) begin
+      window_run(port, 0, 0, 0, window, delay, 0, measured, probe);
+      if (int'(probe.value[2:0]) == LINK_UP) begin
+        up_delay = delay;
+        break;
+      end
+    end
+
+    offsets = '{window - 3, window - 2, window - 1, window - 2, window - 1};
+    for (int i = 0; i < 5; i++) begin
+      name = $sformatf("port %0d, %s at the answer %s", port, third_names[thirds[i]],
+                       signed_text(offsets[i]));
+      window_trace(port, thirds[i], offsets[i], window, up_delay - 6, up_delay + 8, trace,
+                   credit, delivered);
+      $display("status window, %s: STATUS by read cycle%s, waiting flit's credit at %0d", name,
+               trace_text(trace), credit);
+
+      // contiguous reads, STARTING, at most two UP, then FAILED with the cause
+      starting_last = -1000;
+      failed_first = -1000;
+      up_count = 0;
+      begin
+        int first_index;
+        int last_index;
+        trace_span(trace, first_index, last_index);
+        for (int index = first_index; index <= last_index; index++) begin
+          if (!trace.exists(index))
+            fail($sformatf("status window, %s: no read in cycle %0d", name, index));
+          case (int'(trace[index][2:0]))
+            LINK_STARTING: begin
+              if (up_count != 0 || failed_first != -1000)
+                fail($sformatf("status window, %s: STARTING after UP or FAILED in cycle %0d", name,
+                               index));
+              starting_last = index;
+            end
+            LINK_UP: begin
+              if (failed_first != -1000)
+                fail($sformatf("status window, %s: UP after FAILED in cycle %0d", name, index));
+              up_count++;
+            end
+            LINK_FAILED: begin
+              if (failed_first == -1000)
+                failed_first = index;
+              if ((trace[index] & 32'h0000_1FF0) != 32'(1) << causes[i])
+                fail($sformatf("status window, %s: STATUS %h in cycle %0d, expected FAILED with cause %0d only",
+                               name, trace[index], index, causes[i]));
+            end
+            default:
+              fail($sformatf("status window, %s: STATUS %h in cycle %0d", name, trace[index], index));
+          endcase
+        end
+        if (starting_last == -1000 || failed_first == -1000 || last_index - failed_first < 2)
+          fail($sformatf("status window, %s: the reads do not span STARTING to FAILED (%s)", name,
+                         trace_text(trace)));
+      end
+      if (up_count > 2)
+        fail($sformatf("status window, %s: STATUS read UP for %0d cycles", name, up_count));
+      if (credit == -1000)
+        fail($sformatf("status window, %s: the waiting flit's credit never came", name));
+      if (delivered)
+        fail($sformatf("status window, %s: the flit waiting for the port was delivered", name));
+      if (i == 0 && up_count != 0)
+        fail($sformatf("status window, %s: read UP, expected to fail from STARTING", name));
+      $display("status window, %s: UP for %0d cycles, FAILED from cycle %0d, the waiting flit dropped, its credit %s cycles from that of a successful exchange",
+               name, up_count, failed_first, signed_text(credit - success_credit));
+    end
+
+    exchange_port = -1;
+    silent_restart(port);
+    wake_partner(port);
+  endtask
+
+  task automatic run_status_window();
+    start_bench(20);
+    check_reset_values();
+    enable_ports(4'hF);
+    status_window_port(0);
+    status_window_port(2);
+
+    // traffic resumes on every port
+    traffic_all('{0, 1, 2, 3, 4, 5, 6, 7}, '{3, 0, 1, 2});
+    clocks(600);
+    drain(3000);
+    for (int p = 0; p < 4; p++)
+      clear_counters(p);
+    final_checks(4'hF);
+    pass();
   endtask
 
   // ------------------------------------------------------------------ start after a core reset
@@ -3169,6 +3398,7 @@ module xbar_tb;
       "reset_axi":       run_reset_axi();
       "protocol_errors": run_protocol_errors();
       "start_races":     run_start_races();
+      "status_window":   run_status_window();
       default:           fail($sformatf("unknown test %s", test));
     endcase
   end
