@@ -2472,6 +2472,8 @@ module xbar_tb;
     stale_restart(3, 1);
     partner_stale_restart(1);
     start_window_sweep();
+    status_window_port(0);
+    status_window_port(2);
     start_after_reset();
 
     // traffic resumes on every port
@@ -2958,7 +2960,7 @@ module xbar_tb;
     for (int i = 0; i < 5; i++) begin
       name = $sformatf("port %0d, %s at the answer %s", port, third_names[thirds[i]],
                        signed_text(offsets[i]));
-      window_trace(port, thirds[i], offsets[i], window, up_delay - 6, up_delay + 8, trace,
+      window_trace(port, thirds[i], offsets[i], window, up_delay - 2, up_delay + 6, trace,
                    credit, delivered);
       $display("status window, %s: STATUS by read cycle%s, waiting flit's credit at %0d", name,
                trace_text(trace), credit);
@@ -3016,23 +3018,6 @@ module xbar_tb;
     exchange_port = -1;
     silent_restart(port);
     wake_partner(port);
-  endtask
-
-  task automatic run_status_window();
-    start_bench(20);
-    check_reset_values();
-    enable_ports(4'hF);
-    status_window_port(0);
-    status_window_port(2);
-
-    // traffic resumes on every port
-    traffic_all('{0, 1, 2, 3, 4, 5, 6, 7}, '{3, 0, 1, 2});
-    clocks(600);
-    drain(3000);
-    for (int p = 0; p < 4; p++)
-      clear_counters(p);
-    final_checks(4'hF);
-    pass();
   endtask
 
   // ------------------------------------------------------------------ start after a core reset
@@ -3398,7 +3383,6 @@ module xbar_tb;
       "reset_axi":       run_reset_axi();
       "protocol_errors": run_protocol_errors();
       "start_races":     run_start_races();
-      "status_window":   run_status_window();
       default:           fail($sformatf("unknown test %s", test));
     endcase
   end
