@@ -41,8 +41,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=protocol_errors",
-      "+test=start_races",
-      "+test=status_window"
+      "+test=start_races"
     ]
   },
   "spec": "doc/specification.rst",

@@ -665,7 +665,9 @@ Open items
   and sign-off takes the period of ``axi_clk`` from there. Release 1.1 gives revision B
   its own.
 - STATUS can read UP for one or two cycles before the port fails in the window of the
-  start exchange. The Erriapus-XBAR interface document describes it (section Start
-  exchange), and the testbench does not check those cycles.
+  start exchange, and a flit that waits for the port can be granted in them and is then
+  dropped (Erriapus-XBAR interface document, section Start exchange). The testbench checks
+  the STATUS cycles and that the flit is dropped, but not the cycle of its grant, which
+  the pins do not show.
 - The SRAM macros have a typical Liberty model only and no layout. Paths through them at
   SS and FF, and the power and drop above, are therefore estimates.

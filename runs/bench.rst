@@ -326,5 +326,63 @@ design,bench,mutants,coverage`` on the RTL of commit d6f0b04, unchanged since, w
    lines 99.707 % (at least 90), 680 of 682 covered; not rtl/tx_port.sv:239, rtl/tx_port.sv:240
    branches 99.6 % (at least 90), 249 of 250 covered; not rtl/tx_port.sv:239 (case)
 
-Survivors 18 and 29 stay listed, for the reason above. Not checked by the bench: the one or
-two cycles in which STATUS can read UP before a START or NOT_UP failure in the window.
+Survivors 18 and 29 stay listed, for the reason above. The one or two cycles in which
+STATUS can read UP before a START or NOT_UP failure in the window were not checked then
+(see bench-status below).
+
+bench-status
+------------
+
+The interface document said that STATUS can read UP for one or two cycles before a port
+fails in the start window, and that nothing is granted to the port in them. The bench
+read STATUS only once a case had settled, so neither half was checked.
+
+An AXI read takes several ``clk`` cycles, so no run can read STATUS in every cycle. The
+check therefore repeats each case with the read moved by one cycle at a time: the read is
+issued 0 to 8 cycles after the partner is enabled, in cycles of both parities, and each
+value is placed at its address handshake's cycle counted from the answer's arrival. Every
+run of a case must return the waiting flit's credit in the same cycle, so the runs are
+repeats of one exchange. A case passes when the reads show STARTING, then at most two UP,
+then FAILED with its cause and no other bit from there on, with no gap. It runs inside
+``start_races`` (sign-off allows twelve runs) on port 0 (socket) and port 2 (fabric),
+for a data flit (NOT_UP) at the answer +1, +2 and +3 and a start with another session
+(START) at +2 and +3. The first check of the grant compared the waiting flit's credit
+with a case that fails while STARTING and failed::
+
+   BENCH FAIL status window, port 0, a data flit at the answer +2: the waiting flit was
+   granted while STATUS read UP (credit 2 cycles after the first FAILED read, 3 when the
+   port fails from STARTING) (cycle 7866)
+
+That comparison assumed that a FAILED output is granted in its first FAILED cycle, which
+the pins do not show. A scratch run with a monitor on the allocator's select of the
+port's output (RTL only, not part of the bench, since the bench must not reach inside
+the design) settled it. With one UP cycle the flit is granted in the first FAILED cycle,
+and with two it is granted in the second UP cycle::
+
+   status window, port 0, a data flit at the answer +2: UP for 1 cycles, FAILED from cycle 5
+   probe: time 6190000 grant to output 0 from input 1, link state 4
+   status window, port 0, a data flit at the answer +3: UP for 2 cycles, FAILED from cycle 6
+   probe: time 9762000 grant to output 0 from input 1, link state 3
+
+So the document was wrong. The RTL grants the flit when an exchange that succeeds would,
+and the failed transmit half drops it, as the collision table already says of any flit
+that reaches a failed output. The requirements say nothing of these cycles. The
+interface document now says that the waiting flit can be granted in them and is dropped,
+and the bench checks what the pins show of that: no data flit leaves the port, the flit
+is never delivered, its credit comes back, and the credit's cycle is printed against that
+of an exchange that succeeds (the same cycle in every case). The grant's own cycle is not
+checked by the bench. On both ports and in every case the reads give::
+
+   data flit at +1: 1-3 STARTING, 4 to 10 FAILED/080
+   data flit at +2: 1-3 STARTING, 4 UP, 5 to 10 FAILED/080
+   data flit at +3: 1-3 STARTING, 4-5 UP, 6 to 10 FAILED/080
+   start at +2:     1-3 STARTING, 4 UP, 5 to 10 FAILED/040
+   start at +3:     1-3 STARTING, 4-5 UP, 6 to 10 FAILED/040
+
+``start_races`` now simulates 46 us, against 20 us before. A scratch copy of the RTL in
+which a port that is UP fails one cycle late passes the older window sweep and fails the
+new check::
+
+   BENCH FAIL status window, port 0, a data flit at the answer +3: STATUS read UP for 3
+   cycles (cycle 20750)
+

@@ -109,6 +109,45 @@ Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
 | Power on the workload | | 111.7 mW at 850 MHz (release-2) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars (release-2) |
 
+## Clock trees
+
+The clock tree is built once, in revision A's clock tree stage, and revision B keeps it.
+The SRAM clock pins are taken off the net before the stage, which then builds one tree to
+the 476 clock gates, one to the ungated flops, and a small tree behind each gate. Our
+post-tree step hangs each SRAM on the nearest register-tree leaf through a BUFx4 and
+delays `axi_clk` to the mean of `clk`. Figures are from the final databases of release-2,
+at SS unless stated. Arrivals are taken midway between the early and the late path, as
+sign-off takes them.
+
+| Figure | Revision A | Revision B |
+|---|---|---|
+| Insertion delay (sign-off `clock_latency_ns`, mean of `axi_clk`) | 424.9 ps | 424.9 ps |
+| Skew (sign-off `clock_skew_ns`, spread of the `clk` flops) | 110.5 ps | 110.7 ps |
+| `clk` flops, first to last (mean) | 319.6 to 430.2 ps (371.5) | 320.0 to 430.7 ps (372.5) |
+| `clk` flops, mean at TT and FF | 272.1 and 216.0 ps | 272.8 and 216.6 ps |
+| `axi_clk` flops, first to last (mean) | 418.6 to 426.7 ps (424.9) | the same |
+| SRAM clock pins | 439.8 to 495.0 ps | 442.9 to 498.1 ps |
+| Tree paths of `clk` in the SS Liberty view (no derate) | 264.2 and 446.5 ps | 264.4 and 449.4 ps |
+| Tree paths of `axi_clk` in the SS Liberty view | 408.1 and 425.4 ps | the same |
+| Clock gates (ICGx1) | 476, 474 on `clk` | the same |
+| Tree buffers, delay buffers, dummy loads | 1,953, 56, 655 | the same cells |
+| Buffers added after the stage | 12 BUFx4 for `axi_clk`, 12 ahead of the SRAMs | the same |
+| H-tree levels, cells from the `clk` pin to a flop | 4, 11 buffers (ungated) or 7 to 11 and a gate | the same |
+
+Both ends of the spread of `clk` are flops behind clock gates. The earliest are transmit
+flops at the east edge behind `g_port[1].u_tx.u_out_gate`, and the latest are the row
+flops of allocator input 2 near the west edge, behind their row gates. The 7,668 gated
+flops of `clk` span the whole 110.5 ps, while the 1,122 flops on the ungated tree span only
+366.5 to 401.6 ps, so about 75 ps of the spread comes from the gated branches. Most of it
+lies ahead of the gates. Their clock pins are reached between 227.8 and 356.7 ps, and a gate
+with its own small tree adds 67.2 to 106.1 ps. The Liberty view's two figures are not this
+spread. Its minimum is the same first flop on its early path, without derate and without
+the port's driving cell, and its maximum is the read clock of
+`g_port[1].u_buffer.u_sram_high`, because the timing model counts the SRAM clock pins,
+which sign-off's skew leaves out. In revision B the tree's cells are those of revision A,
+and its flops arrive 0.1 to 4.2 ps later, because the rounds changed the capacitance of
+648 clock nets and rerouted part of one (see Open items).
+
 ## Open items
 
 - Hold at FF is +7.2 ps in revision A, short of the 10 ps margin that the repair stage
@@ -120,8 +159,13 @@ Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
   drew and wires that it reads back was not found.
 - Two mutants survive (18 and 29: the discard and count logic of output VCs of port 0
   that a socket output never uses). The bench record gives why no port can reach them.
-- STATUS can read UP for one or two cycles before a failure in the start exchange's
-  window. The interface document states it, and the bench does not check those cycles.
+- The bench reads STATUS in every cycle of the start exchange's window by repeating each
+  case with the read one cycle later, and checks at most two UP reads before FAILED with
+  the cause. The pins do not show in which cycle the flit that waits for the port is
+  granted. An RTL monitor outside the bench showed it granted in the second UP cycle of a
+  two-cycle window, which the interface document had ruled out, so the document was
+  corrected ([bench record](runs/bench.rst), section bench-status). The bench checks
+  that such a flit is dropped and never delivered, not the cycle of its grant.
 - The link models leave out what the specification lists under "What the models leave
   out".
 - The port-register skew check reads the sign-off limit "5% or 30 ps" as the larger of
@@ -137,13 +181,11 @@ Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
   freezing, the lists of changed cells and nets, the detailed route with its retry). They
   were not moved into one shared file, because that would change the inputs of revision
   A's signed repair stage and rebuild it.
-- The shift constraints hold `scan_en` high by case analysis, and with the platform's
-  ICGx1 model OpenSTA then disables the clock arc of every clock gate, so in the views'
-  read-back 12,316 endpoints of the registers behind clock gates are unconstrained in
-  shift mode. With the case analysis on the scan flops' SE pins instead, every endpoint
-  is constrained (+5,332.9 ps setup, +27.7 ps hold at SS on revision A). The block's
-  shift constraints were not changed, because both revisions were signed off with them.
-  The integration notes give the change to the chip.
+- Revision B's rounds leave the clock nets out of their reroute list, but the detailed
+  router rerouted part of `clknet_4_6__leaf_clk_regs` in round b1 while it cleared
+  violations, and sign-off's extraction gives 648 clock nets of B a slightly different
+  capacitance than in A. The cause of each change was not traced. Sign-off's `frozen`
+  check compares the tree's cells and passes, and B's flops arrive 0.1 to 4.2 ps later.
 - The views' Liberty arcs hold the block's clock tree but not its 5% OCV derates, so the
   chip must add that margin (integration notes, section Views). The netlist with
   supplies (`xbar_pg.v`) is not read back, and no chip-level tool has used the views.
