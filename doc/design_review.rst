@@ -236,8 +236,9 @@ the verification plan in the Erriapus-XBAR specification.
      - Serious
      - Fixed after freeze (commit d6f0b04). A partner change that reaches an UP transmit
        side fails the port (START), as the interface document now states.
-     - ``start_races`` (window sweep of 62 cases, and a core reset with stale starts), link
-       model ``link_window`` and its known-wrong twin
+     - ``start_races`` (window sweep of 62 cases, STATUS in every cycle of ten window
+       failures on ports 0 and 2, and a core reset with stale starts), link model
+       ``link_window`` and its known-wrong twin
    * - C-2
      - RX_EMPTY reads 1 in the first cycle that STATUS reads FAILED, while the abort tail
        of an open packet is about to be written, because the receive half sees the state

@@ -1072,7 +1072,9 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
        streaming, and the mirror case on port 1, in which the partner restarts at once
        after coming UP and the switch fails with START. The stale starts must end in a
        failure on one side, no flit may be lost or repeated, and traffic resumes once
-       both ends are restarted with new sessions.
+       both ends are restarted with new sessions. It also sweeps the start window, and on
+       ports 0 and 2 reads STATUS in every cycle of a window failure (NOT_UP and START),
+       which may read UP for at most two cycles before FAILED with its cause.
 
 Every run also checks, throughout: the scoreboard against the reference model, at most
 255 unacknowledged flits per transmit port, credits returned never more than the flits

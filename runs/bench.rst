@@ -1,8 +1,8 @@
 Testbench, mutants and coverage
 ===============================
 
-The bench has twelve runs (design.json), about 3.5 s of simulation together, run by
-``signoff run --only design,bench`` in Verilator.
+The bench has twelve runs (design.json), about 4.1 s of simulation together in CI at
+commit b20de75, run by ``signoff run --only design,bench`` in Verilator.
 
 bench-mut and bench-cov
 -----------------------
@@ -385,4 +385,13 @@ new check::
 
    BENCH FAIL status window, port 0, a data flit at the answer +3: STATUS read UP for 3
    cycles (cycle 20750)
+
+CI at commit b20de75 (4 threads) ran the bench, mutants and coverage through sign-off,
+with the same results as before the check (``start_races`` took 1.2 s)::
+
+   PASS  bench        16 of 16 items passed, 262 s
+   PASS  coverage     3 of 3 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 426 s
+   all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+   lines 99.707 % (at least 90), 680 of 682 covered
 

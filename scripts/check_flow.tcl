@@ -45,87 +45,16 @@ if {$status} {
 verdict [expr {![llength $problems]}] "$mode: constraints read cleanly" [join $problems "\n"]
 
 # Unconstrained endpoints, unclocked registers, missing port delays, loops
-# OpenSTA passes no clock edge through a clock gate whose enable is held at 1,
-# so in shift mode the registers behind the gates look unclocked. Those are
-# left out here and timed by sign-off, which handles the gates itself.
-proc behind_gate {inst} {
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
-        return 0
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL"} {
-        return 0
-    }
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-# The register that drives a net, through buffers and inverters
-proc net_source {net} {
-    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
-            return $driver
-        }
-        set inputs {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend inputs $iterm
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return NULL
-        }
-        set net [[lindex $inputs 0] getNet]
-    }
-    return NULL
-}
-
-# An endpoint on such a register, or one that such a register launches
-# into directly (the next scan input, or a scan output)
-proc gated_endpoint {block endpoint} {
-    if {[regexp {^(.*)/([^/]+)$} $endpoint -> inst_name pin]} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL"} {
-            return 0
-        }
-        if {[behind_gate $inst]} {
-            return 1
-        }
-        set iterm [$inst findITerm [string map {\\ {}} $pin]]
-        return [expr {$iterm ne "NULL" && [behind_gate [net_source [$iterm getNet]]]}]
-    }
-    set port [$block findBTerm $endpoint]
-    return [expr {$port ne "NULL" && [behind_gate [net_source [$port getNet]]]}]
-}
-
 utl::teeStringBegin
 check_setup -verbose
 set log [utl::teeStringEnd]
 set findings {}
-set behind_gates 0
 foreach line [split $log "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning: There are*" $line]} {
         continue
     }
-    if {$mode eq "shift" && [gated_endpoint $block $line]} {
-        incr behind_gates
-        continue
-    }
     lappend findings $line
-}
-if {$behind_gates} {
-    puts "NOTE $mode: $behind_gates register pins behind clock gates held open are left to sign-off"
 }
 verdict [expr {![llength $findings]}] "$mode: check_setup is clean" [join $findings "\n"]
 
