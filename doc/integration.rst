@@ -9,11 +9,11 @@ block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
 Figures name the run they come from. Both revisions are signed off, with SIGNOFF PASS
-from the clean run release-2 of release 1.1, which rebuilt revision A's final database
-bit for bit as clean-a2 (commit ac91927) and release-1 had built it. Positions and strap
-shapes were read from that database. Revision B is made from it by timing ECO, with the
-same result in runs eco-b4, release-1 and release-2. The hand-off views of both
-revisions come from release-2's final databases (see `Views`_).
+from the clean run release-3 of release 1.2, which rebuilt revision A's final database
+bit for bit as clean-a2 (commit ac91927), release-1 and release-2 had built it. Positions
+and strap shapes were read from that database. Revision B is made from it by timing ECO,
+with the same result in runs eco-b4, release-1, release-2 and release-3. The hand-off
+views of both revisions come from release-3's final databases (see `Views`_).
 
 Outline and layers
 ------------------
@@ -535,8 +535,8 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - 109.45 mW (clean-a2)
      - 111.7 mW (release-2)
    * - State
-     - signed off (clean-a2, release-1 and release-2)
-     - signed off (release-2)
+     - signed off (clean-a2 and release-1 to release-3)
+     - signed off (release-2 and release-3)
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the
@@ -548,7 +548,7 @@ Views
 ``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
 ``b``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
-views of both revisions were built from the final databases of run release-2 and carry
+views of both revisions were built from the final databases of run release-3 and carry
 sign-off's parasitics. Revision B's netlist has 63,837 cells and the 12 macros, and its
 LEF and pins are those of revision A.
 
@@ -631,7 +631,8 @@ warning or error that ``flow/views_read_known.tsv`` does not explain with its re
 ``make views-read-bad`` cuts the slow Liberty view in half, and the read-back rejects
 it. The netlist with supplies (``xbar_pg.v``) is not read back.
 
-On both revisions of release-2 the read-back passed. Every view has 1,197 signal ports,
+On both revisions of release-3 the read-back passed, with no unconstrained endpoint in
+any mode or corner. Every view has 1,197 signal ports,
 and 917 drivers have no parasitics, each of them without load (dummy loads of the clock
 tree, unused macro outputs and the ignored AXI inputs). The slack that the netlist
 sessions report is sign-off's to within 0.3 ps in functional mode (revision A at SS
@@ -649,9 +650,9 @@ GCLK arc true, so the timer disables the unconditional arc that carries the risi
 476 clock gates have no clock. Sign-off reads its own copy of the sequential Liberty, in
 which that condition is removed, so it timed those registers either way. With the
 constraint on the flops, the gates' SE pins see ``scan_en`` as data, and its path to
-them is timed as well. The read-back of release-2's databases with these constraints
-gives, in shift mode at SS, +5,338.7 ps of setup (``scan_en`` to a clock gate) and +27.7
-ps of hold on revision A, the same as sign-off.
+them is timed as well. Release-3's read-back gives, in shift mode at SS, +5,338.7 ps of
+setup (``scan_en`` to a clock gate) and +27.7 ps of hold on revision A, the same as
+sign-off.
 
 No chip-level run has read the views yet, and no chip router has been run against the
 LEF.

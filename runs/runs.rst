@@ -261,3 +261,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,528 / 16,536
      - `release-2 <release-2.rst>`_
+   * - release-3
+     - make signoff from a clean checkout with shift constraints on the scan flops' SE pins (figures A / B, B at 850 MHz): SIGNOFF PASS for both, every database as in release-2, and the release bars
+     - +16.8 / +20.5
+     - 0 / 0
+     - +7.2 / +5.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,528 / 16,536
+     - `release-3 <release-3.rst>`_

@@ -11,7 +11,7 @@ xbar-a,period_ns,1.2195
 xbar-a,power_mw,109.451
 xbar-a,setup_slack_ns,0.016814
 xbar-a,synth_cells,49843
-xbar-a,timed_endpoints,39730
+xbar-a,timed_endpoints,40206
 xbar-a,wire_length_um,424786
 xbar-b,bench_flits_per_cycle,4
 xbar-b,bench_latency_cycles,6
@@ -26,5 +26,5 @@ xbar-b,period_ns,1.1764
 xbar-b,power_mw,111.708
 xbar-b,setup_slack_ns,0.020515
 xbar-b,synth_cells,49843
-xbar-b,timed_endpoints,39730
+xbar-b,timed_endpoints,40206
 xbar-b,wire_length_um,425167

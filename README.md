@@ -20,42 +20,48 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-Both revisions are **signed off**. `make signoff` in a fresh clone with an empty build
-folder and the locked limits beside it (run [release-2](runs/release-2.rst), commit
-7cd313d) gave **SIGNOFF PASS** for `xbar-a` and `xbar-b`, with the lock compared, and the
-project's own checks passed and rejected their damaged inputs. `signoff run --release`
-then passed for both. Nothing is pending, so the project has no `signoff/pending`.
+Both revisions are **signed off**. `make signoff` in a fresh clone of commit b20de75, with
+an empty build folder and the locked limits beside it (run [release-3](runs/release-3.rst)),
+gave **SIGNOFF PASS** for `xbar-a` and `xbar-b`, with the lock compared, and the project's
+own checks passed and rejected their damaged inputs. `signoff run --release` then passed
+for both. Nothing is pending, so the project has no `signoff/pending`.
 
 Revision A's databases in that run, from placement to the final one, are identical to
-those of the earlier clean runs clean-a2 and release-1. Revision B is made in the same
-run from revision A's final database by the ECO rounds of `make XBAR_REV=b eco-b`. Setup
-at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that touched 662
-instances against the limit of 2,550. The rounds were first run as
-[eco-b4](runs/eco-b4.rst), the fourth try. Release-1 gave the same databases bit for
-bit. In release-2 rounds b2 and b3 gave databases that differ in bytes, for a cause not
-found, with the same changed instances, the same slack and every sign-off figure the
-same. Each round gives the far loads of the allocator's long fanout nets a buffer
-of their own, estimates the nets that it changes from placement, and sizes with a 20 ps
+those of the earlier clean runs clean-a2, release-1 and release-2. Revision B is made in
+the same run from revision A's final database by the ECO rounds of `make XBAR_REV=b
+eco-b`. Setup at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that
+touched 662 instances against the limit of 2,550. The rounds were first run as
+[eco-b4](runs/eco-b4.rst), the fourth try, and release-1 gave the same databases bit for
+bit. Release-2 and release-3 gave databases identical to each other in every round, but
+from round b2 on they differ in bytes from those of eco-b4 and release-1, for a cause
+not found, with the same changed instances, the same slack and every sign-off figure the
+same. Each round gives the far loads of the allocator's long fanout nets a buffer of
+their own, estimates the nets that it changes from placement, and sizes with a 20 ps
 aim. The first three tries ended at -16.4 ps or stopped early (runs
 [eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
 
-Release 1.0 (tag `v1.0`, run [release-1](runs/release-1.rst)) left revision B at
-SIGNOFF OPEN on power and static drop, under two pending rows that blamed the sign-off
-command. Their reason was wrong. The design description that revision B's configuration
-named gave it revision A's clocks, and sign-off's power check takes the period of
-`axi_clk` from there. Revision B now has a design description of its own
-(`design-b.json`) and includes the locked limits of revision B
-(`signoff/xbar-b.limits.toml`). The rows are gone, and so is the project's own drop
-check that stood in for sign-off's, because it copied a check that sign-off makes.
-Release 1.1 (tag `v1.1`) holds both revisions as release-2 built them.
+### Releases
+
+Releases are named by commit and by the clean run that built them. The repository has no
+tags.
+
+| Release | Commit | Built by | What changed |
+|---|---|---|---|
+| 1.0 | ac3cb38 | run [release-1](runs/release-1.rst), from commit 1e3dca4 | Revision A signed off. Revision B at SIGNOFF OPEN on power and static drop, under two pending rows that blamed the sign-off command |
+| 1.1 | e5e2621 | run [release-2](runs/release-2.rst), from commit 7cd313d | Revision B gets a design description of its own with its clocks and includes its locked limits, so both revisions are signed off. The two rows and the own drop check are gone, and the hand-off views are read back in fresh tool sessions |
+| 1.2 | the commit that adds the record of release-3 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
+
+The pending rows of release 1.0 were wrong. The design description that revision B's
+configuration named gave it revision A's clocks, and sign-off's power check takes the
+period of `axi_clk` from there.
 
 ## Targets and results
 
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[clean-a2](runs/clean-a2.rst), which release-1 and release-2 repeated exactly, unless another run is
-named.
+[clean-a2](runs/clean-a2.rst), which release-1, release-2 and release-3 repeated exactly, unless
+another run is named.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
@@ -68,7 +74,7 @@ named.
 | Hold slack after global routing | 0 | +20.0 ps (flow estimate, 20 ps margin) | |
 | Setup slack, `func` | 0 | +16.8 ps at SS, +315.4 at TT, +461.8 at FF | |
 | Hold slack, `func` | 0 | +27.7 ps at SS, +16.8 at TT, +7.2 at FF | |
-| Setup slack, `shift` | 0 | +5.43 ns at SS, hold as in `func` | |
+| Setup slack, `shift` | 0 | +5.34 ns at SS (`scan_en` to a clock gate), hold as in `func` | release-3 |
 | Slew and capacitance | 320 ps, Liberty limits | no pin over (worst slew 295 ps) | |
 | Clock-pin slew at TT | at most 60 ps | 32.3 ps | |
 | Port-register skew | 5% of the period | 51.9 ps at SS against 61.0 | |
@@ -86,15 +92,16 @@ named.
 | Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
-[release-2](runs/release-2.rst), which gave the same figures) against its own targets:
+Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst),
+[release-2](runs/release-2.rst) and [release-3](runs/release-3.rst), which gave the same
+figures, shift setup aside) against its own targets:
 
 | Target | Limit | Revision B |
 |---|---|---|
 | Period | 1,176.4 ps | 1,176.4 ps |
 | Setup slack, `func` | 0 | +20.5 ps at SS, +314.6 at TT, +439.4 at FF |
 | Hold slack, `func` | 0 | +26.8 ps at SS, +16.2 at TT, +5.1 at FF |
-| Setup slack, `shift` | 0 | +5.43 ns at SS, hold as in `func` |
+| Setup slack, `shift` | 0 | +5.34 ns at SS (`scan_en` to a clock gate), hold as in `func` (release-3) |
 | Instances touched by the rounds | at most 2,550 (4% of 63,772) | 662 by sign-off's count (77 added, 585 resized or Vt-swapped), 670 by the rounds' own lists (490, 166 and 36 a round) |
 | Nets whose wires changed | | 1,771 by sign-off's count, of them 267 that the rounds rerouted and the rest moved by the detailed router |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11) |
@@ -105,19 +112,19 @@ Revision B (runs [eco-b4](runs/eco-b4.rst), [release-1](runs/release-1.rst) and
 | Port-register skew | 5% of the period | 52.5 ps at SS against 58.8 (own check 52.6) |
 | SLVT share | at most 25% | 6.42% of 63,837 cells (own check) |
 | Own checks (scan shift, Vt, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs |
-| Static IR drop | at most 3% per rail | 1.99% VDD, 1.92% VSS (release-2) |
-| Power on the workload | | 111.7 mW at 850 MHz (release-2) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars (release-2) |
+| Static IR drop | at most 3% per rail | 1.99% VDD, 1.92% VSS (release-2 and release-3) |
+| Power on the workload | | 111.7 mW at 850 MHz (release-2 and release-3) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars (release-3) |
 
 ## Clock trees
 
 The clock tree is built once, in revision A's clock tree stage, and revision B keeps it.
-The SRAM clock pins are taken off the net before the stage, which then builds one tree to
-the 476 clock gates, one to the ungated flops, and a small tree behind each gate. Our
+The SRAM clock pins are taken off the net before the stage, which then builds one tree
+to the 476 clock gates, one to the ungated flops, and a small tree behind each gate. Our
 post-tree step hangs each SRAM on the nearest register-tree leaf through a BUFx4 and
-delays `axi_clk` to the mean of `clk`. Figures are from the final databases of release-2,
-at SS unless stated. Arrivals are taken midway between the early and the late path, as
-sign-off takes them.
+delays `axi_clk` to the mean of `clk`. Figures are from the final databases of
+release-2, which release-3 repeated bit for bit, at SS unless stated. Arrivals are taken
+midway between the early and the late path, as sign-off takes them.
 
 | Figure | Revision A | Revision B |
 |---|---|---|
@@ -206,7 +213,7 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 5 h 15 min at 8 threads (release-2) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 4 h 35 min at 8 threads (release-3) |
 | `make XBAR_REV=b eco-b` | revision B's ECO rounds, final stage and GDS on revision A's final database |
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
 | `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half, which it must reject |
@@ -216,8 +223,9 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit 7cd313d with an empty HOME and 4
-threads it took 19.3 minutes while release-2 shared the machine. The bench,
-mutants and coverage passed, the flow through placement passed its checks, and
-`signoff --early` on the placed database ended with SIGNOFF PARTIAL and no failure.
+`.ci/run` calls `make ci`. In a fresh clone of commit f7126be with an empty HOME and 4
+threads it took 22.3 minutes while release-3 shared the machine. The bench, mutants and
+coverage passed, the flow through placement passed its checks, and `signoff --early` on
+the placed database ended with SIGNOFF PARTIAL and no failure. Later commits change
+documents and add `scripts/gated_hold.py`, which CI does not run.
 `lock` is not applicable in a clone without the locked limits beside it.
