@@ -49,7 +49,7 @@ tags.
 |---|---|---|---|
 | 1.0 | ac3cb38 | run [release-1](runs/release-1.rst), from commit 1e3dca4 | Revision A signed off. Revision B at SIGNOFF OPEN on power and static drop, under two pending rows that blamed the sign-off command |
 | 1.1 | e5e2621 | run [release-2](runs/release-2.rst), from commit 7cd313d | Revision B gets a design description of its own with its clocks and includes its locked limits, so both revisions are signed off. The two rows and the own drop check are gone, and the hand-off views are read back in fresh tool sessions |
-| 1.2 | the commit that adds the record of release-3 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
+| 1.2 | e0351f5 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
 
 The pending rows of release 1.0 were wrong. The design description that revision B's
 configuration named gave it revision A's clocks, and sign-off's power check takes the
