@@ -52,7 +52,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
-.PHONY: eco-b eco-b-start eco-b1 eco-b2 eco-b3 signoff-a signoff-b
+.PHONY: eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
 
 all: place
 
@@ -131,10 +131,17 @@ eco-b2: eco-b1
 eco-b3: eco-b2
 	$(call stage,eco_b3,$(ECO_B3),$(ECO_B_INPUTS),eco_b2,$(RESULTS)/6_eco_b3.odb)
 
-eco-b: eco-b3
-	cp $(RESULTS)/6_eco_b3.odb $(RESULTS)/5_route.odb
+# Nets that the rounds brought too close to a clock trunk are routed again in a
+# session of their own (flow/eco_b_trunk.tcl).
+ECO_B_TRUNK = run RUN_SCRIPT=flow/eco_b_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk \
+    ECO_START=$(RESULTS)/6_eco_b3.odb
+eco-b-trunk: eco-b3
+	$(call stage,eco_b_trunk,$(ECO_B_TRUNK),flow/eco_b_trunk.tcl flow/trunk_spacing.tcl flow/clock_wires.tcl,eco_b3,$(RESULTS)/6_eco_trunk.odb)
+
+eco-b: eco-b-trunk
+	cp $(RESULTS)/6_eco_trunk.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/6_eco_b3.sdc $(RESULTS)/5_route.sdc
-	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b3,$(RESULTS)/6_final.odb)
+	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b_trunk,$(RESULTS)/6_final.odb)
 	$(call stage,eco_b_gds,do-gds,,eco_b_final,$(RESULTS)/6_final.gds)
 
 # Sign-off
@@ -160,7 +167,7 @@ signoff-b: eco-b
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar-b.toml -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory -k check-scan check-scan-bad check-vt check-vt-bad \
-	    check-skew check-skew-bad || status=1; \
+	    check-skew check-skew-bad check-clock-rule check-clock-rule-bad check-clock-wires check-clock-wires-bad || status=1; \
 	exit $$status
 
 early: place

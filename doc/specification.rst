@@ -1110,8 +1110,20 @@ router's patches from the wires that it reads. A round then does the following:
 
 A round changes no cell if it starts with no setup or hold miss. Until run b-power-1 the
 long-wire buffers were added in every round, and on the new clock tree two rounds with
-no miss to mend lost 12.7 and 7.6 ps that way once routed. The last round's database goes through the final stage
-and GDS like a routed database.
+no miss to mend lost 12.7 and 7.6 ps that way once routed.
+
+The detailed router holds a new wire only to the layer's own spacing from a fixed clock
+wire, not to the trunk rule's. In run b-power-2 round b1 routed three nets 18 nm from a
+trunk on M3, where the rule asks for 36 nm. After the last round a session of its own
+(``flow/eco_b_trunk.tcl``) therefore finds every shape of another net that lies closer
+to a trunk than the rule, puts a blockage over the trunk next to it, widened on each
+side by the rule's spacing less the layer's, and routes those nets again with the clock
+wires held as in the rounds. The router reads blockages only when it first reads the
+design in a session, so this can't be done inside a round, whose router has already run.
+The session then checks the rerouted nets against the rule and fails if one is still too
+close. With no such shape it writes the database unchanged. Its database goes through the
+final stage and GDS like a routed database, and ``make check-clock-rule`` checks the
+result (every trunk net with its rule, no other net's wire within the rule's spacing).
 
 With these rounds revision B meets setup at SS by 20.5 ps and hold at FF by 5.1 ps after
 touching 662 instances (run eco-b4), and signs off with its own clocks (run release-2).

@@ -115,3 +115,62 @@ of the first, and the own checks of the first passed and rejected their damaged 
    * - Static drop VDD, VSS
      - 1.99%, 1.92%
      - 1.98%, 1.91%
+
+b-power-3
+---------
+
+A check of the trunk rule in the final databases (``make check-clock-rule``,
+``scripts/clock_rule_spacing.py``) reads every wire and via enclosure of the 186 trunk
+nets on M3 to M7 and compares it with every other net's wires and the supply straps.
+On a-power-1's database it passes. On b-power-2's it finds three nets that round b1
+rerouted at the layer's own spacing from a trunk, half the rule's::
+
+   clock_rule_spacing: PASS 186 trunk nets, 0 close pairs (none), 0 trunk nets without the rule      (A)
+   close: clknet_4_14_0_clk_regs net5770 M3 18.0 nm at (67.572 148.803)
+   close: clknet_5_8__leaf_clk_regs net18627 M3 18.0 nm at (75.204 85.347)
+   close: g_port\[2\].u_buffer.free_clock _36364_ M3 18.1 nm at (27.900 180.187)
+   clock_rule_spacing: FAIL 186 trunk nets, 3 close pairs (M3 3), 0 trunk nets without the rule      (B)
+
+The detailed router checks a new wire against a fixed clock wire with the layer's
+spacing only. A blockage over the trunk, widened on each side by the rule's spacing less
+the layer's (18 nm on M3), makes the layer's spacing give the rule's. A trial on
+b-power-2's final database, in a fresh session, rerouted the three nets beside such
+blockages and ended with 0 violations and the check passing. The same step inside round
+b1, after its detailed route, rerouted net18627 to the same place twice, because the
+router reads blockages only when it first reads the design in a session and the round's
+router had already read it. That version was stopped during b1 and never landed.
+
+The step is now a stage of its own after the last round, ``flow/eco_b_trunk.tcl`` (``make
+XBAR_REV=b eco-b-trunk``). It started from b-power-2's round databases, whose inputs were
+unchanged, at 6 threads, and took 17 minutes::
+
+   Shapes of other nets closer to a trunk than its rule: 10
+   Clock wires held as routed: 981 nets
+   [INFO DRT-0199]   Number of violations = 64.
+   [INFO DRT-0199]   Number of violations = 0.
+   Nets rerouted beside a trunk: 3
+   slow corner: worst setup slack 13.9 ps, worst hold slack 32.8 ps
+   fast corner: worst setup slack 242.0 ps, worst hold slack 10.1 ps
+
+The router started with 64 violations and cleared them in one pass. Where they lay was
+not looked up, since the router's report is written only at the end. ``make XBAR_REV=b signoff-b NUM_CORES=6`` then gave
+SIGNOFF PASS, with the trunk rule check and the comparison of clock wires among B's own
+checks::
+
+   figures: ... power_mw=108.63 period_ns=1.1764 setup_slack_ns=0.013865 hold_slack_ns=0.010083 ...
+   SIGNOFF PASS xbar-b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   port_skew: PASS 1141 port registers, worst skew clk slow -31.4 ps against 58.8 ps
+   clock_rule_spacing: PASS 186 trunk nets, 0 close pairs (none), 0 trunk nets without the rule
+   check-clock-rule-bad: PASS the check rejects a trunk without its rule and a wire beside a trunk
+   clock_wires: PASS every clock net's wires are the same, 981 nets
+   check-clock-wires-bad: PASS the comparison rejects a clock net with a via removed
+
+Setup at SS moved from +13.8 to +13.9 ps, wire length grew by 1.5 um, and power,
+hold and the instance count (250) are unchanged. The damaged copy of the check has one
+trunk net without its rule and a new wire at the layer's spacing beside another trunk on
+M5, and the check reports both.
+
+A trial of round b1 at 6 threads, before the step was moved out, routed only net18627 too
+close, where the rounds at 8 threads route all three, so the detailed router's result
+depends on its thread count. The patches of the router (small rectangles inside a wire)
+are not read by the check.

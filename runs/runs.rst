@@ -324,3 +324,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,032
      - `b-power <b-power.rst>`_
+   * - b-power-3
+     - b-power-2's rounds and a stage that routes again the nets that the rounds left closer to a clock trunk than its spacing rule (3 nets, 10 shapes on M3): every check passes with the trunk rule check among them
+     - +13.9
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,032
+     - `b-power <b-power.rst>`_

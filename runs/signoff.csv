@@ -24,7 +24,7 @@ xbar-b,exceptions,2
 xbar-b,hold_slack_ns,0.010083
 xbar-b,period_ns,1.1764
 xbar-b,power_mw,108.625
-xbar-b,setup_slack_ns,0.013795
+xbar-b,setup_slack_ns,0.013865
 xbar-b,synth_cells,49843
 xbar-b,timed_endpoints,40206
-xbar-b,wire_length_um,413969
+xbar-b,wire_length_um,413971

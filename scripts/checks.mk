@@ -2,7 +2,7 @@
 
 .PHONY: own-checks check-scan check-scan-bad check-vt check-vt-bad check-util check-util-bad
 .PHONY: check-skew check-skew-bad check-four-state check-four-state-bad
-.PHONY: check-clock-wires check-clock-wires-bad
+.PHONY: check-clock-wires check-clock-wires-bad check-clock-rule check-clock-rule-bad
 
 OPENROAD_CHECK = openroad -exit -no_init -no_splash
 BAD = $(CHECKS)/bad
@@ -16,7 +16,7 @@ CHECK_TREE_ODB ?= $(call latest,4_cts.odb 5_route.odb 6_final.odb)
 CHECK_FLOORPLAN_ODB ?= $(RESULTS)/2_floorplan.odb
 
 own-checks: check-scan check-scan-bad check-vt check-vt-bad check-util check-util-bad \
-    check-skew check-skew-bad check-four-state check-four-state-bad
+    check-skew check-skew-bad check-four-state check-four-state-bad check-clock-rule check-clock-rule-bad
 
 # Scan shift through every chain
 check-scan:
@@ -140,3 +140,28 @@ check-clock-wires-bad: check-clock-wires
 	@grep -q '^clock_wires: FAIL 1 nets changed' $(BAD)/clock_wires.rpt || \
 	    { tail -1 $(BAD)/clock_wires.rpt; echo "check-clock-wires-bad: FAIL the comparison failed for another reason"; exit 1; }
 	@echo "check-clock-wires-bad: PASS the comparison rejects a clock net with a via removed"
+
+# Trunk spacing rule in the final database
+# Every trunk net must carry the rule, and no other net's wire may come closer
+# to a trunk than the rule's spacing.
+OPENROAD_PYTHON = openroad -python -exit -no_splash
+check-clock-rule:
+	@mkdir -p $(CHECKS)
+	@test -s $(RESULTS)/6_final.odb || { echo "check-clock-rule: FAIL $(RESULTS)/6_final.odb is missing"; exit 1; }
+	@$(OPENROAD_PYTHON) scripts/clock_rule_spacing.py $(RESULTS)/6_final.odb $(CHECKS)/clock_rule.rpt \
+	    > $(CHECKS)/clock_rule.log 2>&1; status=$$?; tail -1 $(CHECKS)/clock_rule.rpt; exit $$status
+
+# The damaged copy has one trunk net without the rule and a new wire beside
+# another trunk at the layer's own spacing.
+check-clock-rule-bad:
+	@mkdir -p $(BAD)
+	@$(OPENROAD_PYTHON) scripts/clock_rule_spacing_bad.py $(RESULTS)/6_final.odb $(BAD)/clock_rule.odb \
+	    > $(BAD)/clock_rule_damage.log 2>&1 || { cat $(BAD)/clock_rule_damage.log; echo "check-clock-rule-bad: FAIL no damaged copy"; exit 1; }
+	@if $(OPENROAD_PYTHON) scripts/clock_rule_spacing.py $(BAD)/clock_rule.odb $(BAD)/clock_rule.rpt \
+	    > $(BAD)/clock_rule.log 2>&1; then \
+	    echo "check-clock-rule-bad: FAIL the check passed a trunk without its rule and a wire beside a trunk"; exit 1; \
+	fi
+	@grep -q '^close: .* clock_rule_probe ' $(BAD)/clock_rule.rpt && \
+	    grep -q '^clock_rule_spacing: FAIL .*, 1 trunk nets without the rule' $(BAD)/clock_rule.rpt || \
+	    { tail -1 $(BAD)/clock_rule.rpt; echo "check-clock-rule-bad: FAIL the check failed for another reason"; exit 1; }
+	@echo "check-clock-rule-bad: PASS the check rejects a trunk without its rule and a wire beside a trunk"

@@ -116,6 +116,7 @@ figures are in run record release-3.
 | Instances touched by the rounds | at most 2,452 (4% of 61,300) | 250 by sign-off's count (10 added, 240 resized or Vt-swapped), all in round b1 |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
 | Clock wires | as in A | every one of 981 clock nets as in A (`make check-clock-wires`) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 186 trunk nets with the rule, no other wire closer (`make check-clock-rule`, run b-power-3; b-power-2 had 3 nets at 18 nm on M3) |
 | Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
 | Clock-pin slew at TT | at most 60 ps | 50.9 ps |
@@ -204,9 +205,10 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
   it read the wires back (eco-4) was not traced further.
 - In revision B's rounds the clock wires are held by writing each wire anew as FIXED,
   which needs the offsets of its patches from the raw wire data, because the Tcl decoder
-  does not give them. While a wire is fixed the router does not check the trunk rule
-  against it, so rounds' new wires beside a trunk are held to the default spacing only.
-  Sign-off's deck checks the default rules.
+  does not give them. While a wire is fixed the router holds new wires beside it to the
+  layer's spacing only, and in b-power-2 round b1 left three nets at 18 nm from a trunk
+  on M3, half the rule. A stage after the rounds now routes such nets again beside
+  blockages (run b-power-3). The trunk rule check does not read the router's patches.
 - Vt and size recovery (specification, section Power recovery plan, item 2) was not
   made, because the clock tree alone met both goals.
 - Two mutants survive (18 and 29: the discard and count logic of output VCs of port 0
@@ -264,7 +266,8 @@ runs the Murphi models.
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
 | `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half, which it must reject |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
-| `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization and port-register skew, each also on a damaged input that it must reject |
+| `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization, port-register skew and the clock trunk spacing rule, each also on a damaged input that it must reject |
+| `make check-clock-wires` | every clock net's shapes in revision B's final database against revision A's, also on a copy with one via removed that it must reject |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
