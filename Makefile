@@ -180,7 +180,11 @@ model:
 	$(MAKE) -C model
 
 # Continuous integration
-ci: ci-signoff ci-flow early
+# The testbench runs and the flow through placement go side by side, because
+# placement keeps only about two threads busy.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff ci-flow
+	$(MAKE) --no-print-directory early
 
 ci-signoff:
 	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) --only lock,design,bench,mutants,coverage \
