@@ -333,3 +333,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,032
      - `b-power <b-power.rst>`_
+   * - release-4
+     - make signoff from a clean checkout of af390a8, the clock tree for its loads (figures A / B, B at 850 MHz): SIGNOFF PASS for both, every database as in a-power-1 and b-power-2, the release bars and views; release 1.3
+     - +17.3 / +13.8
+     - 0 / 0
+     - +10.0 / +10.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,031 / 16,032
+     - `release-4 <release-4.rst>`_

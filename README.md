@@ -10,7 +10,7 @@ ASAP7, built with OpenROAD-flow-scripts and our own Tcl hooks. Revision A (`xbar
 runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is made from revision A's routed
 database by timing ECO.
 
-<img src="runs/route.png" width="300" alt="routed layout of xbar-a, run clean-a2">
+<img src="runs/release-4.png" width="300" alt="routed layout of xbar-a, run release-4">
 
 The design is described in [the specification](doc/specification.rst) and
 [the interface document](doc/interface.rst), chip integration in
@@ -20,46 +20,45 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.2 (commit e0351f5, run [release-3](runs/release-3.rst)) is the signed-off
-release: `make signoff` in a fresh clone gave **SIGNOFF PASS** for `xbar-a` and `xbar-b`
-with the lock compared, and `--release` passed for both. The locked limits have since
-gained a power goal for each revision, at most 107.1 mW for A and 109.3 mW for B, which
-release 1.2 misses (109.45 and 111.71 mW).
+Release 1.3 (commit af390a8, run [release-4](runs/release-4.rst)) is the signed-off
+release: `make signoff` in a fresh clone of that commit, with the locked limits beside
+it and an empty build folder, gave **SIGNOFF PASS** for `xbar-a` and `xbar-b` with the
+lock compared, `--release` passed for both, and the hand-off views of both revisions were
+read back. Its clock tree is built for its loads (section Clock trees), which brings the
+workload's power to 106.49 mW for revision A and 108.63 mW for revision B, within the
+locked goals of 107.1 and 109.3 mW (section Power). Every database of the run is
+identical to those of runs [a-power-1](runs/a-power-1.rst) and
+[b-power-2](runs/b-power.rst) in the main checkout.
 
-The clock tree has since been rebuilt for its loads (section Clock trees). On it,
-revision A gives **SIGNOFF PASS** at 106.49 mW with every other check as before (run
-[a-power-1](runs/a-power-1.rst)). Revision B, made from it by the ECO rounds, gives **SIGNOFF PASS** at 108.63 mW (run
-[b-power-2](runs/b-power.rst)), so both goals are met and nothing is pending, and the
-project has no `signoff/pending`. Both runs were made in the main checkout, not from a
-clean clone. A clean run of the release commit, release-4, has not been made yet, so
-release 1.3 does not exist.
+Revision A took 1 h 29 min from synthesis to GDS at 8 threads, 30 minutes of it in
+detailed routing. Revision B is made in the same run from revision A's final database
+by the ECO rounds of `make XBAR_REV=b eco-b`. Setup at SS is met by 13.8 ps and hold at
+FF by 10.1 ps, after three rounds that touched 250 instances against the limit of 2,452,
+all in the first. The whole run took 2 h 39 min. Earlier tries of the rounds are
+recorded in runs [eco-b1](runs/eco-b1.rst) to [eco-b4](runs/eco-b4.rst) and b-power-1.
 
-The figures of release 1.2 in the rest of this section are kept for its record.
-
-Revision A's databases in that run, from placement to the final one, are identical to
-those of the earlier clean runs clean-a2, release-1 and release-2. Revision B is made in
-the same run from revision A's final database by the ECO rounds of `make XBAR_REV=b
-eco-b`. Setup at SS is met by 20.5 ps and hold at FF by 5.1 ps, after three rounds that
-touched 662 instances against the limit of 2,550. The rounds were first run as
-[eco-b4](runs/eco-b4.rst), the fourth try, and release-1 gave the same databases bit for
-bit. Release-2 and release-3 gave databases identical to each other in every round, but
-from round b2 on they differ in bytes from those of eco-b4 and release-1, for a cause
-not found, with the same changed instances, the same slack and every sign-off figure the
-same. Each round gives the far loads of the allocator's long fanout nets a buffer of
-their own, estimates the nets that it changes from placement, and sizes with a 20 ps
-aim. The first three tries ended at -16.4 ps or stopped early (runs
-[eco-b1](runs/eco-b1.rst), [eco-b2](runs/eco-b2.rst) and [eco-b3](runs/eco-b3.rst)).
+Since release 1.3, revision B has a stage after its rounds that routes again every net
+that the rounds left closer to a clock trunk than the trunk spacing rule. Release 1.3's
+revision B has three such nets, each 18 nm from a trunk on M3 where the rule asks for
+36 nm. They meet the layer's own spacing, which is what sign-off checks (its routing
+check holds nets with a non-default rule to the LEF's spacing). Run
+[b-power-3](runs/b-power.rst) signs off revision B with that stage (108.63 mW, setup
++13.9 ps at SS) and no wire closer to a trunk than the rule, but no release run has
+included the stage yet.
 
 ### Releases
 
 Releases are named by commit and by the clean run that built them. The repository has no
-tags.
+tags. Until release 1.2 the commit named was the one that added the release to this
+table, with only documents changed since the build. Release 1.3 names the built commit
+itself, because the flow changed after it.
 
 | Release | Commit | Built by | What changed |
 |---|---|---|---|
 | 1.0 | ac3cb38 | run [release-1](runs/release-1.rst), from commit 1e3dca4 | Revision A signed off. Revision B at SIGNOFF OPEN on power and static drop, under two pending rows that blamed the sign-off command |
 | 1.1 | e5e2621 | run [release-2](runs/release-2.rst), from commit 7cd313d | Revision B gets a design description of its own with its clocks and includes its locked limits, so both revisions are signed off. The two rows and the own drop check are gone, and the hand-off views are read back in fresh tool sessions |
 | 1.2 | e0351f5 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
+| 1.3 | af390a8 | run [release-4](runs/release-4.rst), from commit af390a8 | Clock tree for its loads: gates sized and placed for their groups, leaf buffers only for groups over 30 fF, no dummy loads, the trunk spacing rule on M3 to M7 kept in the final databases. Revision B's rounds hold every clock wire as routed. Power within the locked goals, 106.49 mW (A) and 108.63 mW (B) |
 
 The pending rows of release 1.0 were wrong. The design description that revision B's
 configuration named gave it revision A's clocks, and sign-off's power check takes the
@@ -70,8 +69,9 @@ period of `axi_clk` from there.
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[a-power-1](runs/a-power-1.rst), revision A on the clock tree for its loads, unless another
-run is named. Release 1.2's figures (run release-3) are in its run record.
+[release-4](runs/release-4.rst) (release 1.3), whose databases are those of run
+[a-power-1](runs/a-power-1.rst), unless another run is named. Release 1.2's figures (run
+release-3) are in its run record.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
@@ -100,23 +100,23 @@ run is named. Release 1.2's figures (run release-3) are in its run record.
 | Repair stage on the routed database | | 17.6 min, 10 cells changed, 10 nets rerouted | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | |
-| Own checks (scan shift, four-state, Vt, utilization, port skew) | pass, and reject their damaged inputs | all pass and reject their damaged inputs | |
+| Own checks (scan shift, four-state, Vt, utilization, port skew, trunk rule) | pass, and reject their damaged inputs | all pass and reject their damaged inputs (the trunk rule check, added after release 1.3, run on release-4's database from the main checkout) | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B on the new clock tree (run [b-power-2](runs/b-power.rst), made by `make
-XBAR_REV=b eco-b` from a-power-1's final database) against its own targets. Release 1.2's
-figures are in run record release-3.
+Revision B against its own targets, from run release-4, whose databases are those of run
+[b-power-2](runs/b-power.rst). Run b-power-3 adds the trunk stage after the rounds and
+differs only where the table says. Release 1.2's figures are in run record release-3.
 
 | Target | Limit | Revision B |
 |---|---|---|
 | Period | 1,176.4 ps | 1,176.4 ps |
-| Setup slack, `func` | 0 | +13.8 ps at SS, +313.7 at TT, +436.0 at FF |
+| Setup slack, `func` | 0 | +13.8 ps at SS, +313.7 at TT, +436.0 at FF (b-power-3: +13.9 at SS) |
 | Hold slack, `func` | 0 | +38.2 ps at SS, +21.8 at TT, +10.1 at FF |
 | Setup slack, `shift` | 0 | +5.36 ns at SS (`scan_en` to a clock gate), hold as in `func` |
 | Instances touched by the rounds | at most 2,452 (4% of 61,300) | 250 by sign-off's count (10 added, 240 resized or Vt-swapped), all in round b1 |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
 | Clock wires | as in A | every one of 981 clock nets as in A (`make check-clock-wires`) |
-| Trunk spacing rule | on every trunk net, no other wire closer | 186 trunk nets with the rule, no other wire closer (`make check-clock-rule`, run b-power-3; b-power-2 had 3 nets at 18 nm on M3) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 186 trunk nets with the rule, 3 nets 18 nm from a trunk on M3 (`make check-clock-rule` of the main checkout on release-4's database); none in run b-power-3 |
 | Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
 | Clock-pin slew at TT | at most 60 ps | 50.9 ps |
@@ -133,7 +133,8 @@ retry macro. The macros' part is fixed by the workload, so the goals ask for 15%
 rest. Release 1.2 is run release-3, and the new clock tree is run
 [a-power-1](runs/a-power-1.rst) for revision A. Roles are from sign-off's instance table
 (`scripts/power_split.py`, specification section Power). Revision B on the new tree is
-run b-power-2.
+run b-power-2. Release-4 repeated the databases of both runs bit for bit, and so their
+figures.
 
 | Figure (mW) | A, release 1.2 | A, new clock tree | B, release 1.2 | B, new clock tree |
 |---|---|---|---|---|
@@ -195,8 +196,12 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
 
 ## Open items
 
-- The clock tree for its loads has been signed off in runs a-power-1 and b-power-2 of
-  the main checkout, not yet in a clean run of a release commit (release-4).
+- Revision B's trunk stage, which routes again the nets that the rounds leave closer to a
+  clock trunk than its rule, has run only in the main checkout (b-power-3). Release 1.3
+  keeps three such nets at 18 nm on M3, where the rule asks for 36 nm.
+- The detailed router's result depends on its thread count: round b1 at 6 threads left
+  one net too close to a trunk, where the rounds at 8 threads leave three. Release runs
+  and the records' figures use 8 threads unless a record says otherwise.
 - The clock-pin slew at TT is 50.8 ps against the limit of 60 ps, because each gate now
   drives its flops directly. Groups over 30 fF get leaf buffers for that reason (design
   review, row P-1).
@@ -261,8 +266,8 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 4 h 35 min at 8 threads (release-3) |
-| `make XBAR_REV=b eco-b` | revision B's ECO rounds, final stage and GDS on revision A's final database |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 2 h 40 min at 8 threads (release-4) |
+| `make XBAR_REV=b eco-b` | revision B's ECO rounds, the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS on revision A's final database |
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
 | `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half, which it must reject |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
@@ -272,9 +277,11 @@ runs the Murphi models.
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`. In a fresh clone of commit f7126be with an empty HOME and 4
-threads it took 22.3 minutes while release-3 shared the machine. The bench, mutants and
-coverage passed, the flow through placement passed its checks, and `signoff --early` on
-the placed database ended with SIGNOFF PARTIAL and no failure. Later commits change
-documents and add `scripts/gated_hold.py`, which CI does not run.
+`.ci/run` calls `make ci`, which runs the testbench checks and the flow through
+placement side by side, so at most twice `NUM_CORES` threads. In a fresh clone with an
+empty HOME and 4 threads, while release-4 shared the machine, it took
+14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
+the other. The bench, mutants and coverage passed, the flow through placement passed its
+checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
+failure.
 `lock` is not applicable in a clone without the locked limits beside it.
