@@ -285,6 +285,7 @@ views: views-gds views-lef views-spef $(VIEW_LIBERTY) views-netlist views-sdc
 # Read-back in fresh sessions, the way the chip's tools take the views
 view_tool_var = $(shell $(ORFS) CORNER=$(2) print-$(1) | sed -n 's/^$(1): //p')
 VIEW_READ = TECH_LEF="$(call view_tool_var,TECH_LEF,WC)" \
+    VIEW_CELL_LEFS="$(call view_tool_var,SC_LEF,WC) $(call view_tool_var,ADDITIONAL_LEFS,WC)" \
     VIEW_LIBS_SS="$(call view_tool_var,LIB_FILES,WC)" \
     VIEW_LIBS_TT="$(call view_tool_var,LIB_FILES,TC)" \
     VIEW_LIBS_FF="$(call view_tool_var,LIB_FILES,BC)" \
@@ -293,20 +294,23 @@ VIEW_READ = TECH_LEF="$(call view_tool_var,TECH_LEF,WC)" \
 views-read:
 	$(VIEW_READ) $(VIEWS) $(VIEW_WORK)/read
 
-# The damaged copy has the slow Liberty view cut off in the middle of a cell.
+# The damaged copy has the slow Liberty view cut off in the middle of a cell,
+# and one cell of the netlist with supplies has its VDD pin left open.
 VIEW_BAD = $(VIEW_WORK)/bad
 views-read-bad:
 	rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)
 	cd $(VIEW_BAD) && for file in $(VIEW_FILES); do ln -s $(abspath $(VIEWS))/$$file .; done
-	rm $(VIEW_BAD)/xbar_SS.lib
+	rm $(VIEW_BAD)/xbar_SS.lib $(VIEW_BAD)/xbar_pg.v
 	head -c $$(( $$(stat -c %s $(VIEWS)/xbar_SS.lib) / 2 )) $(VIEWS)/xbar_SS.lib > $(VIEW_BAD)/xbar_SS.lib
+	sed '0,/\.VDD(VDD)/s//.VDD()/' $(VIEWS)/xbar_pg.v > $(VIEW_BAD)/xbar_pg.v
 	@if $(VIEW_READ) $(VIEW_BAD) $(VIEW_WORK)/read_bad > $(VIEW_WORK)/read_bad.log 2>&1; then \
-	    cat $(VIEW_WORK)/read_bad.log; echo "views-read-bad: FAIL the read-back passed a truncated Liberty view"; exit 1; \
+	    cat $(VIEW_WORK)/read_bad.log; echo "views-read-bad: FAIL the read-back passed the damaged views"; exit 1; \
 	fi
 	@grep '^views_read: FAIL' $(VIEW_WORK)/read_bad.log
-	@grep -q '^views_read: FAIL liberty_SS exited' $(VIEW_WORK)/read_bad.log || \
-	    { echo "views-read-bad: FAIL the read-back failed for another reason"; exit 1; }
-	@echo "views-read-bad: PASS the read-back rejects a truncated Liberty view"
+	@grep -q '^views_read: FAIL liberty_SS exited' $(VIEW_WORK)/read_bad.log && \
+	    grep -q '^views_read: FAIL netlist_pg exited' $(VIEW_WORK)/read_bad.log || \
+	    { echo "views-read-bad: FAIL the read-back missed a damaged view or failed for another reason"; exit 1; }
+	@echo "views-read-bad: PASS the read-back rejects a truncated Liberty view and a cell with its VDD pin open"
 
 # write_timing_model counts the clock port's driving cell into every arc, so
 # the models are written from a copy of the functional constraints without

@@ -625,22 +625,27 @@ Read-back
 (``flow/views_read.sh``). The GDS is read in KLayout, the LEF with the kit's technology
 LEF in OpenROAD, each Liberty view in OpenSTA, and the netlist in OpenSTA against each
 corner's cell and macro Liberty, with that corner's SPEF and then each mode's SDC, six
-sessions in all. It fails on a crash, on a script that did not finish, on a driver that
-has loads but no parasitics, on port counts that differ between views, and on any
-warning or error that ``flow/views_read_known.tsv`` does not explain with its reason.
-``make views-read-bad`` cuts the slow Liberty view in half, and the read-back rejects
-it. The netlist with supplies (``xbar_pg.v``) is not read back.
+sessions in all. The netlist with supplies (``xbar_pg.v``) is linked in OpenROAD against
+the cells' LEF views, and every supply pin of every cell, fill and tap cells included,
+must be on the block's VDD or VSS. The read-back fails on a crash, on a script that did
+not finish, on a driver that has loads but no parasitics, on port counts that differ
+between views, and on any warning or error that ``flow/views_read_known.tsv`` does not
+explain with its reason. ``make views-read-bad`` cuts the slow Liberty view in half and
+leaves one cell's VDD pin open in the netlist with supplies, and the read-back rejects
+both.
 
-On both revisions of release-3 the read-back passed, with no unconstrained endpoint in
-any mode or corner. Every view has 1,197 signal ports,
-and 917 drivers have no parasitics, each of them without load (dummy loads of the clock
-tree, unused macro outputs and the ignored AXI inputs). The slack that the netlist
-sessions report is sign-off's to within 0.3 ps in functional mode (revision A at SS
-+16.8 ps setup and +27.7 ps hold, at FF +462.1 ps and +7.2 ps).
+On both revisions of release-4 the read-back passed, with no unconstrained endpoint in
+any mode or corner. The netlist with supplies was read back from the main checkout on
+those views, after the release (160,192 cells and 320,384 supply pins in revision A).
+Every view has 1,197 signal ports, and 262 drivers have no parasitics, each of them
+without load (unused macro outputs and the ignored AXI inputs). The slack that the
+netlist sessions report is sign-off's to within 1 ps in functional mode (revision A at
+SS +17.3 ps setup and +38.5 ps hold, at FF +460.3 ps and +10.0 ps).
 
-Two messages are explained. One comes from the platform's Liberty, which gives FAx1 and
-HAxp5 an arc between two outputs, and the other from ``axi_clk`` being divided outside
-the block. Any other message fails the read-back, an unconstrained endpoint included.
+Three messages are explained. One comes from the platform's Liberty, which gives FAx1
+and HAxp5 an arc between two outputs, one from ``axi_clk`` being divided outside the
+block, and one from the session of the netlist with supplies, which reads no Liberty.
+Any other message fails the read-back, an unconstrained endpoint included.
 
 The shift SDC times every register. Its case analysis sits on the SE pins of the 8,866
 scan flops and not on ``scan_en``. With ``scan_en`` held high instead, OpenSTA takes the
@@ -650,9 +655,8 @@ GCLK arc true, so the timer disables the unconditional arc that carries the risi
 476 clock gates have no clock. Sign-off reads its own copy of the sequential Liberty, in
 which that condition is removed, so it timed those registers either way. With the
 constraint on the flops, the gates' SE pins see ``scan_en`` as data, and its path to
-them is timed as well. Release-3's read-back gives, in shift mode at SS, +5,338.7 ps of
-setup (``scan_en`` to a clock gate) and +27.7 ps of hold on revision A, the same as
-sign-off.
+them is timed as well. Release-4's read-back gives, in shift mode at SS, +5,357.0 ps of
+setup (``scan_en`` to a clock gate) and +38.5 ps of hold on revision A.
 
 No chip-level run has read the views yet, and no chip router has been run against the
 LEF.

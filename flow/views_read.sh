@@ -26,6 +26,8 @@ spef_of() {
 
 session gds env VIEW_GDS="$views/xbar.gds" "${PYTHON_EXE:-python3}" "$flow/views_read_gds.py" &
 session lef env VIEW_LEF="$views/xbar.lef" openroad -exit -no_init -no_splash "$flow/views_read_lef.tcl" &
+session netlist_pg env VIEW_NETLIST_PG="$views/xbar_pg.v" \
+    openroad -exit -no_init -no_splash "$flow/views_read_pg.tcl" &
 for corner in SS TT FF; do
     session liberty_$corner env VIEW_LIB="$views/xbar_$corner.lib" \
         sta -no_init -no_splash -exit "$flow/views_read_liberty.tcl" &
@@ -69,12 +71,12 @@ for log in "$logs"/*.log; do
 done
 
 # Port counts of every view agree
-if [ "$(cut -d' ' -f3 "$logs/ports.txt" | sort -u | wc -l)" != 1 ] || [ "$(wc -l < "$logs/ports.txt")" != 10 ]; then
+if [ "$(cut -d' ' -f3 "$logs/ports.txt" | sort -u | wc -l)" != 1 ] || [ "$(wc -l < "$logs/ports.txt")" != 11 ]; then
     echo "views_read: FAIL port counts differ or are missing:"
     cat "$logs/ports.txt"
     failed=1
 else
-    echo "views_read: ports $(cut -d' ' -f3 "$logs/ports.txt" | head -1) in the LEF, the three Liberty views and the netlist"
+    echo "views_read: ports $(cut -d' ' -f3 "$logs/ports.txt" | head -1) in the LEF, the three Liberty views and both netlists"
 fi
 
 if [ $failed = 0 ]; then

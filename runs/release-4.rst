@@ -190,6 +190,15 @@ pixels wide with ImageMagick's ``convert``.
 Not run
 -------
 
-The netlist with supplies (``xbar_pg.v``) was not read back, and no chip-level tool read
-the views. Revision B's trunk stage (commit 7893ef0) was run only in the main checkout
+The release checkout did not read back the netlist with supplies (``xbar_pg.v``), and no
+chip-level tool read the views. After the release the main checkout's read-back, which
+now links that netlist against the cells' LEF views, passed on this run's views of both
+revisions, and its damaged copy with one VDD pin open was rejected::
+
+   netlist_pg: 160192 instances, 320384 supply pins                               (A)
+   netlist_pg: 160200 instances, 320400 supply pins                               (B)
+   views_read: ports 1197 in the LEF, the three Liberty views and both netlists
+   views_read: FAIL netlist_pg exited with 1: Error: 1 supply pins unconnected, 0 on the wrong supply
+   views-read-bad: PASS the read-back rejects a truncated Liberty view and a cell with its VDD pin open
+ Revision B's trunk stage (commit 7893ef0) was run only in the main checkout
 (b-power-3), not in a release run.

@@ -248,7 +248,9 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
   release-3's databases it finds that one net changed.
 - The views' Liberty arcs hold the block's clock tree but not its 5% OCV derates, so the
   chip must add that margin (integration notes, section Views). The netlist with
-  supplies (`xbar_pg.v`) is not read back, and no chip-level tool has used the views.
+  supplies (`xbar_pg.v`) is now read back too, linked against the cells' LEF views, and
+  that read-back passed on release-4's views from the main checkout after the release. No
+  chip-level tool has used the views.
 - In revision B's rounds the detailed router starts with hundreds to thousands of
   violations around cells swapped to SLVT, whose pins and outlines are those of their
   LVT twins, and needs up to seven passes to clear them. Which rule it reports was not
@@ -269,7 +271,7 @@ runs the Murphi models.
 | `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 2 h 40 min at 8 threads (release-4) |
 | `make XBAR_REV=b eco-b` | revision B's ECO rounds, the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS on revision A's final database |
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
-| `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half, which it must reject |
+| `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half and one cell's VDD pin open in the netlist with supplies, which it must reject |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization, port-register skew and the clock trunk spacing rule, each also on a damaged input that it must reject |
 | `make check-clock-wires` | every clock net's shapes in revision B's final database against revision A's, also on a copy with one via removed that it must reject |
