@@ -172,5 +172,9 @@ M5, and the check reports both.
 
 A trial of round b1 at 6 threads, before the step was moved out, routed only net18627 too
 close, where the rounds at 8 threads route all three, so the detailed router's result
-depends on its thread count. The patches of the router (small rectangles inside a wire)
+depends on its thread count. The trunk stage itself does not: run b-power-4, the stage,
+final stage, GDS and sign-off again at 8 threads (``make XBAR_REV=b signoff-b
+NUM_CORES=8``), rerouted the same three nets and wrote the same database bit for bit
+(``6_eco_trunk.odb`` and ``6_final.odb`` efaf84f0), with SIGNOFF PASS and the same figures
+and own checks. The patches of the router (small rectangles inside a wire)
 are not read by the check.

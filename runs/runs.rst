@@ -342,3 +342,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,031 / 16,032
      - `release-4 <release-4.rst>`_
+   * - b-power-4
+     - b-power-3's trunk stage, final stage and sign-off again at 8 threads: the same database bit for bit, SIGNOFF PASS
+     - +13.9
+     - 0
+     - +10.1
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 16,032
+     - `b-power <b-power.rst>`_

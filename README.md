@@ -200,7 +200,8 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
   clock trunk than its rule, has run only in the main checkout (b-power-3). Release 1.3
   keeps three such nets at 18 nm on M3, where the rule asks for 36 nm.
 - The detailed router's result depends on its thread count: round b1 at 6 threads left
-  one net too close to a trunk, where the rounds at 8 threads leave three. Release runs
+  one net too close to a trunk, where the rounds at 8 threads leave three. The trunk stage
+  gave the same database at 6 and 8 threads (runs b-power-3 and b-power-4). Release runs
   and the records' figures use 8 threads unless a record says otherwise.
 - The clock-pin slew at TT is 50.8 ps against the limit of 60 ps, because each gate now
   drives its flops directly. Groups over 30 fF get leaf buffers for that reason (design
