@@ -200,5 +200,6 @@ revisions, and its damaged copy with one VDD pin open was rejected::
    views_read: ports 1197 in the LEF, the three Liberty views and both netlists
    views_read: FAIL netlist_pg exited with 1: Error: 1 supply pins unconnected, 0 on the wrong supply
    views-read-bad: PASS the read-back rejects a truncated Liberty view and a cell with its VDD pin open
- Revision B's trunk stage (commit 7893ef0) was run only in the main checkout
-(b-power-3), not in a release run.
+
+Revision B's trunk stage (commit 7893ef0) was run only in the main checkout
+(b-power-3 and b-power-4), not in a release run.
