@@ -9,11 +9,13 @@ block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
 Figures name the run they come from. Both revisions are signed off, with SIGNOFF PASS
-from the clean run release-3 of release 1.2, which rebuilt revision A's final database
-bit for bit as clean-a2 (commit ac91927), release-1 and release-2 had built it. Positions
-and strap shapes were read from that database. Revision B is made from it by timing ECO,
-with the same result in runs eco-b4, release-1, release-2 and release-3. The hand-off
-views of both revisions come from release-3's final databases (see `Views`_).
+from the clean run release-4 of release 1.3, which rebuilt revision A's final database
+bit for bit as run a-power-1 had built it, and revision B's as run b-power-2. Release 1.3
+has the clock tree built for its loads, so the clock and power figures of release 1.2
+(clean-a2 to release-3) no longer apply. Outline, pins, macros and straps are those of
+clean-a2, whose placement release-4 repeated, and positions and strap shapes were read
+from that database. The hand-off views of both revisions come from release-4's final
+databases (see `Views`_).
 
 Outline and layers
 ------------------
@@ -215,23 +217,23 @@ specification (section Power grid).
      - Value
      - Run
    * - Power on the workload at TT (0.7 V), revision A
-     - 109.45 mW, about 156 mA
-     - clean-a2
+     - 106.49 mW, about 152 mA
+     - release-4
    * - of which in the twelve macros
      - 93.9 mW
-     - clean-a2
+     - release-4
    * - Static drop, VDD, from the M9 pins, revision A
-     - 1.95% (13.6 mV), on the VC buffer of port 3
-     - clean-a2
+     - 1.94% (13.6 mV), on the VC buffer of port 3
+     - release-4
    * - Static drop, VSS, from the M9 pins, revision A
-     - 1.88% (13.1 mV), on the VC buffer of port 2
-     - clean-a2
+     - 1.87% (13.1 mV), on the VC buffer of port 2
+     - release-4
    * - Power of revision B at TT
-     - 111.7 mW, 160 mA
-     - release-2
+     - 108.63 mW, 155 mA
+     - release-4
    * - Static drop of revision B
-     - 1.99% VDD, 1.92% VSS
-     - release-2
+     - 1.98% VDD, 1.91% VSS
+     - release-4
 
 All of these are estimates, because the SRAM models are abstract. Sign-off adds the specification's 3 mW per VC buffer macro and 6 mW
 per retry buffer macro to each macro's own Liberty power, and a VC buffer macro then
@@ -245,7 +247,7 @@ strap held at the supply over its whole length. That is the block's share of the
 budget. Drop in the chip grid down to the M9 pins belongs to the chip's share, and the
 two add. The chip grid must therefore connect to all 18 straps along their length, for
 example with horizontal straps on the kit's Pad layer and V9 cuts at every crossing, at
-a pitch that keeps its own drop within the chip's share at about 160 mA. Over the west
+a pitch that keeps its own drop within the chip's share at about 155 mA. Over the west
 band it should be at least as dense as over the rest, because that is where the current
 is.
 
@@ -279,10 +281,11 @@ relation is part of the design.
 The constraints declare ``axi_clk`` as generated from the ``clk`` pin with no latency of
 its own, so the block is timed as if the two pins rise together. It has no margin for
 skew between the pins beyond the 35 ps setup and 8 ps hold uncertainty of each clock.
-Hold is what limits it. In clean-a2 the worst hold path at the fast corner from a
+Hold is what limits it. In release-4 the worst hold path at the fast corner from a
 ``clk`` register to an ``axi_clk`` register runs from
-``u_regs.port_regs[3].counters[0].count[14]`` to ``u_regs.axi_rdata[14]`` with +14.0 ps,
-and an ``axi_clk`` that reaches its pin late takes its delay straight off that slack.
+``u_regs.port_regs[0].timeout[0]`` to ``u_regs.axi_rdata[16]`` with +10.0 ps, the
+block's worst hold path, and an ``axi_clk`` that reaches its pin late takes its delay
+straight off that slack.
 The chip must drive both pins through matched branches from the common source and keep
 their skew, with jitter, inside the 8 ps hold uncertainty.
 
@@ -290,7 +293,7 @@ In scan shift both clocks run at 100 MHz with aligned edges. The divider must th
 be bypassed in test, so that ``axi_clk`` gets the same shift clock as ``clk``.
 
 Clock latency inside the block, as the mean arrival at the registers after the pin edge
-(run clean-a2, sign-off report):
+(run release-4, sign-off report, revision A; revision B is within 0.2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -301,24 +304,25 @@ Clock latency inside the block, as the mean arrival at the registers after the p
      - ``axi_clk`` registers (ps)
      - Port registers of ``clk``, worst from the mean (ps)
    * - SS
-     - 371.5
-     - 424.9
-     - 51.9
+     - 330.0
+     - 348.8
+     - 31.1
    * - TT
-     - 272.1
-     - 313.5
-     - 37.9
+     - 238.1
+     - 257.0
+     - 21.4
    * - FF
-     - 216.0
-     - 247.7
-     - 30.1
+     - 187.3
+     - 202.9
+     - 18.1
 
 The ``axi_clk`` tree starts with a chain of 12 BUFx4 at its pin that brings its
 registers near the ``clk`` registers, and the difference left inside the block is timed
-with the rest. Clock-pin slew is 32.3 ps at TT (run clean-a2).
+with the rest. Clock-pin slew is 50.8 ps at TT (run release-4), because each clock gate
+now drives its registers directly. The spread of the ``clk`` registers is 54.3 ps at SS.
 
 The Liberty views give the spread of the insertion delay as the minimum and maximum clock
-tree paths from the pin, for a rising edge (run clean-a2):
+tree paths from the pin, for a rising edge (run release-4, revision A):
 
 .. list-table::
    :header-rows: 1
@@ -328,14 +332,14 @@ tree paths from the pin, for a rising edge (run clean-a2):
      - ``clk``, minimum to maximum (ps)
      - ``axi_clk``, minimum to maximum (ps)
    * - SS
-     - 264.2 to 446.5
-     - 408.1 to 425.4
+     - 236.7 to 379.0
+     - 331.6 to 351.4
    * - TT
-     - 201.1 to 329.9
-     - 302.2 to 313.8
+     - 181.8 to 280.1
+     - 244.2 to 258.9
    * - FF
-     - 164.3 to 263.9
-     - 239.7 to 248.1
+     - 147.9 to 222.7
+     - 192.9 to 204.7
 
 The timing arcs of the views start at the clock pins, so they already contain the
 block's own tree. A chip that times with them must not add the insertion delay again.
@@ -348,7 +352,7 @@ before the capturing edge and for outputs after the launching edge. They count f
 mean clock arrival at the block's own registers, not from the clock pin. The chip
 should therefore clock the link-layer and AXI registers that face the block at the same
 time as the block's port registers, which means treating the block's clock pins as
-sinks with the insertion delay above (371.5 ps for ``clk`` at SS in clean-a2). If the
+sinks with the insertion delay above (330.0 ps for ``clk`` at SS in release-4). If the
 chip clocks its registers earlier, its input paths gain that difference and its output
 paths lose it, and the other way round.
 
@@ -395,18 +399,20 @@ paths lose it, and the other way round.
 
 T is the ``clk`` period. The minimum delays are 0 on every pin, so a chip register
 clocked at the block's mean arrival needs no hold delay toward the block, and the
-block's outputs hold past that edge (tightest +16.2 ps at FF on ``tx1_flit[84]``, run
-clean-a2). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
+block's outputs hold past that edge (tightest +34.9 ps at FF on ``rx3_credit_valid``, run
+release-4). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
 included, and every output to see a load of 5 fF. The chip should therefore put a
 buffer of at least that strength next to every input pin and keep every output's wire
 and load within 5 fF, which in practice means the link layers' registers or buffers sit
 right at the edge.
 
-Most inputs load their driver with 0.7 to 2.5 fF in the SS Liberty view. The pins below
-load it with more, because their first cell sits far from the pin. The input buffer of
-``tx3_credit_valid``, for example, was placed at (89.2, 123.9) um, near the allocator,
-63 um west and 81 um south of its pin. Sign-off timed every one of them with the BUFx2
-driver.
+Most inputs load their driver with 0.7 to 2.5 fF in the SS Liberty view of release-4.
+The pins below load it with more, because their first cell sits far from the pin, and
+``clk`` because it drives the root of the tree. The input buffer of
+``tx3_credit_valid``, for example, was placed at (89.2, 123.9) um in clean-a2, near the
+allocator, 63 um west and 81 um south of its pin. Between 2.5 and 4 fF are also
+``scan_in[5]``, ``axi_awaddr[9]``, ``tx1_credit_valid``, ``tx2_credit_valid`` and
+``rx1_flit[123]``. Sign-off timed every one of them with the BUFx2 driver.
 
 .. list-table::
    :header-rows: 1
@@ -414,16 +420,16 @@ driver.
 
    * - Pin
      - Load at SS (fF)
-   * - ``tx3_credit_valid``
-     - 22.3
    * - ``clk``
-     - 14.7
+     - 19.1
+   * - ``tx3_credit_valid``
+     - 18.3
    * - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[6]``
-     - 10.2, 9.2, 9.6
-   * - ``tx2_credit_valid``
-     - 10.0
-   * - ``scan_in[4]``
-     - 7.0
+     - 11.7, 9.5, 9.3
+   * - ``scan_in[4]``, ``scan_in[2]``
+     - 7.2, 4.7
+   * - ``axi_awaddr[10]``, ``axi_awvalid``
+     - 4.3, 4.3
 
 Resets
 ------
@@ -432,8 +438,8 @@ Both resets are active low. They may be asserted asynchronously, and each enters
 domain through a synchronizer of two ``DFFASRHQNx1`` flops, kept out of scan, that
 asserts at once and releases on the second clock edge. The pins are timed as inputs of
 their domain with the budgets above, so a release from a register on the same clock
-meets recovery and removal (in clean-a2 the ``axi_rst_n`` removal slack was +50.0 ps at
-SS and +22.0 ps at FF). A release that comes at an arbitrary time is also safe, but it
+meets recovery and removal (in release-4 the ``axi_rst_n`` removal slack was +51.1 ps at
+SS and +22.9 ps at FF). A release that comes at an arbitrary time is also safe, but it
 can land one edge later. Both resets must be asserted at power-up with both clocks
 running, and both clocks must run while either reset is asserted.
 
@@ -495,9 +501,9 @@ of this block to one of another block, the join needs a lock-up latch on the chi
 The order of flops in a chain follows the placement, so the chip's test patterns must
 take it from the delivered netlist of each revision.
 
-In clean-a2 the scan shift simulation passed through all 8 chains (2,528 shifts, longest
-chain 1,256 flops), and sign-off's shift mode had +5,428 ps of setup at SS and +7.2 ps of
-hold at FF. The simulation is two-state and without delays, so it checks the order and
+In release-4 the scan shift simulation passed through all 8 chains of both revisions
+(2,528 shifts, longest chain 1,256 flops), and sign-off's shift mode had +5,357 ps of
+setup at SS and +10.0 ps of hold at FF on revision A. The simulation is two-state and without delays, so it checks the order and
 inversion of the chains, and shift timing comes from sign-off. The constraints cover
 functional mode and scan shift only. Capture has no mode of its own.
 
@@ -521,26 +527,26 @@ within the 25% SLVT cap and added buffers, on at most 4% of the instances.
      - 1,176.4 ps
    * - Netlist
      - the frozen RTL
-     - the same, with 77 added buffers and 585 cells resized or swapped to SLVT (eco-b4)
+     - the same, with 10 added buffers and 240 cells resized or swapped to SLVT
    * - SLVT share
-     - 5.59% (clean-a2)
-     - 6.42% (eco-b4)
+     - 5.57%
+     - 5.95%
    * - Worst setup at SS, hold at FF
-     - +16.8 ps, +7.2 ps (clean-a2)
-     - +20.5 ps, +5.1 ps (eco-b4)
+     - +17.3 ps, +10.0 ps
+     - +13.8 ps, +10.1 ps
    * - Port-register skew at SS
-     - 51.9 ps (clean-a2)
-     - 52.5 ps (eco-b4)
+     - 31.1 ps
+     - 31.3 ps
    * - Power at TT on the workload
-     - 109.45 mW (clean-a2)
-     - 111.7 mW (release-2)
+     - 106.49 mW
+     - 108.63 mW
    * - State
-     - signed off (clean-a2 and release-1 to release-3)
-     - signed off (release-2 and release-3)
+     - signed off (release-4)
+     - signed off (release-4)
 
 The chip can therefore floorplan and build its grid once for both revisions, while the
 timing views differ. The same functional constraints give revision B's period when the
-revision is set to ``b``.
+revision is set to ``b``. Figures in the table are from release-4.
 
 Views
 -----
@@ -548,8 +554,8 @@ Views
 ``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
 ``b``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
-views of both revisions were built from the final databases of run release-3 and carry
-sign-off's parasitics. Revision B's netlist has 63,837 cells and the 12 macros, and its
+views of both revisions were built from the final databases of run release-4 and carry
+sign-off's parasitics. Revision B's netlist has 61,298 cells and the 12 macros, and its
 LEF and pins are those of revision A.
 
 .. list-table::
@@ -569,7 +575,7 @@ LEF and pins are those of revision A.
        mode without the port drivers and loads. ``VDD`` and ``VSS`` appear in them as
        inputs without timing, and the chip's tools should take them as supply pins.
    * - ``xbar.v``, ``xbar_pg.v``
-     - the netlist without fill, tap and decap cells (63,760 cells and 12 macros in
+     - the netlist without fill, tap and decap cells (61,288 cells and 12 macros in
        revision A) for timing and simulation, and the netlist with supplies and every
        cell for LVS
    * - ``xbar_SS.spef``, ``xbar_TT.spef``, ``xbar_FF.spef``
@@ -591,7 +597,8 @@ What the arcs contain
 The arcs start at the clock pins and contain the block's clock tree, with its spread
 given as the minimum and maximum clock tree paths (see `Clocks`_). They hold neither the
 5% OCV derates nor the clock uncertainty of the block's constraints. We compared them with
-the netlist and SPEF at SS on revision A (release-2's database):
+the netlist and SPEF at SS on revision A (release-2's database, with the clock tree of
+release 1.2; this comparison was not repeated on release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +621,8 @@ The chip must therefore add the block's OCV itself, and a derate on the model's 
 does not do it, because it scales a negative setup value the wrong way. The loss is 5%
 of the block's clock path plus 5% of its internal data path, 19.5 ps and 24.2 ps in the
 two arcs above. We measured no other arc. A margin of 5% of the largest insertion delay
-(22.3 ps at SS) plus 5% of the arc's own value covers both, and the chip should add its
+(19.0 ps at SS in release 1.3, 22.3 ps in release 1.2) plus 5% of the arc's own value
+covers both, and the chip should add its
 own clock uncertainty on top. Where the margin matters, the chip should time the block's
 port paths from the netlist, the SPEF and ``xbar_func.sdc``, which hold the derates.
 
@@ -676,3 +684,7 @@ Open items
   the pins do not show.
 - The SRAM macros have a typical Liberty model only and no layout. Paths through them at
   SS and FF, and the power and drop above, are therefore estimates.
+- Release 1.3's revision B has three nets routed 18 nm from a clock trunk on M3, where
+  the trunk rule asks for 36 nm. They meet the layer's spacing and sign-off. The main
+  checkout reroutes them in a stage after the ECO rounds (run b-power-3), which no release
+  has included yet.
