@@ -284,7 +284,7 @@ runs the Murphi models.
 placement side by side, so at most twice `NUM_CORES` threads. In a fresh clone with an
 empty HOME and 4 threads, while release-4 shared the machine, it took
 14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
-the other. The bench, mutants and coverage passed, the flow through placement passed its
+the other. At commit 383ef41, with nothing else running, it took 15.3 minutes. The bench, mutants and coverage passed, the flow through placement passed its
 checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
 failure.
 `lock` is not applicable in a clone without the locked limits beside it.
