@@ -52,7 +52,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
-.PHONY: eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
+.PHONY: area-split rc-fit eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
 
 all: place
 
@@ -248,6 +248,25 @@ timing-rev-b:
 TIMING_ODB_cts = 4_cts.odb
 TIMING_ODB_grt = 5_1_grt.odb
 TIMING_ODB_routed = 5_route.odb
+
+# Area by role and hold buffers by endpoint class on the final database, with
+# the flow's estimates against sign-off's extraction. The buffers are taken out
+# in a session of their own.
+SPLIT = $(CHECKS)/area_split
+SPLIT_RUN = SPLIT_DIR=$(abspath $(SPLIT)) SPLIT_SPEF=$(abspath $(SIGNOFF_PARASITICS))/SS.spef \
+    SPLIT_FLOORPLAN=$(abspath $(WORK_HOME))/results/asap7/xbar/a/2_floorplan.odb \
+    SPLIT_RC=$(abspath flow/set_rc.tcl) $(ORFS) run RUN_SCRIPT=scripts/area_split.tcl
+area-split:
+	@mkdir -p $(SPLIT)
+	SPLIT_STEP=unrepaired $(SPLIT_RUN) RUN_LOG_NAME_STEM=area_split_unrepaired
+	SPLIT_STEP=timing $(SPLIT_RUN) RUN_LOG_NAME_STEM=area_split
+	$(PYTHON_EXE) scripts/area_split.py $(SPLIT) | tee $(SPLIT)/area_split.txt
+
+# Per-layer wire resistance and capacitance of the final database, from the
+# flow's segment table, for flow/set_rc.tcl
+rc-fit:
+	$(ORFS) write_segment_rc
+	$(PYTHON_EXE) scripts/layer_rc_fit.py $(RESULTS)/6_segment_rc.csv
 
 # Hand-off views
 # They are written from the revision's final database as it stands, so make

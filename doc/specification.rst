@@ -438,12 +438,33 @@ of the one-cycle loop, and it needs the repair after the tree to meet timing.
 Scan and clock gating
 ---------------------
 
-Full scan uses ``SDFHx1`` flops, swapped in after floorplan, with chains stitched by
-location after global placement. There are 8 chains. The ``clk`` and ``axi_clk`` flops are
-in separate chains, so no chain needs a lockup latch. In shift mode both clocks come
-from their ports at 10 ns. The flow buffers the ports before the chains exist, so the
+Full scan uses ``SDFHx1`` flops, swapped in after floorplan. There are 8 chains of equal
+length (within one flop), so a pattern takes as many shifts as the total divided by 8.
+They are stitched twice:
+
+1. After global placement (``flow/scan_stitch.tcl``), by clock gate. The flops of each
+   gate form one unit at their centre, each ungated flop is a unit of its own, and the
+   units are ordered along columns of the die, west to east and alternately up and down,
+   then cut into equal chains. Chain 7 starts with the 79 ``axi_clk`` flops, passes a
+   lockup latch (``DLLx1``, open while ``axi_clk`` is low) and ends with the last ``clk``
+   flops of the order.
+2. After the clock tree (``flow/scan_order.tcl``), by arrival. Each chain keeps its flops,
+   but its clock groups (a gate, or for ungated flops the leaf buffer) are put into bins
+   of 15 ps of clock arrival at the slow corner, latest first, and each bin in column
+   order. So a hop between groups is captured earlier than it launches, or at most one
+   bin later. A scan hop holds at the fast corner without a delay cell while its capture
+   clock is at most about 10 ps late (the launching flop's clock-to-output less the scan
+   input's hold, the 8 ps uncertainty and the repair margin), and clock delays at the
+   fast corner are about two thirds of the slow corner's.
+
+The lockup latch holds the last ``axi_clk`` flop's bit for half a period after each
+rising edge, so the hop from ``axi_clk`` to ``clk`` holds whatever the skew between the
+two trees, and it adds no shift cycle. In shift mode both clocks come from their ports at
+10 ns with aligned edges. The flow buffers the ports before the chains exist, so the
 stitching step puts a BUFx2 of its own between each chain's last flop and its
-``scan_out`` pin.
+``scan_out`` pin. Until release 1.3 the chains were stitched by location alone, with
+``clk`` and ``axi_clk`` flops in separate chains: seven chains of 1,256 flops and one of 79,
+so a pattern took 1,256 shifts.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the
 test enable. Synthesis maps them to ICGx1, and the clock tree stage sizes them for their
@@ -895,6 +916,242 @@ and 3 were not taken up. Our estimate read 106.52 mW at the clock tree stage and
 106.89 mW after global routing, against 109.45 and 109.85 mW for release-3's databases
 at the same stages, so it gave the saving to within 0.1 mW.
 
+Area
+----
+
+Sign-off counts the standard cells without fill, decap and taps (``cell_area_um2``). The
+locked limits hold revision A to at most 8,200 um2 and revision B to 8,220 um2. Release
+1.3 (run release-4) had 8,540.2 um2 in A and 8,541.4 um2 in B.
+
+``make area-split`` splits a final database by role (``scripts/area_split.tcl``, names as
+the flow gives them) and compares each cell with its synthesized size. On release-4's
+revision A (run area-split):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Role, run release-4
+     - Cells
+     - Area (um2)
+   * - registers
+     - 8,870
+     - 3,233.2
+   * - logic
+     - 37,315
+     - 3,741.0
+   * - hold buffers
+     - 10,631
+     - 1,082.0
+   * - repair buffers (slew, length and setup)
+     - 2,318
+     - 202.6
+   * - port buffers
+     - 1,175
+     - 85.8
+   * - clock tree buffers
+     - 503
+     - 59.7
+   * - clock gates
+     - 476
+     - 136.0
+   * - total
+     - 61,288
+     - 8,540.2
+
+The repairs upsized 597 cells, which take 15.4 um2 more than synthesized, so downsizing
+logic can't give much back. The hold buffers are the one large item. 10,529 of them are
+HB4xp67, the largest delay cell (37.8 ps at the fast corner, 0.102 um2), and the other
+102 are BUFx2 from the repair after global routing, where the platform's bar on every
+xp cell was in force.
+
+Each hold buffer is counted for the endpoint that had the least hold slack without it,
+since that one needed it. The slack before repair is timed with the hold buffers taken
+out, on the placement estimate and without margin. The last columns give how much the
+flow's global route estimate, with the layer values calibrated as below, overstated hold
+slack against sign-off's extraction on the same repaired database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 11 11 13 12 12
+
+   * - Class, run release-4
+     - Buffers
+     - Area (um2)
+     - Endpoints
+     - Before repair: median (ps)
+     - Below 0
+     - Estimate error: mean, max (ps)
+   * - scan hop in one gate's group or leaf
+     - 1,505
+     - 153.4
+     - 1,505
+     - +16.1
+     - 0
+     - +1.5, +5.2
+   * - scan hop between groups
+     - 5,250
+     - 534.3
+     - 5,090
+     - +9.8
+     - 1,013
+     - +0.9, +19.5
+   * - macro data inputs
+     - 2,281
+     - 232.6
+     - 898
+     - -54.2
+     - 862
+     - +0.2, +13.7
+   * - macro address and enable inputs
+     - 290
+     - 29.3
+     - 93
+     - -48.5
+     - 90
+     - 0.0, +8.4
+   * - receive-port input registers
+     - 1,022
+     - 104.3
+     - 516
+     - -38.9
+     - 513
+     - -1.3, +3.6
+   * - register file flops
+     - 109
+     - 11.1
+     - 65
+     - -24.9
+     - 59
+     - +0.5, +12.2
+   * - other logic
+     - 174
+     - 17.1
+     - 156
+     - +6.4
+     - 40
+     - +0.8, +10.8
+
+Two thirds of the hold buffers sit on scan hops, and most of those hops held without
+them. A hop between two flops of one group had at least +1.6 ps, yet every one got an
+HB4, because the repair after the tree aimed 20 ps above the limit and the 8 ps of
+uncertainty. The location order mixed groups, so 5,250 buffers sit on hops between
+groups, of which about a fifth missed hold by up to 56 ps. A macro input needs about 55 ps
+(the macros' 50 ps hold, the uncertainty and the BUFx4 that clocks each macro after its
+registers), which two HB4 cover with 20 ps to spare.
+
+Estimates and extraction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repairs before routing work on estimated parasitics. Until release 1.3 their hold
+margin came from the worst single difference seen between the global route estimate and
+extraction (15 ps, run signoff-a1), applied to every endpoint. ``make rc-fit`` fits each
+signal layer's resistance and capacitance per micron to every routed segment of a final
+database (``scripts/layer_rc_fit.py`` on the flow's segment table, least squares through
+the origin). On release-4's revision A:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Layer
+     - R, platform (ohm/um)
+     - R, fitted (ohm/um)
+     - C, platform (fF/um)
+     - C, fitted (fF/um)
+   * - M2
+     - 46.23
+     - 29.71
+     - 0.1845
+     - 0.1695
+   * - M3
+     - 36.33
+     - 31.29
+     - 0.1540
+     - 0.1565
+   * - M4
+     - 20.31
+     - 18.04
+     - 0.1894
+     - 0.1756
+   * - M5
+     - 19.30
+     - 18.99
+     - 0.1716
+     - 0.1621
+   * - M6
+     - 11.86
+     - 11.88
+     - 0.1761
+     - 0.1632
+   * - M7
+     - 12.53
+     - 12.51
+     - 0.1470
+     - 0.1858
+
+The fitted values stand in ``flow/set_rc.tcl``, which the flow reads in every stage in
+place of the platform's. The hold slack that the estimate overstates, every endpoint of
+release-4's revision A, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Estimate, mean / 99th percentile / max
+     - Scan inputs (8,866)
+     - Data inputs (8,868)
+     - Macro inputs (1,072)
+   * - global route, platform values
+     - +1.2 / +5.9 / +23.4
+     - +0.5 / +13.1 / +22.8
+     - +1.8 / +13.1 / +17.6
+   * - global route, calibrated
+     - +1.0 / +4.9 / +19.5
+     - -2.1 / +8.1 / +16.0
+     - +0.1 / +10.4 / +13.7
+
+Area recovery plan
+~~~~~~~~~~~~~~~~~~
+
+Each change is judged at the clock tree stage or after global routing, with standard-cell
+area and hold buffers by class, setup at SS and hold at FF on the calibrated estimate,
+and power by our own estimate. The savings below are computed from the split, each
+endpoint's slack before repair against its class margin, with the cheapest delay cells
+that cover what is missing.
+
+1. Hold repair after global routing only, with margins by class. The repair after the
+   tree now repairs setup alone, since the placement estimate's error at data inputs
+   spreads too wide for a small margin (standard deviation 8.9 ps, up to 29.5 ps too
+   high). After global routing the margins are the 99th percentile of the
+   calibrated error above: 5 ps for scan inputs, 8 ps for data inputs and 10 ps for macro
+   inputs (``flow/post_grt.tcl``). repair_timing takes one margin, so macros and the
+   registers whose data input is near its limit get the rest as clock uncertainty on
+   their clock pins while it runs (``flow/hold_repair.tcl``). The endpoints beyond the
+   99th percentile are repaired in the repair stage on extracted parasitics, which match
+   sign-off's, with the margins that revision B needs: 7 ps for data and enable inputs,
+   4 ps for macro inputs and 2 ps for scan inputs (section Timing budget). With HB4 alone this gives about 4,950
+   buffers and 506 um2, 576 um2 less.
+2. Delay cells sized to the need. repair_timing puts an HB4 on every endpoint, even where
+   a few ps are missing. After it, every hold buffer whose path has room is moved to the
+   smallest HB cell that keeps the margin, in passes that skip neighbours and undo a move
+   that broke the margin. Per ps of delay HB4 is still the cheapest cell (370 ps/um2
+   against 262 for HB1), so only the last cell of each path shrinks: about 115 um2 more.
+3. The SRAM clock one level up. Each macro's BUFx4 is fed from the net above its
+   registers' leaf buffer instead of the leaf itself, so the macro is clocked with its
+   registers and not one buffer after them. That gives every macro input about 15 ps of
+   hold and the read paths the same in setup, and takes it from the write paths, which
+   have over 400 ps of slack. About 40 um2.
+4. Scan chains by clock group and arrival (section Scan and clock gating). The hops
+   between groups then hold like those inside one, which needed almost no buffers: about
+   115 um2, for a little more scan wire, which the run records give.
+5. Logic downsizing off the critical paths. Only 15.4 um2 of growth is there to take
+   back, and each downsized cell would cost revision B's rounds slack, so it is left out.
+
+Together that is about 850 um2, 7,700 um2 for revision A. Setup is not touched: every
+change acts only on hold paths, scan links and the macros' clock, and the setup margin
+stays 25 ps.
+
 Timing budget
 -------------
 
@@ -956,9 +1213,9 @@ generation. The allocator loop is planned at 24 logic levels or fewer and is the
 that the ECO rounds will work on.
 
 Repair margins. The flow's estimate after global routing came out above sign-off's
-extracted timing by 19 ps of setup at SS and 15 ps of hold at FF, and 3% of slew (runs
-freeze-a and signoff-a1). The repairs after the tree and after global routing therefore
-aim at 25 ps of setup, 20 ps of hold and 10% of slew above the limits.
+extracted timing by 19 ps of setup at SS and 3% of slew (runs freeze-a and signoff-a1), so
+the repairs before routing aim at 25 ps of setup and 10% of slew above the limits. Hold
+is repaired after global routing only, with margins by endpoint class (section Area).
 
 The repair stage on the routed database is an incremental ECO. It reads parasitics that
 a session of its own extracted, because the extraction drops the router's patches from
@@ -971,14 +1228,18 @@ router reported the tree's own wires against the rails there and could not mend 
 (run eco-4). In clean-a2 the stage took 19 minutes and rerouted 114
 nets. Its own extraction matched sign-off's slack to 0.1 ps in clean-a1.
 
-It keeps 10 ps of hold at the fast corner, where clean-a1 ended at +0.6 ps, for revision
-B. B's ECO resizes cells and swaps them to SLVT on the allocator's setup paths, and an
-SLVT cell is about a fifth faster than its LVT twin, about 2.5 ps for a gate of 10 to
-12 ps at FF. A short path that shares up to four such cells with a repaired cone loses
-about 10 ps, and rerouted nets move the parasitics of their neighbours by a few more. In
-clean-a1 only 15 endpoints had less than 10 ps of hold at FF, none of them in the
-allocator (AXI read data and the VC buffers' write data, mostly), so the margin costs a few
-tens of hold buffers and no setup.
+It keeps hold margins at the fast corner for revision B: 7 ps on data and clock-gate
+enable inputs, 4 ps on macro inputs and 2 ps on scan inputs. B's ECO resizes cells and swaps them to SLVT on the allocator's setup
+paths, and an SLVT cell is about a fifth faster than its LVT twin, about 2.5 ps for a
+gate of 10 to 12 ps at FF, so a short path that shares such cells with a repaired cone
+loses hold, and rerouted nets move the parasitics of their neighbours. Between release
+1.3's two revisions (runs a-power-1 and b-power-2, both extracted by sign-off) the worst
+loss was 6.9 ps at a data input (``g_port[1].u_tx.event_replay``), 4.4 ps at a clock-gate
+enable, 3.9 ps at a macro input and 1.6 ps at a scan input, and the 65 endpoints that lost
+more than 5 ps were all data inputs. A scan hop shares no cell with a setup path, because
+it runs from a flop's output to the next flop's scan input, so it loses only what its
+neighbours' wires take. Until release 1.3 the stage kept 10 ps on every endpoint,
+estimated from the cell delays.
 
 I/O budgets are the part of the period left outside the block. The ports' registers sit
 next to their pins, so the internal part is mostly wire.

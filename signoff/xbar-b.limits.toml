@@ -86,3 +86,8 @@ max = 32409
 [[goal]]
 figure = "power_mw"
 max = 109.3
+
+# standard-cell area after the rounds: revision A's bound and room for the rounds
+[[goal]]
+figure = "cell_area_um2"
+max = 8220

@@ -86,3 +86,8 @@ max = 32409
 [[goal]]
 figure = "power_mw"
 max = 107.1
+
+# standard-cell area after repair: hold repair held to what the design needs
+[[goal]]
+figure = "cell_area_um2"
+max = 8200
