@@ -33,8 +33,8 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sd
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/post_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/clock_gates.tcl flow/clock_gate_taps.tcl flow/axi_clock_align.tcl \
-    flow/macro_clock.tcl flow/clock_rules.tcl flow/post_cts.tcl
-GRT_INPUTS =
+    flow/macro_clock.tcl flow/clock_rules.tcl flow/post_cts.tcl flow/set_rc.tcl flow/scan_order.tcl
+GRT_INPUTS = flow/post_grt.tcl flow/hold_repair.tcl
 FINAL_INPUTS = flow/layer_rc.tcl
 
 # A stage runs again when the content of its inputs, or the stamp of the stage
@@ -80,7 +80,7 @@ route: grt
 # result stands in for 5_route.odb, which the final stage reads. The first
 # session only extracts and writes the SPEF, because the extraction drops the
 # router's patches from the wires it reads. The second repairs and reroutes.
-ECO_INPUTS = flow/eco_extract.tcl flow/eco_route.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco_route.tcl flow/eco_common.tcl flow/hold_repair.tcl
 ECO_SESSIONS = run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
     && $(ORFS) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
@@ -102,7 +102,7 @@ gds: final
 # the earlier rounds changed. The last round's result goes through the final
 # stage and the GDS like a routed database.
 ECO_B_START ?= $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
-ECO_B_INPUTS = flow/eco_b_round.tcl flow/clock_wires.tcl flow/xbar_flow.sdc constraints/xbar_func.sdc
+ECO_B_INPUTS = flow/eco_b_round.tcl flow/eco_common.tcl flow/clock_wires.tcl flow/xbar_flow.sdc constraints/xbar_func.sdc
 ECO_B_EXTRACT = run RUN_SCRIPT=flow/eco_b_extract.tcl RUN_LOG_NAME_STEM=6_eco_b0_extract \
     ECO_START=$(ECO_B_START) ECO_SPEF=$(RESULTS)/6_eco_b0.spef
 ECO_B1 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b1 ECO_ROUND=b1 \
@@ -246,6 +246,7 @@ timing-rev-b:
 	    SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
 	    $(ORFS) run RUN_SCRIPT=scripts/rev_b_timing.tcl RUN_LOG_NAME_STEM=timing_rev_b
 TIMING_ODB_cts = 4_cts.odb
+
 TIMING_ODB_grt = 5_1_grt.odb
 TIMING_ODB_routed = 5_route.odb
 

@@ -83,14 +83,13 @@ set_input_delay {*}$axi_clock -max [expr {0.45 * $axi_period}] [get_ports axi_rs
 set_input_delay {*}$axi_clock -min 0 [get_ports axi_rst_n]
 
 # Scan ports
-# Chains 0 to 6 hold the clk registers and chain 7 the axi_clk registers.
+# Chains 0 to 6 hold clk registers. Chain 7 starts with the axi_clk registers
+# and ends, behind a lockup latch, with clk registers.
 set core_scan [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_scan_out [get_ports {scan_out[*]}]
 set_input_delay {*}$core_clock -max [expr {0.40 * $clk_period}] $core_scan
 set_input_delay {*}$core_clock -min 0 $core_scan
 set_output_delay {*}$core_clock -max [expr {0.40 * $clk_period}] $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 set_input_delay {*}$axi_clock -max [expr {0.40 * $axi_period}] [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_clock -max [expr {0.40 * $axi_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[7]}]

@@ -4,8 +4,8 @@ set shift_period 10000.0
 
 # Shift clocks
 # The tester drives clk and axi_clk at the same 100 MHz with aligned edges,
-# so in shift both are plain clocks on their own ports. Each chain holds
-# registers of one clock only.
+# so in shift both are plain clocks on their own ports. Chain 7 passes from
+# axi_clk to clk registers through a lockup latch.
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name axi_clk -period $shift_period [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk axi_clk}]
@@ -46,7 +46,7 @@ set budget [expr {0.40 * $shift_period}]
 
 # Ports on clk
 set core_inputs [get_ports {rx?_valid rx?_flit tx?_credit_valid tx?_credit_vc rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {rx?_credit_valid rx?_credit_vc tx?_valid tx?_flit scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set core_outputs [get_ports {rx?_credit_valid rx?_credit_vc tx?_valid tx?_flit scan_out[*]}]
 set_input_delay {*}$core_clock -max $budget $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max $budget $core_outputs
@@ -54,7 +54,7 @@ set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Ports on axi_clk
 set axi_inputs [get_ports {axi_awvalid axi_awaddr axi_awprot axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_arprot axi_rready axi_rst_n scan_in[7]}]
-set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp scan_out[7]}]
+set axi_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
 set_input_delay {*}$axi_clock -max $budget $axi_inputs
 set_input_delay {*}$axi_clock -min 0 $axi_inputs
 set_output_delay {*}$axi_clock -max $budget $axi_outputs

@@ -8,7 +8,8 @@ concrete cases through it, the M rows by the Murphi models and the testbench, an
 rows at closure, by reading the runs and records of revision A. The P rows come from a
 review of the changed clock plan for power recovery (specification, sections Clock tree
 and Power) by one reviewer who had no part in it and had only the requirements and the
-plan. Every row gives the case that failed, and run names refer to
+plan, and the A rows from a review of the changed scan and hold plan for area recovery
+(specification, sections Scan and clock gating and Area) in the same way. Every row gives the case that failed, and run names refer to
 the verification plan in the Erriapus-XBAR specification.
 
 .. list-table::
@@ -314,3 +315,66 @@ the verification plan in the Erriapus-XBAR specification.
      - Both passages follow the new database. The round script computes its limit from
        the database it starts from.
      - Revision B's configuration and rounds on the new A
+   * - A-1
+     - A clock uncertainty set on a clock pin replaces the clock's, for setup as well as
+       hold. Set with -hold alone on a macro's clock pin, it took the 35 ps of setup
+       uncertainty away there (setup slack +35 ps at ``wdata_in[5]`` of port 0's low VC
+       buffer), so hold repair could spend setup that does not exist. A value left on a
+       pin would also reach every SDC that the flow writes.
+     - Serious
+     - The margin pins get the full hold value (8 ps plus the class's extra) and the
+       setup value again, set in one call per class, and the repair checks on the first
+       register that its setup slack did not move. The values are removed before the
+       stage writes its database and SDC.
+     - ``flow/hold_repair.tcl``; the written SDC files of run a-area-2 carry no pin
+       uncertainty
+   * - A-2
+     - Binned by arrival like the other chains, chain 7's ``axi_clk`` flops would mix with
+       its ``clk`` flops and the chain would change clocks without the latch. In
+       functional mode the latch opens on ``axi_clk``'s falling edge, which is a ``clk``
+       capture edge, so the hop from the latch to the first ``clk`` flop is a hold check
+       at that edge, and the latest ``clk`` group sits right behind the latch.
+     - Serious
+     - Each side of the latch is ordered alone. The flow times the hop from the latch in
+       functional mode, with ``scan_en`` free, and hold repair covers it. The placed-design
+       check allows one change of clock per chain, in chain 7, through the latch.
+     - CI ``check-floorplan``; sign-off ``slack`` in both modes; scan shift simulation
+   * - A-3
+     - Bins of 15 ps at the slow corner are not 10 ps at the fast corner, because wire
+       delay does not scale with the cells, and sign-off's 5% OCV on the branches that two
+       groups do not share costs a hop between groups up to about 20 ps at the fast
+       corner, which no hop inside one group pays.
+     - Minor
+     - Bins are by early arrival, which the fast corner gives, 10 ps wide. Hops between
+       groups that OCV leaves short get delay cells, and the run records count them by
+       class.
+     - Run a-area-2, hold buffers by class
+   * - A-4
+     - The SRAM clock change: the net above a gated register's leaf is the gate's output,
+       which would clock a macro only when the group is enabled; a BUFx4 driving a VC
+       buffer's two 25 fF clock pins takes about 52 ps at the fast corner against 29 ps
+       for a leaf buffer; and moving up one level moves ``rclk`` too, so read address and
+       read enable lose about 50 ps of setup at SS, not the write paths alone.
+     - Serious
+     - The macros hang on the net above the leaf of their nearest register on the
+       ungated tree, as the script always chose, and the plan now says so. A VC buffer's
+       clock buffer is a BUFx12, a retry buffer's a BUFx8. The read paths' setup is
+       reported at the clock tree stage and signed off.
+     - Run a-area-2, clock tree stage; sign-off ``slack`` and ``clocks``
+   * - A-5
+     - A round of revision B that swapped a flop to SLVT would take about 5.5 ps of hold
+       from every scan hop it launches, over the 2 ps kept for scan inputs.
+     - Minor
+     - No change: the rounds keep every cell on a clock net frozen, flops included, so a
+       flop's clock-to-output never changes. What a round does take is repaired in the
+       round, within its instance limit.
+     - Revision B's rounds and sign-off
+   * - A-6
+     - The plan's savings overlap: items 3 and 4 remove cells that item 2 has already
+       shrunk, up to 66 um2, and the layer values were fitted and checked on one database
+       only.
+     - Minor
+     - The savings are measured in one run, and the fit is checked again on the new
+       revision A's final database. The margins stay at the 99th percentile of the error,
+       rounded down, as the plan asks.
+     - Run a-area-2 and ``make area-split`` on its final database

@@ -388,10 +388,10 @@ paths lose it, and the other way round.
      - 40% of T
      - 487.8
      - 470.6
-   * - ``scan_in[7]``, ``scan_out[7]`` in functional mode, on ``axi_clk``
-     - 40% of 2T
-     - 975.6
-     - 941.1
+   * - ``scan_in[7]`` in functional mode, on ``axi_clk``, and ``scan_out[7]`` on ``clk``
+     - 40% of 2T and of T
+     - 975.6 and 487.8
+     - 941.1 and 470.6
    * - every pin in scan shift
      - 40% of 10 ns
      - 4,000

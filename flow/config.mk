@@ -67,13 +67,17 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
+# Wire parasitics
+# The platform's per-layer values with the signal layers calibrated against
+# extraction (flow/set_rc.tcl).
+export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
+
 # Repair margins
-# Timing and slew on the routed and extracted block came out below the global
-# route estimate by 19 ps of setup at the slow corner, 15 ps of hold at the
-# fast corner and 3% of slew (run signoff-a1), so the repairs before routing
-# aim that far above the limits.
+# Setup and slew on the routed and extracted block came out below the global
+# route estimate by 19 ps at the slow corner and 3% (run signoff-a1), so the
+# repairs before routing aim that far above the limits. Hold is repaired after
+# global routing with margins by endpoint class (flow/post_grt.tcl).
 export SETUP_SLACK_MARGIN = 25
-export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 10
 
 # Clock tree
@@ -93,6 +97,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # again so that port budgets count from the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Global routing
+# The stock repair after global routing is replaced by our own hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

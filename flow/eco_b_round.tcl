@@ -51,34 +51,9 @@ if {[llength $failing] > 0} {
         -fields {slew cap fanout input_pin} -digits 1
 }
 
-# Clock network frozen
-# Clock nets, and every cell with a pin on one, stay out of the repair, so that
-# no flop, clock gate or clock buffer changes. Hold repair can't buffer a load
-# on a marked cell (RSZ-3009), so the cells are released before it and only the
-# clock nets stay marked. No mark is left in the database.
+source $::env(FLOW_DIR)/eco_common.tcl
+freeze_clock_network
 set block [ord::get_db_block]
-set clock_nets [dict create]
-set frozen_nets {}
-set frozen_cells {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    dict set clock_nets [$net getName] 1
-    if {![$net isDoNotTouch]} {
-        lappend frozen_nets $net
-    }
-    foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-            lappend frozen_cells [$iterm getInst]
-        }
-    }
-}
-set frozen_cells [lsort -unique $frozen_cells]
-foreach object [concat $frozen_nets $frozen_cells] {
-    $object setDoNotTouch 1
-}
-puts "Clock nets frozen: [dict size $clock_nets], cells on them: [llength $frozen_cells]"
 
 # Clock wires held as routed
 # The trunk spacing rule stays on its nets. The detailed router would still
@@ -93,17 +68,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Cells and connections as routed
-proc pin_nets {inst} {
-    set pairs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend pairs [[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-    return $pairs
-}
-
 set before [dict create]
 set counted 0
 set standard_cells 0
@@ -263,7 +227,7 @@ foreach end_name $ends {
         set driver_iterm [sta::sta_to_db_pin [get_pins $driver_name]]
         set net [$driver_iterm getNet]
         if {$net eq "NULL" || [$net isDoNotTouch] || [dict exists $split_nets [$net getName]]
-            || [dict exists $clock_nets [$net getName]]} {
+            || [dict exists $::clock_nets [$net getName]]} {
             continue
         }
         set far [pin_xy [sta::sta_to_db_pin [get_pins $load_name]]]
@@ -448,9 +412,7 @@ if {$repaired} {
 }
 
 # Hold, only where it fails
-foreach inst $frozen_cells {
-    $inst setDoNotTouch 0
-}
+release_clock_cells
 if {[worst_slack -corner fast -min] < 0 || [worst_slack -corner slow -min] < 0} {
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "After hold repair"
@@ -527,56 +489,10 @@ if {[dict size $touched] > $limit} {
     error "The rounds touch [dict size $touched] instances, more than 4% of $origin"
 }
 
-# Nets whose pins changed or moved
-# Every net of an added, resized or moved cell counts, before and after the
-# round, and every net that a removed cell was on, where it still exists. A
-# swapped cell keeps its pins and wires. A rewired cell adds only the nets that
-# its changed pins left or joined.
-set reroute [dict create]
-foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
-    foreach {pin net_name} [pin_nets [$block findInst $name]] {
-        dict set reroute $net_name 1
-    }
-}
-foreach name [concat [dict get $changes resized] [dict get $changes moved] [dict get $changes removed]] {
-    foreach {pin net_name} [lindex [dict get $before $name] 2] {
-        if {[$block findNet $net_name] ne "NULL"} {
-            dict set reroute $net_name 1
-        }
-    }
-}
-foreach name [dict get $changes rewired] {
-    set old_pins [lindex [dict get $before $name] 2]
-    set new_pins [pin_nets [$block findInst $name]]
-    foreach {pins other} [list $old_pins $new_pins $new_pins $old_pins] {
-        foreach {pin net_name} $pins {
-            if {(![dict exists $other $pin] || [dict get $other $pin] ne $net_name)
-                && [$block findNet $net_name] ne "NULL"} {
-                dict set reroute $net_name 1
-            }
-        }
-    }
-}
-
-proc check_clock_nets {names clock_nets} {
-    set touched {}
-    foreach name $names {
-        if {[dict exists $clock_nets $name]} {
-            lappend touched $name
-        }
-    }
-    if {[llength $touched] > 0} {
-        error "The round would reroute clock nets, which must stay as routed: $touched"
-    }
-}
-check_clock_nets [dict keys $reroute] $clock_nets
-
-foreach net_name [dict keys $reroute] {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+set reroute [nets_to_reroute $before [dict get $changes added] [dict get $changes resized] \
+                 [dict get $changes moved] [dict get $changes removed] [dict get $changes rewired]]
+check_clock_nets [dict keys $reroute]
+remove_wires [dict keys $reroute]
 puts "Nets to reroute: [dict size $reroute]"
 foreach net_name [lsort [dict keys $reroute]] {
     puts "    $net_name"
@@ -584,66 +500,14 @@ foreach net_name [lsort [dict keys $reroute]] {
 
 global_route -end_incremental
 
-# Detailed route of the changed nets
-# The router can stop with DRT-1231 on a pin without access point, on a net
-# that the round did not touch. That net loses its wire too and the router
-# runs again.
-proc pin_net {pin_name} {
-    set block [ord::get_db_block]
-    set slash [string last / $pin_name]
-    if {$slash < 0 || [string match PIN/* $pin_name]} {
-        set bterm [$block findBTerm [string range $pin_name [expr {$slash + 1}] end]]
-        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
-    }
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-}
-
 if {[dict size $reroute] > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt \
-                -output_maze $::env(RESULTS_DIR)/6_eco_${round}_maze.log \
-                -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
-        } message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempt > 3 || [llength $pins] == 0} {
-            error "Detailed route failed: $message"
-        }
-        set nets {}
-        foreach {match pin} $pins {
-            set net [pin_net $pin]
-            if {$net eq "NULL"} {
-                error "Detailed route failed on pin $pin, which has no net"
-            }
-            lappend nets [$net getName]
-        }
-        set nets [lsort -unique $nets]
-        check_clock_nets $nets $clock_nets
-        foreach net_name $nets {
-            set wire [[$block findNet $net_name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            dict set reroute $net_name 1
-        }
-        puts "Pins without access point on nets $nets, whose wires are removed too"
-    }
+    set reroute [route_changed_nets $reroute -output_drc $::env(REPORTS_DIR)/6_eco_${round}_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/6_eco_${round}_maze.log \
+                     -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 }
 
 release_clock_wires
-foreach net $frozen_nets {
-    $net setDoNotTouch 0
-}
+release_clock_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -29,35 +29,9 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_corner_slack "Before repair"
 
-# Clock network frozen
-# Clock nets, and every cell with a pin on one, are kept out of the repair,
-# because a resized or moved flop would need its clock net routed again. Hold
-# repair can't buffer a load on a marked cell (RSZ-3009), so the cells are
-# released before it and only the clock nets stay marked. No mark is left in
-# the database.
+source $::env(FLOW_DIR)/eco_common.tcl
+freeze_clock_network
 set block [ord::get_db_block]
-set clock_nets [dict create]
-set frozen_nets {}
-set frozen_cells {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    dict set clock_nets [$net getName] 1
-    if {![$net isDoNotTouch]} {
-        lappend frozen_nets $net
-    }
-    foreach iterm [$net getITerms] {
-        if {![[$iterm getInst] isDoNotTouch]} {
-            lappend frozen_cells [$iterm getInst]
-        }
-    }
-}
-set frozen_cells [lsort -unique $frozen_cells]
-foreach object [concat $frozen_nets $frozen_cells] {
-    $object setDoNotTouch 1
-}
-puts "Clock nets frozen: [dict size $clock_nets], cells on them: [llength $frozen_cells]"
 
 # Trunk spacing rule kept
 # The rule covers M3 to M7 only (clock_rules.tcl). The tree builder's own rule
@@ -77,17 +51,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 
 # Cells and connections as routed
-proc pin_nets {inst} {
-    set pairs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend pairs [[$iterm getMTerm] getName] [$net getName]
-        }
-    }
-    return $pairs
-}
-
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] \
@@ -95,16 +58,19 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The hold margin is kept at the fast corner for revision B, whose resizing and
-# Vt swaps on the allocator's paths make hold worse. The specification derives it.
+# Extraction here gives sign-off's slack. The hold margins are what revision
+# B's rounds take from each kind of endpoint, by resizing and Vt swaps on the
+# allocator's paths and by rerouting: up to 6.9 ps at data and enable inputs,
+# 3.9 ps at macro inputs and 1.6 ps at scan inputs (specification, section
+# Revision B).
+source $::env(FLOW_DIR)/hold_repair.tcl
 set setup_margin 5
-set hold_margin 10
 repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-foreach inst $frozen_cells {
-    $inst setDoNotTouch 0
-}
-repair_timing -hold -hold_margin $hold_margin
+release_clock_cells
+set raised [set_hold_margins 2.0 7.0 4.0]
+repair_timing -hold -hold_margin 2.0
+clear_hold_margins $raised
 
 # Only new and resized cells move, so that every other wire stays valid
 set locked {}
@@ -158,70 +124,9 @@ foreach {title names} [list Added $added Resized $resized Moved $moved \
     }
 }
 
-# Nets whose pins changed or moved
-# Every net of an added, resized or moved cell counts, before and after the
-# repair, and every net that a removed cell was on, where it still exists. A
-# rewired cell adds only the nets that its changed pins left or joined, so
-# that a flop behind a new hold buffer keeps its clock net.
-set reroute [dict create]
-foreach name [concat $added $resized $moved] {
-    foreach {pin net_name} [pin_nets [$block findInst $name]] {
-        dict set reroute $net_name 1
-    }
-}
-foreach name [concat $resized $moved $removed] {
-    foreach {pin net_name} [lindex [dict get $before $name] 2] {
-        if {[$block findNet $net_name] ne "NULL"} {
-            dict set reroute $net_name 1
-        }
-    }
-}
-foreach name $rewired {
-    set old_pins [lindex [dict get $before $name] 2]
-    set new_pins [pin_nets [$block findInst $name]]
-    foreach {pins other} [list $old_pins $new_pins $new_pins $old_pins] {
-        foreach {pin net_name} $pins {
-            if {(![dict exists $other $pin] || [dict get $other $pin] ne $net_name)
-                && [$block findNet $net_name] ne "NULL"} {
-                dict set reroute $net_name 1
-            }
-        }
-    }
-}
-
-# The router prints a pin as instance/terminal, with the database's escapes
-proc access_net {block pin} {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-        return NULL
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    if {$iterm eq "NULL"} {
-        return NULL
-    }
-    return [$iterm getNet]
-}
-
-proc check_clock_nets {names clock_nets} {
-    set touched {}
-    foreach name $names {
-        if {[dict exists $clock_nets $name]} {
-            lappend touched $name
-        }
-    }
-    if {[llength $touched] > 0} {
-        error "The repair would reroute clock nets, which must stay as routed: $touched"
-    }
-}
-check_clock_nets [dict keys $reroute] $clock_nets
-
-foreach net_name [dict keys $reroute] {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+set reroute [nets_to_reroute $before $added $resized $moved $removed $rewired]
+check_clock_nets [dict keys $reroute]
+remove_wires [dict keys $reroute]
 puts "Nets to reroute: [dict size $reroute]"
 foreach net_name [lsort [dict keys $reroute]] {
     puts "    $net_name"
@@ -231,50 +136,11 @@ set changed [expr {[llength $added] + [llength $resized] + [llength $moved]
 
 global_route -end_incremental
 
-# Detailed route of the changed nets
-# A pin that the router finds no access to stops it, also on nets that the
-# repair did not touch. Those nets' wires are removed as well and the route is
-# started again.
 if {$changed > 0} {
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-                -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-                -verbose 1
-        } message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-        if {$attempt > 3 || [llength $pins] == 0} {
-            error "Detailed route failed: $message"
-        }
-        set nets {}
-        foreach {match pin} $pins {
-            set net [access_net $block $pin]
-            if {$net eq "NULL"} {
-                error "Detailed route failed on pin $pin, which has no net"
-            }
-            lappend nets [$net getName]
-        }
-        set nets [lsort -unique $nets]
-        check_clock_nets $nets $clock_nets
-        foreach net_name $nets {
-            set wire [[$block findNet $net_name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            dict set reroute $net_name 1
-        }
-        puts "Pins without access point on nets $nets, whose wires are removed too"
-    }
+    set reroute [route_changed_nets $reroute -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1]
 }
-
-foreach net $frozen_nets {
-    $net setDoNotTouch 0
-}
+release_clock_nets
 
 filler_placement $::env(FILL_CELLS)
 global_connect

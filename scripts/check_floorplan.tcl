@@ -28,7 +28,7 @@ set aspect_target 1.4
 set aspect_tolerance 0.01
 set halo_min 1.0
 set channel_min 14.0
-set chains_of {clk {0 1 2 3 4 5 6} axi_clk {7}}
+set chain_count 8
 
 read_db $database
 set block [ord::get_db_block]
@@ -273,44 +273,10 @@ foreach net [$block getNets] {
 verdict [expr {![llength $problems]}] "no signal wire above M7" [join $problems "\n"]
 
 # Scan chains, traced from each scan input through the SI and QN pins
-proc clock_port {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 32} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        if {[string match ICG* [[$driver getMaster] getName]]} {
-            set iterm [$driver findITerm CLK]
-            continue
-        }
-        set inputs {}
-        foreach candidate [$driver getITerms] {
-            if {[$candidate isInputSignal]} {
-                lappend inputs $candidate
-            }
-        }
-        if {[llength $inputs] != 1} {
-            return ""
-        }
-        set iterm [lindex $inputs 0]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] .. flow scan_common.tcl]
 
-# The scan inputs and the scan output that a net reaches, through buffers
+# The scan stages (flops and lockup latches) and the scan output that a net
+# reaches, through buffers
 proc net_loads {net} {
     set loads {}
     set outputs {}
@@ -328,7 +294,8 @@ proc net_loads {net} {
             }
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
                 lappend loads $inst
             } elseif {[regexp {^(BUF|INV)} $master] && [$inst findITerm Y] ne "NULL"} {
                 set out [[$inst findITerm Y] getNet]
@@ -341,58 +308,94 @@ proc net_loads {net} {
     return [list $loads $outputs]
 }
 
+# Every chain runs on clk, except that chain 7 starts on axi_clk and passes
+# to clk through a lockup latch clocked by axi_clk.
 set problems {}
 set on_chain [dict create]
 set lengths [dict create]
-set inverting {}
-dict for {clock chains} $chains_of {
-    foreach chain $chains {
-        set scan_in [$block findBTerm "scan_in\[$chain\]"]
-        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-            lappend problems "chain $chain: scan_in\[$chain\] drives nothing"
+set group_runs [dict create]
+set group_hops 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set clock [expr {$chain == $chain_count - 1 ? "axi_clk" : "clk"}]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        lappend problems "chain $chain: scan_in\[$chain\] drives nothing"
+        continue
+    }
+    set net [$scan_in getNet]
+    set length 0
+    set latches 0
+    set ended 0
+    set previous_group ""
+    while {$length < 100000} {
+        lassign [net_loads $net] loads outputs
+        if {[llength $loads] > 1} {
+            lappend problems "chain $chain: a scan net reaches [llength $loads] scan inputs"
+            break
+        }
+        if {[llength $loads] == 0} {
+            if {"scan_out\[$chain\]" in $outputs} {
+                set ended 1
+            } else {
+                lappend problems "chain $chain: ends at '$outputs' after $length flops"
+            }
+            break
+        }
+        set stage [lindex $loads 0]
+        if {[dict exists $on_chain [$stage getName]]} {
+            lappend problems "chain $chain: [$stage getName] is already on chain [dict get $on_chain [$stage getName]]"
+            break
+        }
+        dict set on_chain [$stage getName] $chain
+        lassign [clock_source $stage] stage_clock gate
+        if {$stage_clock ne $clock} {
+            lappend problems "chain $chain ($clock): [$stage getName] is clocked by '$stage_clock'"
+        }
+        if {[string match DLL* [[$stage getMaster] getName]]} {
+            incr latches
+            if {$chain != $chain_count - 1 || $latches > 1} {
+                lappend problems "chain $chain: lockup latch [$stage getName] out of place"
+            }
+            set clock clk
+            set previous_group ""
+            set net [[$stage findITerm Q] getNet]
             continue
         }
-        set net [$scan_in getNet]
-        set length 0
-        set ended 0
-        while {$length < 100000} {
-            lassign [net_loads $net] loads outputs
-            if {[llength $loads] > 1} {
-                lappend problems "chain $chain: a scan net reaches [llength $loads] scan inputs"
-                break
+        set group [expr {$gate eq "" ? "" : $gate}]
+        if {$group ne $previous_group} {
+            if {$group ne ""} {
+                dict incr group_runs "$chain $group"
             }
-            if {[llength $loads] == 0} {
-                if {"scan_out\[$chain\]" in $outputs} {
-                    set ended 1
-                } else {
-                    lappend problems "chain $chain: ends at '$outputs' after $length flops"
-                }
-                break
-            }
-            set flop [lindex $loads 0]
-            if {[dict exists $on_chain [$flop getName]]} {
-                lappend problems "chain $chain: [$flop getName] is already on chain [dict get $on_chain [$flop getName]]"
-                break
-            }
-            dict set on_chain [$flop getName] $chain
-            set flop_clock [clock_port $flop]
-            if {$flop_clock ne $clock} {
-                lappend problems "chain $chain ($clock): [$flop getName] is clocked by '$flop_clock'"
-            }
-            incr length
-            set net [[$flop findITerm QN] getNet]
-            if {$net eq "NULL"} {
-                lappend problems "chain $chain: [$flop getName] drives nothing"
-                break
+            if {$previous_group ne ""} {
+                incr group_hops
             }
         }
-        dict set lengths $chain $length
-        if {!$ended} {
-            lappend problems "chain $chain does not reach scan_out\[$chain\]"
+        set previous_group $group
+        incr length
+        set net [[$stage findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            lappend problems "chain $chain: [$stage getName] drives nothing"
+            break
         }
     }
+    dict set lengths $chain $length
+    if {!$ended} {
+        lappend problems "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {$chain == $chain_count - 1 && $latches != 1} {
+        lappend problems "chain $chain has $latches lockup latches, not 1"
+    }
 }
-verdict [expr {![llength $problems]}] "8 chains, each from scan_in to scan_out on one clock" [join $problems "\n"]
+verdict [expr {![llength $problems]}] "$chain_count chains from scan_in to scan_out, on clk, chain 7 from axi_clk through a lockup latch" [join $problems "\n"]
+
+# Each clock gate's flops in one run on each chain that holds them
+set problems {}
+dict for {key runs} $group_runs {
+    if {$runs > 1} {
+        lappend problems "chain [lindex $key 0]: the flops of [lindex $key 1] lie in $runs runs"
+    }
+}
+verdict [expr {![llength $problems]}] "every clock gate's flops next to each other ($group_hops hops leave a gate's flops)" [join $problems "\n"]
 
 set problems {}
 set plain 0
@@ -411,20 +414,13 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $problems]}] "every flop is a scan flop on a chain ($scan_flops scan flops)" [join $problems "\n"]
 
+set sizes [dict values $lengths]
 set problems {}
-dict for {clock chains} $chains_of {
-    set sizes {}
-    foreach chain $chains {
-        if {[dict exists $lengths $chain]} {
-            lappend sizes [dict get $lengths $chain]
-        }
-    }
-    if {[llength $sizes] && [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
-        lappend problems "$clock chains are $sizes flops long"
-    }
-    puts "     $clock chains: $sizes"
+if {[llength $sizes] != $chain_count || [tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+    lappend problems "chains are $sizes flops long"
 }
-verdict [expr {![llength $problems]}] "chains balanced within each clock" [join $problems "\n"]
+puts "     chain lengths: $sizes"
+verdict [expr {![llength $problems]}] "chains balanced within one flop" [join $problems "\n"]
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

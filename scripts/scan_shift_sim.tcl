@@ -41,7 +41,9 @@ proc scan_loads {net inversions} {
             }
             continue
         }
-        if {![regexp {^(BUF|INV|HB)} $master_name]} {
+        # The lockup latch of chain 7 passes its bit on in the same shift
+        # cycle, so it counts like a buffer.
+        if {![regexp {^(BUF|INV|HB|DLL)} $master_name]} {
             continue
         }
         set step [expr {[string match INV* $master_name] ? 1 : 0}]

@@ -1,0 +1,36 @@
+# Timing repair on the global route estimate
+
+source $::env(FLOW_DIR)/hold_repair.tcl
+
+proc legalize_and_route {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Slew, capacitance and setup
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+legalize_and_route
+repair_timing_helper -setup
+legalize_and_route
+
+# Hold by class
+# The margins are the 99th percentile of how much the calibrated estimate
+# overstated hold slack against extraction on release 1.3's routed database,
+# for each kind of endpoint (specification, section Area). The few endpoints
+# beyond them are repaired on extracted parasitics in the repair stage.
+unset_dont_use [get_lib_cells $::hold_cells]
+set raised [set_hold_margins 5.0 8.0 10.0]
+repair_timing -hold -hold_margin 5.0 -verbose
+resize_hold_buffers 5.0
+clear_hold_margins $raised
+legalize_and_route
+
+report_worst_slack -max
+report_worst_slack -min
