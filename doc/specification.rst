@@ -386,11 +386,14 @@ The tree is built in the clock tree stage in these steps:
    AXI slave and the register file would then need that much hold delay. A chain of
    BUFx4 at the ``axi_clk`` pin brings the mean arrival of its registers to within 12 ps
    of the ``clk`` registers' in the flow's estimate.
-6. Each macro gets a BUFx4 at its pin edge, fed from the leaf net of its nearest flop on
-   the ungated tree, so a macro is clocked one buffer after the registers that feed it.
-   Hung on the leaf directly, a VC buffer's two clock pins (25 fF each) and the wire to
-   them gave that leaf's far flops 150 ps of clock slew at the slow corner (run
-   signoff-a1), against 30 ps at TT with the buffers (run clean-a1).
+6. Each macro gets a clock buffer at its pin edge, a BUFx12 for a VC buffer's two clock
+   pins and a BUFx8 for a retry buffer's one, fed from the net above the leaf buffer of
+   its nearest register on the ungated tree, so the macro is clocked at about the time
+   of its registers. Hung on the leaf directly, a VC buffer's two clock pins (25 fF each) and
+   the wire to them gave that leaf's far flops 150 ps of clock slew at the slow corner
+   (run signoff-a1). Until release 1.3 the buffer was a BUFx4 on the leaf itself, which
+   clocked each macro one buffer after its registers and cost every macro input about
+   40 ps of hold at the fast corner (section Area).
 7. The trunk nets, those that drive only tree buffers and gates, get the spacing rule
    ``clock_trunk``: double spacing on M3 to M7, the default on M1 and M2
    (``flow/clock_rules.tcl``). At a cell pin beside a rail double spacing can't be met,
@@ -1137,11 +1140,15 @@ that cover what is missing.
    smallest HB cell that keeps the margin, in passes that skip neighbours and undo a move
    that broke the margin. Per ps of delay HB4 is still the cheapest cell (370 ps/um2
    against 262 for HB1), so only the last cell of each path shrinks: about 115 um2 more.
-3. The SRAM clock one level up. Each macro's BUFx4 is fed from the net above its
-   registers' leaf buffer instead of the leaf itself, so the macro is clocked with its
-   registers and not one buffer after them. That gives every macro input about 15 ps of
-   hold and the read paths the same in setup, and takes it from the write paths, which
-   have over 400 ps of slack. About 40 um2.
+3. The SRAM clock one level up. Each macro's clock buffer is fed from the net above the
+   leaf buffer of its nearest register on the ungated tree instead of that leaf, so the
+   macro is clocked with its registers and not one buffer after them, and it is sized
+   for its pins: a BUFx12 for a VC buffer's two clock pins (50 fF) and a BUFx8 for a
+   retry buffer's one. A BUFx4 took about 52 ps at the fast corner to drive the two,
+   against 29 ps for a leaf buffer with its registers. That gives every macro input
+   about 40 ps of hold at the fast corner, and takes as much setup from the paths into
+   the macros, write data, write and read address and enables, which have over 400 ps
+   of slack, while the read data gain it. About 40 um2.
 4. Scan chains by clock group and arrival (section Scan and clock gating). The hops
    between groups then hold like those inside one, which needed almost no buffers: about
    115 um2, for a little more scan wire, which the run records give.

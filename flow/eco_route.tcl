@@ -69,7 +69,7 @@ repair_design -slew_margin 2 -cap_margin 2
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 release_clock_cells
 set raised [set_hold_margins 2.0 7.0 4.0]
-repair_timing -hold -hold_margin 2.0
+repair_timing -hold -hold_margin 2.0 -setup_margin $setup_margin
 clear_hold_margins $raised
 
 # Only new and resized cells move, so that every other wire stays valid

@@ -27,7 +27,8 @@ legalize_and_route
 # beyond them are repaired on extracted parasitics in the repair stage.
 unset_dont_use [get_lib_cells $::hold_cells]
 set raised [set_hold_margins 5.0 8.0 10.0]
-repair_timing -hold -hold_margin 5.0 -verbose
+# Without a setup margin of its own, hold repair spends setup down to zero.
+repair_timing -hold -hold_margin 5.0 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 resize_hold_buffers 5.0
 clear_hold_margins $raised
 legalize_and_route
