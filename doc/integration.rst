@@ -470,8 +470,11 @@ first access after each reset, are given in the Erriapus-XBAR interface document
 Scan
 ----
 
-The block has full scan with 8 chains, stitched by location after global placement.
-Each chain holds registers of one clock only, so no chain needs a lock-up latch.
+The block has full scan with 8 chains of equal length, stitched by clock gate after
+global placement and ordered by clock arrival after the clock tree (Erriapus-XBAR
+specification, section Scan and clock gating). Chain 7 starts with the ``axi_clk``
+registers and passes to ``clk`` registers through a lockup latch (``DLLx1``, open while
+``axi_clk`` is low) inside the block. A pattern takes 1,109 shift cycles.
 
 .. list-table::
    :header-rows: 1
@@ -479,16 +482,16 @@ Each chain holds registers of one clock only, so no chain needs a lock-up latch.
 
    * - Chains
      - Clock
-     - Flops (run clean-a2)
+     - Flops (run a-area-1)
      - Ports
    * - 0 to 6
      - ``clk``
-     - 1,256 in chains 2, 4 and 6, 1,255 in the others
+     - 1,109 in chain 3, 1,108 in the others
      - ``scan_in[0]`` to ``[6]``, ``scan_out[0]`` to ``[6]``
    * - 7
-     - ``axi_clk``
-     - 78
-     - ``scan_in[7]``, ``scan_out[7]``
+     - ``axi_clk``, then ``clk`` behind the lockup latch
+     - 78 and 1,031
+     - ``scan_in[7]`` (``axi_clk``), ``scan_out[7]`` (``clk``)
 
 For shift, ``scan_en`` is held high for the whole shift. It selects the scan input of
 every flop and opens every clock gate through its test enable. Both clocks run at

@@ -97,12 +97,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         utl::error FLW 933 "Scan ports of chain $chain are missing"
     }
 
-    # Chain input
+    # Chain input, through a buffer of its own at the pin
+    # The flow's port buffers came before the chains, when the scan inputs
+    # drove nothing, so without it a port could drive a flop's scan input.
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_in\[$chain\]"]
         $scan_in connect $net
     }
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_net_$chain"]
+    [$buffer findITerm Y] connect $net
+    lassign [$scan_in getFirstPinLocation] found pin_x pin_y
+    $buffer setLocation $pin_x [expr {$pin_y - round(4.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
 
     # Stage to stage
     set position 0
@@ -132,9 +141,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # Port buffer at the pin
-    # The flow buffers the ports before the chains exist, so the chain end
-    # gets its own buffer here, placed just inside the north edge.
+    # Chain output, through a buffer of its own just inside the north edge
     set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $net
     set port_net [odb::dbNet_create $block "scan_out_net_$chain"]

@@ -40,7 +40,7 @@ proc role_of {name master} {
     if {[string match hold* $name]} {
         return "hold buffers"
     }
-    if {[regexp {^(input|output|port_buffer_|scan_out_buffer_)} $name]} {
+    if {[regexp {^(input|output|port_buffer_|scan_in_buffer_|scan_out_buffer_)} $name]} {
         return "port buffers"
     }
     if {[regexp {^(place|rebuffer|wire|split|clone|max_length)\d} $name]} {

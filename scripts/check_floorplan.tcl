@@ -323,6 +323,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         continue
     }
     set net [$scan_in getNet]
+    set first_loads [$net getITerms]
+    set first_cell [expr {[llength $first_loads] == 1 ? [[[lindex $first_loads 0] getInst] getMaster] : "NULL"}]
+    if {$first_cell eq "NULL" || ![string match BUF* [$first_cell getName]]} {
+        lappend problems "chain $chain: scan_in\[$chain\] does not drive one buffer"
+    }
     set length 0
     set latches 0
     set ended 0
@@ -386,7 +391,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend problems "chain $chain has $latches lockup latches, not 1"
     }
 }
-verdict [expr {![llength $problems]}] "$chain_count chains from scan_in to scan_out, on clk, chain 7 from axi_clk through a lockup latch" [join $problems "\n"]
+verdict [expr {![llength $problems]}] "$chain_count chains from scan_in through a buffer to scan_out, on clk, chain 7 from axi_clk through a lockup latch" [join $problems "\n"]
 
 # Each clock gate's flops in one run on each chain that holds them
 set problems {}
