@@ -15,6 +15,11 @@ stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after global placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch of scan chain 7 between its axi_clk and clk flops, open while axi_clk is low; with scan_en low it feeds only a scan input that is not selected"
+
+[[allow]]
 what = "unread_input"
 names = ["axi_awprot", "axi_arprot"]
 reason = "AXI4-Lite protection attributes are accepted and ignored, since every register is open to every access type"
