@@ -501,12 +501,13 @@ held low. Each chain's last flop drives its ``scan_out`` pin through a BUFx2 pla
 
 If the chip joins chains of different clocks, for example chain 6 to chain 7 or a chain
 of this block to one of another block, the join needs a lock-up latch on the chip side.
-The order of flops in a chain follows the placement, so the chip's test patterns must
-take it from the delivered netlist of each revision.
+The order of flops in a chain follows the clock groups and their arrival, so the chip's
+test patterns must take it from the delivered netlist of each revision.
 
-In release-4 the scan shift simulation passed through all 8 chains of both revisions
-(2,528 shifts, longest chain 1,256 flops), and sign-off's shift mode had +5,357 ps of
-setup at SS and +10.0 ps of hold at FF on revision A. The simulation is two-state and without delays, so it checks the order and
+In run a-area-2 the scan shift simulation passed through all 8 chains of revision A
+(2,234 shifts, longest chain 1,109 flops), and sign-off's shift mode had +4,713 ps of
+setup at SS and +2.4 ps of hold at FF. Release 1.3 (run release-4) had 2,528 shifts and a
+longest chain of 1,256 flops. The simulation is two-state and without delays, so it checks the order and
 inversion of the chains, and shift timing comes from sign-off. The constraints cover
 functional mode and scan shift only. Capture has no mode of its own.
 

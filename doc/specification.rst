@@ -448,26 +448,30 @@ They are stitched twice:
 1. After global placement (``flow/scan_stitch.tcl``), by clock gate. The flops of each
    gate form one unit at their centre, each ungated flop is a unit of its own, and the
    units are ordered along columns of the die, west to east and alternately up and down,
-   then cut into equal chains. Chain 7 starts with the 79 ``axi_clk`` flops, passes a
-   lockup latch (``DLLx1``, open while ``axi_clk`` is low) and ends with the last ``clk``
-   flops of the order.
+   then cut into equal chains. Chain 7 starts with the 78 ``axi_clk`` flops, grouped the
+   same way, passes a lockup latch (``DLLx1``, open while ``axi_clk`` is low) and ends
+   with the last 1,031 ``clk`` flops of the order.
 2. After the clock tree (``flow/scan_order.tcl``), by arrival. Each chain keeps its flops,
    but its clock groups (a gate, or for ungated flops the leaf buffer) are put into bins
-   of 15 ps of clock arrival at the slow corner, latest first, and each bin in column
-   order. So a hop between groups is captured earlier than it launches, or at most one
-   bin later. A scan hop holds at the fast corner without a delay cell while its capture
-   clock is at most about 10 ps late (the launching flop's clock-to-output less the scan
-   input's hold, the 8 ps uncertainty and the repair margin), and clock delays at the
-   fast corner are about two thirds of the slow corner's.
+   of 10 ps of early clock arrival, which the fast corner gives, latest first, and each
+   bin in column order. Each side of chain 7's latch is ordered by itself. So a hop
+   between groups is captured earlier than it launches, or at most one bin later. A scan
+   hop holds at the fast corner without a delay cell while its capture clock is at most
+   about 10 ps late: the launching flop's clock-to-output less the scan input's hold, the
+   8 ps uncertainty and the repair margin. Where the 5% OCV on the branches that two
+   groups do not share takes that room, the hop gets a delay cell.
 
 The lockup latch holds the last ``axi_clk`` flop's bit for half a period after each
 rising edge, so the hop from ``axi_clk`` to ``clk`` holds whatever the skew between the
-two trees, and it adds no shift cycle. In shift mode both clocks come from their ports at
+two trees, and it adds no shift cycle. In functional mode it opens on the falling edge of
+``axi_clk``, which is a ``clk`` capture edge, so the hop to the next flop's scan input is
+timed and repaired like any other. In shift mode both clocks come from their ports at
 10 ns with aligned edges. The flow buffers the ports before the chains exist, so the
-stitching step puts a BUFx2 of its own between each chain's last flop and its
-``scan_out`` pin. Until release 1.3 the chains were stitched by location alone, with
-``clk`` and ``axi_clk`` flops in separate chains: seven chains of 1,256 flops and one of 79,
-so a pattern took 1,256 shifts.
+stitching step puts a BUFx2 of its own between each ``scan_in`` pin and its chain, and
+between each chain's last flop and its ``scan_out`` pin. Until release 1.3 the chains
+were stitched by location alone, with ``clk`` and ``axi_clk`` flops in separate chains:
+seven chains of 1,255 or 1,256 flops and one of 78, so a pattern took 1,256 shifts. Now
+the chains hold 1,108 or 1,109 flops and a pattern takes 1,109.
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` on the
 test enable. Synthesis maps them to ICGx1, and the clock tree stage sizes them for their
@@ -1159,6 +1163,59 @@ Together that is about 850 um2, 7,700 um2 for revision A. Setup is not touched: 
 change acts only on hold paths, scan links and the macros' clock, and the setup margin
 stays 25 ps.
 
+Results
+~~~~~~~
+
+Run a-area-2 built revision A with all of it, and sign-off counts 7,666.4 um2, 874 um2
+less than release 1.3. The hold buffers went from 10,631 (1,082.0 um2) to 2,215
+(199.3 um2), and every other role stayed within 8 um2 of release 1.3. By class, from
+``make area-split`` on both databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Hold buffers by class
+     - Release 1.3 (release-4)
+     - Run a-area-2
+   * - scan hop in one group
+     - 1,505, 153.4 um2
+     - 15, 0.9 um2
+   * - scan hop between groups
+     - 5,250, 534.3 um2
+     - 104, 8.1 um2
+   * - macro data inputs
+     - 2,281, 232.6 um2
+     - 995, 94.2 um2
+   * - macro address and enable inputs
+     - 290, 29.3 um2
+     - 112, 10.1 um2
+   * - receive-port input registers
+     - 1,022, 104.3 um2
+     - 788, 70.8 um2
+   * - register file flops
+     - 109, 11.1 um2
+     - 87, 6.7 um2
+   * - other logic
+     - 174, 17.1 um2
+     - 114, 8.5 um2
+
+The changes were built together, so what each saved is read from its classes. The scan
+hops (items 1, 2 and 4) gave 679 um2, far more than planned, because the hops inside a
+group needed no buffer at the 5 ps margin and the order by arrival left only 104 hops
+short. The macro inputs (items 1 to 3) gave 158 um2: each still needs about one delay
+cell, since the macros' 50 ps hold time stays. The receive-port inputs gave 34 um2,
+from the sized cells alone, because their hold is set by the port's zero minimum input
+delay against a register clocked late in the tree. After global routing the repair
+needed 1,742 endpoints and left 2,210 delay cells (1,410 HB4, 161 HB3, 243 HB2 and 396
+HB1), and the repair stage added 5 on the extracted database.
+
+The calibrated estimate's error on a-area-2's own database (scan, data and macro inputs:
+99th percentile +4.1, +8.2 and +9.8 ps) matches what it was fitted on, so the margins
+hold on a database that the fit did not see. Setup after global routing was +28.6 ps in
+the estimate and +10.3 ps on the extracted database, against +25.2 and +17.3 ps in
+release 1.3.
+
 Timing budget
 -------------
 
@@ -1325,9 +1382,10 @@ Instance limit
 
 The rounds together may touch at most 4% of revision A's instances. Fill, tap and decap
 cells are left out of the count, because they carry no logic and are placed again in
-every round. Revision A's database on the clock tree for its loads (run a-power-1) has
-61,300 such instances (61,288 standard cells and 12 macros), so the limit is 2,452. Until
-release 1.2 the tree builder's clock tree made it 63,772 and 2,550. An instance counts once if it was added, removed, resized, swapped to another
+every round. Revision A with hold repair held to what it needs (run a-area-2) has 52,951
+such instances (52,939 standard cells and 12 macros), so the limit is 2,118. Release 1.3
+had 61,300 and 2,452, and until release 1.2 the tree builder's clock tree made it 63,772
+and 2,550. An instance counts once if it was added, removed, resized, swapped to another
 Vt or moved, however many rounds touched it, so a buffer added in one round and removed in
 the next does not count. A cell whose input only moved behind an added buffer is not
 counted. Sign-off counts by comparing B's final layout with A's (the goal

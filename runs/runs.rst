@@ -351,3 +351,57 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 16,032
      - `b-power <b-power.rst>`_
+   * - area-split
+     - none (release-4's revision A read and timed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 16,031
+     - `area-split <area-split.rst>`_
+   * - area-t1
+     - global route, stopped in its hold margins (4 threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `a-area <a-area.rst>`_
+   * - area-t2
+     - global route (4 threads): chains by clock gate, hold repair after global routing with margins by class and sized delay cells, 2,269 hold buffers
+     - +12.4 (estimate)
+     - 0
+     - +0.9 (estimate)
+     - 0
+     - \-
+     - 15,161
+     - `a-area <a-area.rst>`_
+   * - a-area-1
+     - GDS; sign-off of a copy (3 threads, no lock): FAIL on the lockup latch not listed and two scan inputs without a buffer, area goal met
+     - +14.9
+     - 0
+     - +3.2
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,178
+     - `a-area <a-area.rst>`_
+   * - b-area-t1
+     - revision B's rounds on a-area-1 (4 threads): 339 instances touched of 2,124
+     - +18.6 (B's own extraction)
+     - 0
+     - +3.2
+     - 0
+     - 0 (router)
+     - 15,179
+     - `b-area <b-area.rst>`_
+   * - a-area-2
+     - SIGNOFF PASS with the area goal: 7,666.4 um2 of standard cells, 2,215 hold buffers, 106.16 mW
+     - +10.3
+     - 0
+     - +2.4
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,157
+     - `a-area <a-area.rst>`_

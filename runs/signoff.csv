@@ -1,18 +1,18 @@
 name,figure,value
 xbar-a,bench_flits_per_cycle,4
 xbar-a,bench_latency_cycles,6
-xbar-a,cell_area_um2,8540.25
+xbar-a,cell_area_um2,7666.41
 xbar-a,core_area_um2,30850.7
 xbar-a,die_area_um2,32408.5
 xbar-a,excepted_endpoints,0
 xbar-a,exceptions,2
-xbar-a,hold_slack_ns,0.010001
+xbar-a,hold_slack_ns,0.002423
 xbar-a,period_ns,1.2195
-xbar-a,power_mw,106.492
-xbar-a,setup_slack_ns,0.017269
+xbar-a,power_mw,106.159
+xbar-a,setup_slack_ns,0.0103
 xbar-a,synth_cells,49843
-xbar-a,timed_endpoints,40206
-xbar-a,wire_length_um,413985
+xbar-a,timed_endpoints,40208
+xbar-a,wire_length_um,412640
 xbar-b,bench_flits_per_cycle,4
 xbar-b,bench_latency_cycles,6
 xbar-b,cell_area_um2,8541.45

@@ -29,14 +29,14 @@ start = "build/flow/results/asap7/xbar/a/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# Instance limit: 4% of revision A's 61,300 instances without fill, tap and
-# decap cells (run a-power-1: 61,288 standard cells and 12 macros). Sign-off
+# Instance limit: 4% of revision A's 52,951 instances without fill, tap and
+# decap cells (run a-area-2: 52,939 standard cells and 12 macros). Sign-off
 # compares the final layout with the start, so a cell touched in several
 # rounds counts once.
 [[goal]]
 figure = "eco_touched_cells"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2452
+max = 2118
 
 # The workload runs at revision B's period, so that power and drop are B's
 [power]
