@@ -326,7 +326,8 @@ the verification plan in the Erriapus-XBAR specification.
        setup value again, set in one call per class, and the repair checks on the first
        register that its setup slack did not move. The values are removed before the
        stage writes its database and SDC.
-     - ``flow/hold_repair.tcl``; the written SDC files of run a-area-2 carry no pin
+     - ``flow/hold_repair.tcl``; the SDC files that run a-area-2 wrote after the tree,
+       global routing, the repair stage and the final stage carry only the clocks' own
        uncertainty
    * - A-2
      - Binned by arrival like the other chains, chain 7's ``axi_clk`` flops would mix with
@@ -348,7 +349,7 @@ the verification plan in the Erriapus-XBAR specification.
      - Bins are by early arrival, which the fast corner gives, 10 ps wide. Hops between
        groups that OCV leaves short get delay cells, and the run records count them by
        class.
-     - Run a-area-2, hold buffers by class
+     - Run a-area-2: 104 hold buffers on hops between groups, 15 inside one
    * - A-4
      - The SRAM clock change: the net above a gated register's leaf is the gate's output,
        which would clock a macro only when the group is enabled; a BUFx4 driving a VC
@@ -358,9 +359,11 @@ the verification plan in the Erriapus-XBAR specification.
      - Serious
      - The macros hang on the net above the leaf of their nearest register on the
        ungated tree, as the script always chose, and the plan now says so. A VC buffer's
-       clock buffer is a BUFx12, a retry buffer's a BUFx8. The read paths' setup is
-       reported at the clock tree stage and signed off.
-     - Run a-area-2, clock tree stage; sign-off ``slack`` and ``clocks``
+       clock buffer is a BUFx12, a retry buffer's a BUFx8. The paths into and out of the
+       macros are timed in sign-off at every corner like all others; no separate report
+       of the read address paths was made.
+     - Sign-off ``slack`` and ``clocks`` of run a-area-2 (setup +10.3 ps at SS, clock-pin
+       slew 53.4 ps at TT)
    * - A-5
      - A round of revision B that swapped a flop to SLVT would take about 5.5 ps of hold
        from every scan hop it launches, over the 2 ps kept for scan inputs.
@@ -377,4 +380,5 @@ the verification plan in the Erriapus-XBAR specification.
      - The savings are measured in one run, and the fit is checked again on the new
        revision A's final database. The margins stay at the 99th percentile of the error,
        rounded down, as the plan asks.
-     - Run a-area-2 and ``make area-split`` on its final database
+     - ``make area-split`` on run a-area-2's final database: 99th percentiles of +4.1,
+       +8.2 and +9.8 ps

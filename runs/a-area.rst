@@ -237,3 +237,10 @@ on data inputs, where it kept 10 ps everywhere.
 
 Not checked in this record: a clean checkout's rebuild (release-5 is to do that), and
 ``--release`` and the views.
+
+``runs/a-area-2.png``, the README's picture, was made from revision A's final database of
+this run by ``flow/layout_image.tcl`` and scaled to 560 pixels wide and 128 colours with
+ImageMagick's ``convert``.
+
+.. image:: a-area-2.png
+   :width: 300

@@ -405,3 +405,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 15,157
      - `a-area <a-area.rst>`_
+   * - b-area-1
+     - revision B on a-area-2: SIGNOFF PASS with the area goal, 7,668.6 um2, 108.28 mW, 252 instances touched of 2,118, no wire closer to a trunk than its rule
+     - +21.7
+     - 0
+     - +2.4
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,159
+     - `b-area <b-area.rst>`_

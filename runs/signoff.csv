@@ -15,16 +15,16 @@ xbar-a,timed_endpoints,40208
 xbar-a,wire_length_um,412640
 xbar-b,bench_flits_per_cycle,4
 xbar-b,bench_latency_cycles,6
-xbar-b,cell_area_um2,8541.45
+xbar-b,cell_area_um2,7668.63
 xbar-b,core_area_um2,30850.7
 xbar-b,die_area_um2,32408.5
-xbar-b,eco_touched_cells,250
+xbar-b,eco_touched_cells,252
 xbar-b,excepted_endpoints,0
 xbar-b,exceptions,2
-xbar-b,hold_slack_ns,0.010083
+xbar-b,hold_slack_ns,0.002448
 xbar-b,period_ns,1.1764
-xbar-b,power_mw,108.625
-xbar-b,setup_slack_ns,0.013865
+xbar-b,power_mw,108.282
+xbar-b,setup_slack_ns,0.021677
 xbar-b,synth_cells,49843
-xbar-b,timed_endpoints,40206
-xbar-b,wire_length_um,413971
+xbar-b,timed_endpoints,40208
+xbar-b,wire_length_um,412732

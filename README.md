@@ -10,7 +10,7 @@ ASAP7, built with OpenROAD-flow-scripts and our own Tcl hooks. Revision A (`xbar
 runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is made from revision A's routed
 database by timing ECO.
 
-<img src="runs/release-4.png" width="300" alt="routed layout of xbar-a, run release-4">
+<img src="runs/a-area-2.png" width="300" alt="routed layout of xbar-a, run a-area-2">
 
 The design is described in [the specification](doc/specification.rst) and
 [the interface document](doc/interface.rst), chip integration in
@@ -37,14 +37,16 @@ FF by 10.1 ps, after three rounds that touched 250 instances against the limit o
 all in the first. The whole run took 2 h 39 min. Earlier tries of the rounds are
 recorded in runs [eco-b1](runs/eco-b1.rst) to [eco-b4](runs/eco-b4.rst) and b-power-1.
 
-Since release 1.3, revision B has a stage after its rounds that routes again every net
-that the rounds left closer to a clock trunk than the trunk spacing rule. Release 1.3's
-revision B has three such nets, each 18 nm from a trunk on M3 where the rule asks for
-36 nm. They meet the layer's own spacing, which is what sign-off checks (its routing
-check holds nets with a non-default rule to the LEF's spacing). Run
-[b-power-3](runs/b-power.rst) signs off revision B with that stage (108.63 mW, setup
-+13.9 ps at SS) and no wire closer to a trunk than the rule, but no release run has
-included the stage yet.
+Since release 1.3 the locked limits also carry an area goal for each revision: at most
+8,200 um2 of standard cells for A and 8,220 um2 for B, which release 1.3 misses with
+8,540.2 and 8,541.4 um2. The main checkout now builds revision A at 7,666.4 um2 (run
+[a-area-2](runs/a-area.rst), SIGNOFF PASS with every goal, 106.16 mW) and revision B at
+7,668.6 um2 (run [b-area-1](runs/b-area.rst), SIGNOFF PASS with every goal, 108.28 mW, 252 instances touched of 2,118), with hold repair held to
+what the design needs (section Area). Revision B's rounds now end with a stage that
+routes again every net left closer to a clock trunk than the trunk spacing rule, which
+release 1.3 lacks (it keeps three nets at 18 nm on M3, half the rule, which meet the
+layer's own spacing that sign-off checks). No release run has built this yet: release
+1.4 is to be run release-5, from a clean checkout at the start of a session.
 
 ### Releases
 
@@ -69,9 +71,8 @@ period of `axi_clk` from there.
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[release-4](runs/release-4.rst) (release 1.3), whose databases are those of run
-[a-power-1](runs/a-power-1.rst), unless another run is named. Release 1.2's figures (run
-release-3) are in its run record.
+[a-area-2](runs/a-area.rst) of the main checkout unless another run is named, with
+release 1.3's (run [release-4](runs/release-4.rst)) in parentheses where they differ.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
@@ -80,50 +81,52 @@ release-3) are in its run record.
 | Cells at synthesis | about 50,000 | 49,843 | |
 | Utilization at floorplan | 48% | 48.18% (own check) | |
 | Aspect | 1.4 | 1.401 | |
-| Setup slack after global routing | 0 | +25.2 ps (flow estimate, 25 ps margin) | |
-| Hold slack after global routing | 0 | +20.0 ps (flow estimate, 20 ps margin) | |
-| Setup slack, `func` | 0 | +17.3 ps at SS, +318.5 at TT, +459.4 at FF | |
-| Hold slack, `func` | 0 | +38.5 ps at SS, +21.7 at TT, +10.0 at FF | |
-| Setup slack, `shift` | 0 | +5.36 ns at SS (`scan_en` to a clock gate), hold as in `func` | |
+| Setup slack after global routing | 0 | +28.6 ps (flow estimate on calibrated layer values, 25 ps margin; +25.2) | |
+| Hold slack after global routing | 0 | +2.6 ps (flow estimate; margins by class of 5, 8 and 10 ps, removed after the repair; +20.0 with one margin of 20 ps) | |
+| Setup slack, `func` | 0 | +10.3 ps at SS, +317.6 at TT, +476.3 at FF (+17.3 at SS) | |
+| Hold slack, `func` | 0 | +10.8 ps at SS, +8.3 at TT, +2.4 at FF (+38.5, +21.7, +10.0) | |
+| Setup slack, `shift` | 0 | +4.71 ns at SS (+5.36), hold as in `func` | |
 | Slew and capacitance | 320 ps, Liberty limits | no pin over (worst slew 294 ps) | |
-| Clock-pin slew at TT | at most 60 ps | 50.8 ps (32.3 ps in release 1.2) | |
-| Port-register skew | 5% of the period | 31.1 ps at SS against 61.0 | |
+| Clock-pin slew at TT | at most 60 ps | 53.4 ps (50.8) | |
+| Port-register skew | 5% of the period | 30.7 ps at SS against 61.0 (31.1) | |
 | Global routing overflow | none | none | |
 | Routing violations | none | 0 from the router and 0 in sign-off's check of the layout | |
 | Antennas | none | not applicable in every run: the kit's technology LEF and cell LEFs have no antenna rules, so sign-off's antenna check has nothing to judge, the flow's antenna repair after global routing finds 0 violations, and no diode is inserted | |
-| DRC | no class beyond a stock block's | 0 (31,540 markers in rules that stock blocks break too) | |
+| DRC | no class beyond a stock block's | 0 (31,324 markers in rules that stock blocks break too) | |
 | LVS | clean | 0 opens, 0 shorts, nothing missing from the GDS (the kit has no device deck) | |
 | SLVT share | at most 25% of cells | 5.57% (own check) | |
 | Static IR drop | at most 3% per rail | 1.94% VDD (13.6 mV), 1.87% VSS | |
-| Power on the workload | at most 107.1 mW (goal of the locked limits) | 106.49 mW (109.45 in release 1.2) | |
-| Cells placed, utilization after repair | | 61,288, 52.6% | |
-| Repair stage on the routed database | | 17.6 min, 10 cells changed, 10 nets rerouted | |
+| Power on the workload | at most 107.1 mW (goal of the locked limits) | 106.16 mW (106.49) | |
+| Standard-cell area | at most 8,200 um2 (goal of the locked limits) | 7,666.4 um2 (8,540.2) | |
+| Cells placed, utilization after repair | | 52,939, 49.8% (61,288, 52.6%) | |
+| Repair stage on the routed database | | 15.7 min, 10 cells changed (5 delay cells added), 10 nets rerouted | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | |
-| Own checks (scan shift, four-state, Vt, utilization, port skew, trunk rule) | pass, and reject their damaged inputs | all pass and reject their damaged inputs (the trunk rule check, added after release 1.3, run on release-4's database from the main checkout) | |
+| Own checks (scan shift, four-state, Vt, utilization, port skew, trunk rule) | pass, and reject their damaged inputs | all pass and reject their damaged inputs: scan shift through 8 chains in 2,234 shifts, SLVT 6.42%, utilization 48.18%, port skew 30.7 ps, 185 trunk nets with the rule | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B against its own targets, from run release-4, whose databases are those of run
-[b-power-2](runs/b-power.rst). Run b-power-3 adds the trunk stage after the rounds and
-differs only where the table says. Release 1.2's figures are in run record release-3.
+Revision B against its own targets, from run [b-area-1](runs/b-area.rst) of the main
+checkout (the rounds, the trunk stage and sign-off on a-area-2's final database), with
+release 1.3's (run release-4) in parentheses where they differ.
 
 | Target | Limit | Revision B |
 |---|---|---|
 | Period | 1,176.4 ps | 1,176.4 ps |
-| Setup slack, `func` | 0 | +13.8 ps at SS, +313.7 at TT, +436.0 at FF (b-power-3: +13.9 at SS) |
-| Hold slack, `func` | 0 | +38.2 ps at SS, +21.8 at TT, +10.1 at FF |
-| Setup slack, `shift` | 0 | +5.36 ns at SS (`scan_en` to a clock gate), hold as in `func` |
-| Instances touched by the rounds | at most 2,452 (4% of 61,300) | 250 by sign-off's count (10 added, 240 resized or Vt-swapped), all in round b1 |
+| Setup slack, `func` | 0 | +21.7 ps at SS, +315.9 at TT, +452.6 at FF (+13.8 at SS) |
+| Hold slack, `func` | 0 | +10.2 ps at SS, +8.3 at TT, +2.4 at FF (+38.2, +21.8, +10.1) |
+| Setup slack, `shift` | 0 | +4.71 ns at SS (+5.36), hold as in `func` |
+| Instances touched by the rounds | at most 2,118 (4% of 52,951) | 252 by sign-off's count (18 added, 234 resized or Vt-swapped), all in round b1 (250 of 2,452) |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
-| Clock wires | as in A | every one of 981 clock nets as in A (`make check-clock-wires`) |
-| Trunk spacing rule | on every trunk net, no other wire closer | 186 trunk nets with the rule, 3 nets 18 nm from a trunk on M3 (`make check-clock-rule` of the main checkout on release-4's database); none in run b-power-3 |
+| Clock wires | as in A | every one of 971 clock nets as in A (`make check-clock-wires`) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 185 trunk nets with the rule and no wire closer (`make check-clock-rule`); release 1.3 has 3 nets 18 nm from a trunk on M3 |
 | Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
-| Clock-pin slew at TT | at most 60 ps | 50.9 ps |
-| Port-register skew | 5% of the period | 31.3 ps at SS against 58.8 |
+| Clock-pin slew at TT | at most 60 ps | 53.4 ps (50.9) |
+| Port-register skew | 5% of the period | 30.6 ps at SS against 58.8 (31.3) |
 | Static IR drop | at most 3% per rail | 1.98% VDD, 1.91% VSS |
-| Power on the workload | at most 109.3 mW (goal of the locked limits) | 108.63 mW at 850 MHz (111.71 in release 1.2) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (own checks: scan shift, Vt 5.95%, port skew, each rejecting its damaged input) |
+| Power on the workload | at most 109.3 mW (goal of the locked limits) | 108.28 mW at 850 MHz (108.63) |
+| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,668.6 um2 (8,541.4) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (own checks: scan shift through 8 chains, Vt 6.86%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
 
 ## Power
 
@@ -160,6 +163,75 @@ whose rounds also swapped fewer cells to SLVT (250 touched against 662). Registe
 0.04 mW more, because their clock edges are slower (50.8 ps at TT against 32.3 ps), and
 the hold repair needed 218 fewer buffers.
 
+## Area
+
+Sign-off counts standard cells without fill, decap and taps (`cell_area_um2`), and the
+locked limits hold revision A to 8,200 um2 and revision B to 8,220 um2. In release 1.3
+hold buffers took 1,082 um2 of A's 8,540: the repair after the tree aimed 20 ps above the
+hold limit on a placement estimate, put the largest delay cell (HB4xp67) on every miss,
+and the chains stitched by location made most scan hops cross between clock groups. The
+split and the plan that followed from it are in the specification, section Area; run
+[area-split](runs/area-split.rst) has the tool's lines, [a-area](runs/a-area.rst) and
+[b-area](runs/b-area.rst) the runs.
+
+Hold is now repaired after global routing only, on layer values fitted to extraction,
+with a margin for each kind of endpoint (the 99th percentile of the estimate's error:
+5 ps at scan inputs, 8 ps at data inputs, 10 ps at macro inputs), and every delay cell
+is then sized down to what its path needs. The repair stage on the extracted database
+mends what is left with the margins that revision B needs. The SRAM clock buffers hang
+one level higher, so the macros are clocked with their registers, and the chains are
+stitched by clock gate and ordered by clock arrival.
+
+| Figure | Release 1.3 (release-4) | Now (a-area-2, b-area-1) |
+|---|---|---|
+| Revision A, `cell_area_um2` (goal 8,200) | 8,540.2 | **7,666.4** |
+| Revision B, `cell_area_um2` (goal 8,220) | 8,541.4 | **7,668.6** |
+| Revision A instances without fill, taps, decaps | 61,300 | 52,951 |
+| Hold buffers in A | 10,631 (10,529 HB4, 102 BUFx2), 1,082.0 um2 | 2,215 (1,415 HB4, 161 HB3, 243 HB2, 396 HB1), 199.3 um2 |
+
+Revision A by role (`make area-split`), um2:
+
+| Role | Release 1.3 | a-area-2 |
+|---|---|---|
+| registers | 3,233.2 (8,870) | 3,233.2 (8,870) |
+| logic, the lockup latch with it | 3,741.0 (37,315) | 3,741.7 (37,322) |
+| hold buffers | 1,082.0 (10,631) | 199.3 (2,215) |
+| repair buffers (slew, length, setup) | 202.6 (2,318) | 210.1 (2,380) |
+| port buffers | 85.8 (1,175) | 86.3 (1,183) |
+| clock tree buffers | 59.7 (503) | 60.1 (493) |
+| clock gates | 136.0 (476) | 135.7 (476) |
+| growth of cells upsized by the repairs (inside the roles) | 15.4 (597) | 14.8 (593) |
+
+Hold buffers of revision A by the endpoint that needed them:
+
+| Class | Release 1.3 | a-area-2 |
+|---|---|---|
+| scan hop inside one clock gate's group or leaf | 1,505, 153.4 um2 | 15, 0.9 um2 |
+| scan hop between groups | 5,250, 534.3 um2 | 104, 8.1 um2 |
+| macro data inputs | 2,281, 232.6 um2 | 995, 94.2 um2 |
+| macro address and enable inputs | 290, 29.3 um2 | 112, 10.1 um2 |
+| receive-port input registers | 1,022, 104.3 um2 | 788, 70.8 um2 |
+| register file flops | 109, 11.1 um2 | 87, 6.7 um2 |
+| other logic | 174, 17.1 um2 | 114, 8.5 um2 |
+
+Scan chains: 8 chains in both. Release 1.3 had seven `clk` chains of 1,255 or 1,256
+flops and one `axi_clk` chain of 78, so a pattern took 1,256 shifts. Now every chain
+holds 1,108 or 1,109 flops, chain 7 passing from its 78 `axi_clk` flops to 1,031 `clk`
+flops through a lockup latch, and a pattern takes 1,109 shifts. The scan links grew from
+16.5 mm to 28.6 mm, because each gate's flops are stitched together and the groups are
+ordered by arrival.
+
+The flow's hold estimate against sign-off's extraction, every endpoint, estimate less
+extraction in ps (mean / 99th percentile / max). The calibrated values were fitted to
+release-4's database; a-area-2 checks them on another.
+
+| Estimate | Scan inputs | Data inputs | Macro inputs |
+|---|---|---|---|
+| global route, platform values, release-4 | +1.2 / +5.9 / +23.4 | +0.5 / +13.1 / +22.8 | +1.8 / +13.1 / +17.6 |
+| global route, calibrated, release-4 | +1.0 / +4.9 / +19.5 | -2.1 / +8.1 / +16.0 | +0.1 / +10.4 / +13.7 |
+| global route, platform values, a-area-2 | +0.9 / +4.5 / +24.3 | +0.3 / +10.7 / +19.7 | +1.1 / +12.0 / +19.4 |
+| global route, calibrated, a-area-2 | +0.7 / +4.1 / +19.3 | -2.5 / +8.2 / +16.4 | 0.0 / +9.8 / +14.6 |
+
 ## Clock trees
 
 The clock tree is built once, in revision A's clock tree stage, and revision B keeps it
@@ -170,9 +242,11 @@ registers, the crossbar outputs and the free lists) get BUFx4 leaf buffers behin
 gate, and their gates hang one level higher in the tree. The tree builder then builds
 one tree to the 474 gates of `clk` and one to the 1,122 ungated registers, with BUFx4
 leaves, BUFx8 above and a BUFx12 root, and no dummy loads. The trunk nets carry double
-spacing on M3 to M7 only. As before, the SRAM clock pins hang on the nearest ungated leaf
-through a BUFx4, and a chain of BUFx4 at the `axi_clk` pin brings its registers to the
-mean of `clk`. Figures are from sign-off at SS unless stated.
+spacing on M3 to M7 only. Each SRAM's clock pins hang on the net above the leaf of its
+nearest ungated register, through a BUFx12 (VC buffer) or BUFx8 (retry buffer), so the
+macro is clocked with its registers; until release 1.3 they hung on the leaf itself
+through a BUFx4. A chain of BUFx4 at the `axi_clk` pin brings its registers to the mean
+of `clk`. Figures are from sign-off at SS unless stated.
 
 | Figure | Release 1.2 (release-3) | New tree, A (a-power-1) |
 |---|---|---|
@@ -191,8 +265,8 @@ mean of `clk`. Figures are from sign-off at SS unless stated.
 In our own report of the final database with sign-off's SS parasitics (latest arrival),
 the gates' clock pins are reached from 242.9 to 335.4 ps and a gate adds 32.2 to
 51.4 ps, so the gated registers span 328.0 to 377.2 ps, those behind leaf buffers 330.0
-to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 399.5 to
-461.0 ps, one BUFx4 after their leaf.
+to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 399.5 to
+461.0 ps, one BUFx4 after their leaf (release 1.3).
 
 ## Open items
 
@@ -216,7 +290,23 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
   on M3, half the rule. A stage after the rounds now routes such nets again beside
   blockages (run b-power-3). The trunk rule check does not read the router's patches.
 - Vt and size recovery (specification, section Power recovery plan, item 2) was not
-  made, because the clock tree alone met both goals.
+  made, because the clock tree alone met both goals, and logic downsizing for area was
+  left out too, since the repairs upsized cells by only 15.4 um2 (section Area).
+- The scan chains stitched by clock gate and ordered by arrival have 28 mm of links
+  against 16.5 mm in release 1.3. The links are the flops' functional output nets, so
+  that wire loads functional paths too. Our power estimate after global routing still
+  fell by 0.3 mW with the hold buffers gone.
+- The hold margins by class are the 99th percentile of the calibrated estimate's error on
+  release-4's revision A; on a-area-2 the same percentiles came out within 0.8 ps of
+  them. The setup margin of 25 ps still rests on run signoff-a1, and the calibrated
+  estimate was 18.3 ps optimistic at the worst setup endpoint of a-area-2 (+28.6 ps after
+  global routing, +10.3 ps on extraction), against 7.9 ps in release 1.3, so setup at SS
+  fell from +17.3 to +10.3 ps. The layer values were fitted to signal wires only. The
+  repair stage, which works on extraction, mends the endpoints beyond the hold margins: 7
+  of them in a-area-2 and 476 in a-area-1.
+- The placed-design check in CI sees the chains as stitched after placement. Their order
+  after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
+  timing only.
 - Two mutants survive (18 and 29: the discard and count logic of output VCs of port 0
   that a socket output never uses). The bench record gives why no port can reach them.
 - The bench reads STATUS in every cycle of the start exchange's window by repeating each
@@ -239,10 +329,6 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins come at 
   +20.5 ps and gave +13.8 ps. In run b-power-1 the long-wire buffers of two rounds that
   had no miss to mend cost 12.7 and 7.6 ps once routed and left setup 6.5 ps short, so
   that step now runs only in a round that starts with a miss.
-- The revision B round script repeats about a hundred lines of the repair stage (clock
-  freezing, the lists of changed cells and nets, the detailed route with its retry). They
-  were not moved into one shared file, because that would change the inputs of revision
-  A's signed repair stage and rebuild it.
 - In release 1.2 the detailed router rerouted part of `clknet_4_6__leaf_clk_regs` in
   revision B's round b1. The rounds now hold every clock wire, and `make
   check-clock-wires` finds every clock net of B as in A (run b-power-2), while on
@@ -278,13 +364,16 @@ runs the Murphi models.
 | `make check-clock-wires` | every clock net's shapes in revision B's final database against revision A's, also on a copy with one via removed that it must reject |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
+| `make area-split` | revision A's final database split by role, and its hold buffers by the endpoint class that needed them, with the flow's estimates of hold slack against sign-off's extraction (after `make signoff-a`) |
+| `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `flow/set_rc.tcl` |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
 `.ci/run` calls `make ci`, which runs the testbench checks and the flow through
 placement side by side, so at most twice `NUM_CORES` threads. In a fresh clone with an
 empty HOME and 4 threads, while release-4 shared the machine, it took
 14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
-the other. At commit 383ef41, with nothing else running, it took 15.3 minutes. The bench, mutants and coverage passed, the flow through placement passed its
+the other. At commit 383ef41, with nothing else running, it took 15.3 minutes, and at
+commit 5bc8997, with 3 threads beside revision B's sign-off at 8, 19.4 minutes. The bench, mutants and coverage passed, the flow through placement passed its
 checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
 failure.
 `lock` is not applicable in a clone without the locked limits beside it.
