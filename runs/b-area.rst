@@ -89,5 +89,21 @@ The own checks of revision B passed and rejected their damaged inputs::
    clock_rule_spacing: PASS 185 trunk nets, 0 close pairs (none), 0 trunk nets without the rule
    clock_wires: PASS every clock net's wires are the same, 971 nets
 
-Not checked in this record: a clean checkout's rebuild, ``--release`` and the views
-(release-5 is to do them).
+Release bars and views on the main checkout
+-------------------------------------------
+
+On the same databases, after the records above, ``signoff run signoff/xbar.toml -D rev=a
+--release`` and ``signoff run signoff/xbar-b.toml --release`` ran at 4 threads each with
+their own output folders, and ``make views`` and ``make views-read-bad`` for both
+revisions::
+
+   SIGNOFF PASS xbar-a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS xbar-b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   views_read: ports 1197 in the LEF, the three Liberty views and both netlists
+   views_read: PASS build/views/a
+   views_read: PASS build/views/b
+   views-read-bad: PASS the read-back rejects a truncated Liberty view and a cell with its VDD pin open
+
+The record checks (16 of 16 for A, 17 of 17 for B) compared the figures that the two
+sign-off runs wrote to ``runs/signoff.csv``. Not checked in this record: a clean
+checkout's rebuild with an empty build folder and HOME, which release-5 is to do.

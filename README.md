@@ -45,8 +45,10 @@ Since release 1.3 the locked limits also carry an area goal for each revision: a
 what the design needs (section Area). Revision B's rounds now end with a stage that
 routes again every net left closer to a clock trunk than the trunk spacing rule, which
 release 1.3 lacks (it keeps three nets at 18 nm on M3, half the rule, which meet the
-layer's own spacing that sign-off checks). No release run has built this yet: release
-1.4 is to be run release-5, from a clean checkout at the start of a session.
+layer's own spacing that sign-off checks). On the main checkout's databases `--release`
+passed for both revisions and the views of both were read back (run record b-area). No
+release run has built this yet: release 1.4 is to be run release-5, from a clean
+checkout at the start of a session.
 
 ### Releases
 
