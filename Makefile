@@ -33,7 +33,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/xbar_flow.sdc constraints/xbar_func.sd
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macro_place.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/scan_stitch.tcl flow/post_place.tcl
 CTS_INPUTS = flow/pre_cts.tcl flow/clock_gates.tcl flow/clock_gate_taps.tcl flow/axi_clock_align.tcl \
-    flow/macro_clock.tcl flow/clock_rules.tcl flow/post_cts.tcl flow/set_rc.tcl flow/scan_order.tcl
+    flow/macro_clock.tcl flow/clock_rules.tcl flow/post_cts.tcl flow/scan_order.tcl
 GRT_INPUTS = flow/post_grt.tcl flow/hold_repair.tcl
 FINAL_INPUTS = flow/layer_rc.tcl
 
@@ -52,7 +52,7 @@ endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
-.PHONY: area-split rc-fit eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
+.PHONY: area-split setup-corr rc-fit eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
 
 all: place
 
@@ -256,15 +256,25 @@ TIMING_ODB_routed = 5_route.odb
 SPLIT = $(CHECKS)/area_split
 SPLIT_RUN = SPLIT_DIR=$(abspath $(SPLIT)) SPLIT_SPEF=$(abspath $(SIGNOFF_PARASITICS))/SS.spef \
     SPLIT_FLOORPLAN=$(abspath $(WORK_HOME))/results/asap7/xbar/a/2_floorplan.odb \
-    SPLIT_RC=$(abspath flow/set_rc.tcl) $(ORFS) run RUN_SCRIPT=scripts/area_split.tcl
+    SPLIT_RC=$(abspath scripts/fitted_rc.tcl) $(ORFS) run RUN_SCRIPT=scripts/area_split.tcl
 area-split:
 	@mkdir -p $(SPLIT)
 	SPLIT_STEP=unrepaired $(SPLIT_RUN) RUN_LOG_NAME_STEM=area_split_unrepaired
 	SPLIT_STEP=timing $(SPLIT_RUN) RUN_LOG_NAME_STEM=area_split
 	$(PYTHON_EXE) scripts/area_split.py $(SPLIT) | tee $(SPLIT)/area_split.txt
 
+# Setup slack at the slow corner: the flow's estimate at global routing against
+# sign-off's extraction on the final database, for the setup margin
+CORR = $(CHECKS)/setup_corr
+setup-corr:
+	@mkdir -p $(CORR)
+	CORR_DIR=$(abspath $(CORR)) CORR_SPEF=$(abspath $(SIGNOFF_PARASITICS))/SS.spef \
+	    CORR_RC=$(abspath scripts/fitted_rc.tcl) $(ORFS) run RUN_SCRIPT=scripts/setup_corr.tcl \
+	    RUN_LOG_NAME_STEM=setup_corr
+	$(PYTHON_EXE) scripts/setup_corr.py $(CORR) | tee $(CORR)/setup_corr.txt
+
 # Per-layer wire resistance and capacitance of the final database, from the
-# flow's segment table, for flow/set_rc.tcl
+# flow's segment table, for scripts/fitted_rc.tcl
 rc-fit:
 	$(ORFS) write_segment_rc
 	$(PYTHON_EXE) scripts/layer_rc_fit.py $(RESULTS)/6_segment_rc.csv

@@ -381,4 +381,7 @@ the verification plan in the Erriapus-XBAR specification.
        revision A's final database. The margins stay at the 99th percentile of the error,
        rounded down, as the plan asks.
      - ``make area-split`` on run a-area-2's final database: 99th percentiles of +4.1,
-       +8.2 and +9.8 ps
+       +8.2 and +9.8 ps. Run setup-corr then found that the flow never read the fitted
+       values: its estimate is on the platform's values, whose 99th percentiles on
+       a-area-2 were +4.5, +10.7 and +12.0 ps, above the data and macro margins; the
+       repair stage on extraction mended the endpoints between (5 delay cells)

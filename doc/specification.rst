@@ -974,9 +974,10 @@ xp cell was in force.
 
 Each hold buffer is counted for the endpoint that had the least hold slack without it,
 since that one needed it. The slack before repair is timed with the hold buffers taken
-out, on the placement estimate and without margin. The last columns give how much the
-flow's global route estimate, with the layer values calibrated as below, overstated hold
-slack against sign-off's extraction on the same repaired database.
+out, on the placement estimate and without margin. The last columns give how much a
+global route estimate with the layer values fitted as below (not the flow's own values,
+see there) overstated hold slack against sign-off's extraction on the same repaired
+database.
 
 .. list-table::
    :header-rows: 1
@@ -1097,9 +1098,13 @@ the origin). On release-4's revision A:
      - 0.1470
      - 0.1858
 
-The fitted values stand in ``flow/set_rc.tcl``, which the flow reads in every stage in
-place of the platform's. The hold slack that the estimate overstates, every endpoint of
-release-4's revision A, in ps:
+The fitted values stand in ``scripts/fitted_rc.tcl``. They were meant to replace the
+platform's in every stage, but the flow as installed reads no variable that would bring
+them in (run setup-corr): every stage sources the platform's ``setRC.tcl``, so all the
+flow's estimates, in runs a-area-1, a-area-2 and b-area-1 too, used the platform's
+values, and only the analyses read the fitted ones. The flow keeps the platform's values,
+because the fitted ones estimate setup far too optimistically (below). The hold slack that
+each estimate overstates, every endpoint of release-4's revision A, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1113,16 +1118,39 @@ release-4's revision A, in ps:
      - +1.2 / +5.9 / +23.4
      - +0.5 / +13.1 / +22.8
      - +1.8 / +13.1 / +17.6
-   * - global route, calibrated
+   * - global route, fitted values
      - +1.0 / +4.9 / +19.5
      - -2.1 / +8.1 / +16.0
      - +0.1 / +10.4 / +13.7
 
+The setup slack that each estimate overstates at the slow corner, on the endpoints whose
+extracted slack is below 100 ps (``make setup-corr``, run setup-corr), in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Estimate, mean / 99th percentile / max
+     - Release-4 (492 endpoints)
+     - Run a-area-2 (474 endpoints)
+   * - global route, platform values (the flow's)
+     - -8.1 / +14.7 / +16.5
+     - -1.8 / +24.5 / +27.2
+   * - global route, fitted values
+     - +8.1 / +25.1 / +26.7
+     - +15.5 / +40.4 / +41.3
+
+The largest errors are at clock gates' enables. At a-area-2's worst endpoint the data
+arrive within 4 ps in both, but the estimate clocks the gate 26 ps later than extraction,
+because it gives a branch of the tree 49.8 fF where the routed net, with its double
+spacing, has 36.1 fF: the tree is estimated as plain M5 wire. The setup margin of 25 ps
+before routing covers the 99th percentile of the flow's error and falls 2.2 ps short of
+its worst, which the repair stage on extraction covers.
 Area recovery plan
 ~~~~~~~~~~~~~~~~~~
 
 Each change is judged at the clock tree stage or after global routing, with standard-cell
-area and hold buffers by class, setup at SS and hold at FF on the calibrated estimate,
+area and hold buffers by class, setup at SS and hold at FF on the flow's estimate,
 and power by our own estimate. The savings below are computed from the split, each
 endpoint's slack before repair against its class margin, with the cheapest delay cells
 that cover what is missing.
@@ -1131,8 +1159,11 @@ that cover what is missing.
    tree now repairs setup alone, since the placement estimate's error at data inputs
    spreads too wide for a small margin (standard deviation 8.9 ps, up to 29.5 ps too
    high). After global routing the margins are the 99th percentile of the
-   calibrated error above: 5 ps for scan inputs, 8 ps for data inputs and 10 ps for macro
-   inputs (``flow/post_grt.tcl``). repair_timing takes one margin, so macros and the
+   fitted values' error above: 5 ps for scan inputs, 8 ps for data inputs and 10 ps for
+   macro inputs (``flow/post_grt.tcl``). The flow's estimate uses the platform's values,
+   whose 99th percentiles are higher at data and macro inputs (13.1 ps on release-4,
+   10.7 and 12.0 ps on a-area-2), so more endpoints fall to the repair stage than
+   planned. repair_timing takes one margin, so macros and the
    registers whose data input is near its limit get the rest as clock uncertainty on
    their clock pins while it runs (``flow/hold_repair.tcl``). The endpoints beyond the
    99th percentile are repaired in the repair stage on extracted parasitics, which match
@@ -1210,11 +1241,13 @@ delay against a register clocked late in the tree. After global routing the repa
 needed 1,742 endpoints and left 2,210 delay cells (1,410 HB4, 161 HB3, 243 HB2 and 396
 HB1), and the repair stage added 5 on the extracted database.
 
-The calibrated estimate's error on a-area-2's own database (scan, data and macro inputs:
-99th percentile +4.1, +8.2 and +9.8 ps) matches what it was fitted on, so the margins
-hold on a database that the fit did not see. Setup after global routing was +28.6 ps in
-the estimate and +10.3 ps on the extracted database, against +25.2 and +17.3 ps in
-release 1.3.
+On a-area-2's own database the fitted values' hold error (scan, data and macro inputs:
+99th percentile +4.1, +8.2 and +9.8 ps) matches what they were fitted on, and the
+platform's values, which the flow used, gave +4.5, +10.7 and +12.0 ps. The margins of 8
+and 10 ps are below the last two; the repair stage on extraction found what was left and
+added only 5 delay cells. Setup after global routing was
++28.6 ps in the flow's estimate and +10.3 ps on the extracted database, against +25.2 and
++17.3 ps in release 1.3 (the setup table above gives the error by endpoint).
 
 Timing budget
 -------------
@@ -1278,7 +1311,11 @@ that the ECO rounds will work on.
 
 Repair margins. The flow's estimate after global routing came out above sign-off's
 extracted timing by 19 ps of setup at SS and 3% of slew (runs freeze-a and signoff-a1), so
-the repairs before routing aim at 25 ps of setup and 10% of slew above the limits. Hold
+the repairs before routing aim at 25 ps of setup and 10% of slew above the limits. On
+a-area-2's final database the estimate overstated the setup slack of the endpoints under
+100 ps by 24.5 ps at the 99th percentile and 27.2 ps at most, at a clock gate's enable
+(run setup-corr, section Area): 4 of 474 such endpoints, three of them clock-gate enables,
+lay beyond the margin, by up to 2.2 ps. Hold
 is repaired after global routing only, with margins by endpoint class (section Area).
 
 The repair stage on the routed database is an incremental ECO. It reads parasitics that

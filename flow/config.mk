@@ -68,14 +68,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # Wire parasitics
-# The platform's per-layer values with the signal layers calibrated against
-# extraction (flow/set_rc.tcl).
-export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
+# Every stage estimates wires with the platform's per-layer values (its
+# setRC.tcl, which the flow's load script sources). The values fitted to
+# extraction (scripts/fitted_rc.tcl, make rc-fit) are read only by the
+# analyses: on revision A's final database they overstated the setup slack of
+# endpoints under 100 ps by 15.5 ps on average, the platform's by -1.8 ps
+# (run setup-corr).
 
 # Repair margins
 # Setup and slew on the routed and extracted block came out below the global
 # route estimate by 19 ps at the slow corner and 3% (run signoff-a1), so the
-# repairs before routing aim that far above the limits. Hold is repaired after
+# repairs before routing aim that far above the limits. On revision A's final
+# database the estimate overstated the setup slack of endpoints under 100 ps by
+# 24.5 ps at the 99th percentile (run setup-corr). Hold is repaired after
 # global routing with margins by endpoint class (flow/post_grt.tcl).
 export SETUP_SLACK_MARGIN = 25
 export SLEW_MARGIN = 10

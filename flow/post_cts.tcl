@@ -19,9 +19,9 @@ source $::env(FLOW_DIR)/scan_order.tcl
 estimate_parasitics -placement
 
 # Setup only
-# Hold is repaired after global routing, whose estimate, calibrated against
-# extraction, is close enough for margins of a few ps. The placement estimate
-# is not (specification, section Area).
+# Hold is repaired after global routing, whose estimate is close enough to
+# extraction for margins of a few ps. The placement estimate is not
+# (specification, section Area).
 repair_timing_helper -setup -max_buffer_percent 30
 
 set_placement_padding -global \

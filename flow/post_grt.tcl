@@ -21,10 +21,12 @@ repair_timing_helper -setup
 legalize_and_route
 
 # Hold by class
-# The margins are the 99th percentile of how much the calibrated estimate
-# overstated hold slack against extraction on release 1.3's routed database,
-# for each kind of endpoint (specification, section Area). The few endpoints
-# beyond them are repaired on extracted parasitics in the repair stage.
+# The margins were set from the 99th percentile of how much the estimate with
+# fitted layer values overstated hold slack against extraction on release
+# 1.3's routed database, for each kind of endpoint. The flow's estimate uses
+# the platform's values, whose 99th percentiles on revision A's final database
+# were 4.5, 10.7 and 12.0 ps (specification, section Area). The endpoints
+# beyond the margins are repaired on extracted parasitics in the repair stage.
 unset_dont_use [get_lib_cells $::hold_cells]
 set raised [set_hold_margins 5.0 8.0 10.0]
 # Without a setup margin of its own, hold repair spends setup down to zero.

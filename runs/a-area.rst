@@ -3,9 +3,15 @@ a-area: revision A with hold repair held to what the design needs
 
 The plan of the specification (section Area) was tried in two runs of the clock tree and
 global route stages from placed databases, outside the main checkout's build folder,
-with 4 threads, and then built in full in the main checkout. The layer values, the hold
-margins by class, the sized delay cells and the SRAM clock change came in together,
-because each acts on a different class of endpoint and the split gives each one's share.
+with 4 threads, and then built in full in the main checkout. The hold margins by class,
+the sized delay cells and the SRAM clock change came in together, because each acts on a
+different class of endpoint and the split gives each one's share.
+
+Correction, from run setup-corr: the layer values fitted to extraction were meant to come
+in as well, through ``SET_RC_TCL`` in ``flow/config.mk``, but the installed flow reads no
+such variable. Every stage of these runs sourced the platform's ``setRC.tcl`` (4_1_cts.log
+line 35, and likewise in every stage), so every estimate below is on the platform's
+values, where this record first said "calibrated".
 
 area-t1: the new repair on release 1.3's placement, stopped
 -----------------------------------------------------------
@@ -48,7 +54,7 @@ The placed-design check passed every item but one: the ``axi_clk`` flops had bee
 one by one, so the 12 flops of ``u_regs.request_gate`` lay in two runs on chain 7. The
 stitching now groups the ``axi_clk`` flops by gate as well.
 
-Hold repair after global routing, on the calibrated estimate::
+Hold repair after global routing, on the flow's estimate (platform values)::
 
    worst slack max -31.17
    worst slack min -94.94
@@ -227,11 +233,11 @@ with no buffer and whose data inputs had less room after global routing.
      - 6 x 1,108 and 2 x 1,109, 1,109
 
 Setup at SS is 7 ps lower than in release 1.3. The repair before routing aims 25 ps above
-the limit on the estimate, as before. The worst endpoint stood at +28.6 ps in the
-calibrated estimate after global routing and at +10.3 ps on extraction, 18.3 ps lower,
-where release 1.3 lost 7.9 ps (+25.2 to +17.3). The layer values were fitted to wire
-capacitance and resistance over all signal segments, and the setup paths of the
-allocator run on crowded wires. The setup margin was not derived again (open item).
+the limit on the estimate, as before. The worst endpoint stood at +28.6 ps in the flow's
+estimate after global routing and at +10.3 ps on extraction, 18.3 ps lower, where
+release 1.3 lost 7.9 ps (+25.2 to +17.3). Run setup-corr later compared the setup
+estimate with extraction by endpoint: the estimate overstates the slack of clock gates'
+enables most, because it clocks the gates late.
 Hold at FF is lower because the repair stage now keeps 2 ps on scan inputs and 7 ps only
 on data inputs, where it kept 10 ps everywhere.
 

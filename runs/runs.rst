@@ -414,3 +414,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 15,159
      - `b-area <b-area.rst>`_
+   * - setup-corr
+     - none (final databases of release-4 and a-area-2 timed three ways): the setup estimate's error by endpoint, and the finding that the flow never read the fitted layer values
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `setup-corr <setup-corr.rst>`_

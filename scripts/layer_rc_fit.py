@@ -34,12 +34,15 @@ def main():
     args = parser.parse_args()
 
     rows = collections.defaultdict(list)
+    clock = []
     with open(args.segments) as stream:
         for row in csv.reader(stream):
             if not row or row[0].startswith("#"):
                 continue
             net, kind, layer, length, resistance, capacitance = row
             rows[layer].append((float(length), float(resistance), float(capacitance)))
+            if kind == "clock":
+                clock.append((layer, float(length), float(resistance), float(capacitance)))
     if not rows:
         sys.exit("no segments read")
 
@@ -56,6 +59,17 @@ def main():
         print(f"{layer:5s} {len(data):9d} {length.sum():10.0f}  {r:8.2f} ({platform[0] * 1e3:6.2f})"
               f"  {c:8.4f} ({platform[1]:7.4f})  {residual:8.4f}")
         fitted[layer] = (r, c)
+
+    # The flow's estimate gives every clock wire M5's values (set_wire_rc -clock)
+    if clock:
+        length = sum(row[1] for row in clock)
+        low = sum(row[1] for row in clock if row[0] in ("M2", "M3"))
+        print(f"clock wires: {len(clock)} segments, {length:.0f} um ({100 * low / length:.0f}% on M2 and M3),"
+              f" {sum(row[2] for row in clock) / length:.2f} ohm/um and"
+              f" {sum(row[3] for row in clock) / length:.4f} fF/um over all layers"
+              f" (M5 in the platform: {PLATFORM['M5'][0] * 1e3:.2f} and {PLATFORM['M5'][1]:.4f})")
+    else:
+        print("clock wires: none in the table")
 
     missing = [layer for layer in PLATFORM if layer not in fitted]
     if missing:

@@ -1,8 +1,10 @@
-# Wire parasitics for the flow's estimates
+# Wire parasitics fitted to extraction, for the analyses (make area-split,
+# make setup-corr). The flow's stages use the platform's values: these made
+# the setup estimate of near-critical endpoints optimistic (run setup-corr).
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Signal layers calibrated against extraction
+# Signal layers fitted to extraction
 # Per-layer slopes of resistance and capacitance over every routed segment of
 # release 1.3's revision A (scripts/layer_rc_fit.py on the flow's segment
 # table, run rc-fit). The platform's M2 resistance is half again too high.

@@ -83,7 +83,7 @@ release 1.3's (run [release-4](runs/release-4.rst)) in parentheses where they di
 | Cells at synthesis | about 50,000 | 49,843 | |
 | Utilization at floorplan | 48% | 48.18% (own check) | |
 | Aspect | 1.4 | 1.401 | |
-| Setup slack after global routing | 0 | +28.6 ps (flow estimate on calibrated layer values, 25 ps margin; +25.2) | |
+| Setup slack after global routing | 0 | +28.6 ps (flow estimate on the platform's layer values, 25 ps margin; +25.2) | |
 | Hold slack after global routing | 0 | +2.6 ps (flow estimate; margins by class of 5, 8 and 10 ps, removed after the repair; +20.0 with one margin of 20 ps) | |
 | Setup slack, `func` | 0 | +10.3 ps at SS, +317.6 at TT, +476.3 at FF (+17.3 at SS) | |
 | Hold slack, `func` | 0 | +10.8 ps at SS, +8.3 at TT, +2.4 at FF (+38.5, +21.7, +10.0) | |
@@ -176,10 +176,13 @@ split and the plan that followed from it are in the specification, section Area;
 [area-split](runs/area-split.rst) has the tool's lines, [a-area](runs/a-area.rst) and
 [b-area](runs/b-area.rst) the runs.
 
-Hold is now repaired after global routing only, on layer values fitted to extraction,
-with a margin for each kind of endpoint (the 99th percentile of the estimate's error:
-5 ps at scan inputs, 8 ps at data inputs, 10 ps at macro inputs), and every delay cell
-is then sized down to what its path needs. The repair stage on the extracted database
+Hold is now repaired after global routing only, with a margin for each kind of endpoint
+(5 ps at scan inputs, 8 ps at data inputs, 10 ps at macro inputs: the 99th percentile of
+the error of an estimate on layer values fitted to extraction), and every delay cell is
+then sized down to what its path needs. The flow itself estimates with the platform's
+layer values: it never read the fitted ones (run [setup-corr](runs/setup-corr.rst)),
+whose setup estimate is far too optimistic, and the platform's error at the 99th
+percentile was 4.5, 10.7 and 12.0 ps on a-area-2. The repair stage on the extracted database
 mends what is left with the margins that revision B needs. The SRAM clock buffers hang
 one level higher, so the macros are clocked with their registers, and the chains are
 stitched by clock gate and ordered by clock arrival.
@@ -223,16 +226,30 @@ flops through a lockup latch, and a pattern takes 1,109 shifts. The scan links g
 16.5 mm to 28.6 mm, because each gate's flops are stitched together and the groups are
 ordered by arrival.
 
-The flow's hold estimate against sign-off's extraction, every endpoint, estimate less
-extraction in ps (mean / 99th percentile / max). The calibrated values were fitted to
-release-4's database; a-area-2 checks them on another.
+Hold estimate after global routing against sign-off's extraction, every endpoint,
+estimate less extraction in ps (mean / 99th percentile / max). The platform's values are
+the flow's. The fitted values (`make rc-fit`, fitted to release-4's database) are read
+by the analyses only; a-area-2 checks them on another database.
 
 | Estimate | Scan inputs | Data inputs | Macro inputs |
 |---|---|---|---|
 | global route, platform values, release-4 | +1.2 / +5.9 / +23.4 | +0.5 / +13.1 / +22.8 | +1.8 / +13.1 / +17.6 |
-| global route, calibrated, release-4 | +1.0 / +4.9 / +19.5 | -2.1 / +8.1 / +16.0 | +0.1 / +10.4 / +13.7 |
+| global route, fitted values, release-4 | +1.0 / +4.9 / +19.5 | -2.1 / +8.1 / +16.0 | +0.1 / +10.4 / +13.7 |
 | global route, platform values, a-area-2 | +0.9 / +4.5 / +24.3 | +0.3 / +10.7 / +19.7 | +1.1 / +12.0 / +19.4 |
-| global route, calibrated, a-area-2 | +0.7 / +4.1 / +19.3 | -2.5 / +8.2 / +16.4 | 0.0 / +9.8 / +14.6 |
+| global route, fitted values, a-area-2 | +0.7 / +4.1 / +19.3 | -2.5 / +8.2 / +16.4 | 0.0 / +9.8 / +14.6 |
+
+Setup estimate after global routing against extraction at SS, on the endpoints whose
+extracted slack is below 100 ps, estimate less extraction in ps (mean / 99th percentile /
+max), from run [setup-corr](runs/setup-corr.rst):
+
+| Estimate | Release-4 (492 endpoints) | a-area-2 (474 endpoints) |
+|---|---|---|
+| global route, platform values (the flow's) | -8.1 / +14.7 / +16.5 | -1.8 / +24.5 / +27.2 |
+| global route, fitted values | +8.1 / +25.1 / +26.7 | +15.5 / +40.4 / +41.3 |
+
+The largest errors are at clock gates' enables, where the estimate clocks the gate late:
+it treats the tree as plain M5 wire, and gives a branch of it 49.8 fF where the routed
+net, with double spacing, has 36.1 fF.
 
 ## Clock trees
 
@@ -298,14 +315,22 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   against 16.5 mm in release 1.3. The links are the flops' functional output nets, so
   that wire loads functional paths too. Our power estimate after global routing still
   fell by 0.3 mW with the hold buffers gone.
-- The hold margins by class are the 99th percentile of the calibrated estimate's error on
-  release-4's revision A; on a-area-2 the same percentiles came out within 0.8 ps of
-  them. The setup margin of 25 ps still rests on run signoff-a1, and the calibrated
-  estimate was 18.3 ps optimistic at the worst setup endpoint of a-area-2 (+28.6 ps after
-  global routing, +10.3 ps on extraction), against 7.9 ps in release 1.3, so setup at SS
-  fell from +17.3 to +10.3 ps. The layer values were fitted to signal wires only. The
-  repair stage, which works on extraction, mends the endpoints beyond the hold margins: 7
-  of them in a-area-2 and 476 in a-area-1.
+- The layer values fitted to extraction were never in force in the flow. From run a-area-1
+  to release-5, `flow/config.mk` exported `SET_RC_TCL`, which the installed flow does
+  not read, and the documents said that every stage read the fitted values; each stage's
+  log shows the platform's file instead (run [setup-corr](runs/setup-corr.rst)). The
+  export is gone and the file is `scripts/fitted_rc.tcl`, read by the analyses only.
+  The hold margins by class (5, 8 and 10 ps) were set from the fitted values' error; the
+  platform's, which the flow faces, is 4.5, 10.7 and 12.0 ps at the 99th percentile on
+  a-area-2, and the repair stage on extraction mends the endpoints between (5 delay cells
+  in a-area-2). Using the fitted values in the flow would need a setup margin of about
+  41 ps.
+- The setup margin of 25 ps covers the 99th percentile of the flow's setup error on
+  a-area-2's endpoints under 100 ps (24.5 ps), not its worst: 4 of 474 endpoints, three
+  of them clock-gate enables, lay up to 2.2 ps beyond it (run setup-corr). The estimate
+  was 22.7 ps optimistic at a-area-2's worst extracted endpoint, and setup at SS fell from
+  +17.3 ps in release 1.3 to +10.3 ps. Not done: a margin of its own for clock-gate
+  enables, or clock nets estimated with wire values of their own.
 - The placed-design check in CI sees the chains as stitched after placement. Their order
   after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
   timing only.
@@ -367,7 +392,8 @@ runs the Murphi models.
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 | `make area-split` | revision A's final database split by role, and its hold buffers by the endpoint class that needed them, with the flow's estimates of hold slack against sign-off's extraction (after `make signoff-a`) |
-| `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `flow/set_rc.tcl` |
+| `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `scripts/fitted_rc.tcl` (read by the analyses, not by the flow), and the clock wires' values over all layers |
+| `make setup-corr` | every setup endpoint of revision A's final database at SS with sign-off's extraction and with the flow's global route estimate on the platform's and the fitted layer values, compared by endpoint kind (after `make signoff-a`) |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
 `.ci/run` calls `make ci`, which runs the testbench checks and the flow through
