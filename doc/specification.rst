@@ -1198,7 +1198,8 @@ Results
 ~~~~~~~
 
 Run a-area-2 built revision A with all of it, and sign-off counts 7,666.4 um2, 874 um2
-less than release 1.3. The hold buffers went from 10,631 (1,082.0 um2) to 2,215
+less than release 1.3; revision B on it (run b-area-1) counts 7,668.6 um2. Release 1.4
+(run release-5, from a clean checkout) built the same layouts with the same figures. The hold buffers went from 10,631 (1,082.0 um2) to 2,215
 (199.3 um2), and every other role stayed within 8 um2 of release 1.3. By class, from
 ``make area-split`` on both databases:
 

@@ -423,3 +423,12 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - `setup-corr <setup-corr.rst>`_
+   * - release-5
+     - make signoff from a clean checkout of f1805d7, the area recovery (figures A / B, B at 850 MHz): SIGNOFF PASS for both with the area goals, final DEF as in a-area-2 and b-area-1, the release bars and views; release 1.4
+     - +10.3 / +21.7
+     - 0 / 0
+     - +2.4 / +2.4
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,157 / 15,159
+     - `release-5 <release-5.rst>`_

@@ -20,42 +20,41 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.3 (commit af390a8, run [release-4](runs/release-4.rst)) is the signed-off
+Release 1.4 (commit f1805d7, run [release-5](runs/release-5.rst)) is the signed-off
 release: `make signoff` in a fresh clone of that commit, with the locked limits beside
-it and an empty build folder, gave **SIGNOFF PASS** for `xbar-a` and `xbar-b` with the
-lock compared, `--release` passed for both, and the hand-off views of both revisions were
-read back. Its clock tree is built for its loads (section Clock trees), which brings the
-workload's power to 106.49 mW for revision A and 108.63 mW for revision B, within the
-locked goals of 107.1 and 109.3 mW (section Power). Every database of the run is
-identical to those of runs [a-power-1](runs/a-power-1.rst) and
-[b-power-2](runs/b-power.rst) in the main checkout.
+it, an empty build folder and its own HOME, gave **SIGNOFF PASS** for `xbar-a` and
+`xbar-b` with the lock compared and every goal met, `--release` passed for both, and the
+hand-off views of both revisions were read back. It recovers area with hold repair held
+to what the design needs (section Area): 7,666.4 um2 of standard cells for revision A
+and 7,668.6 um2 for revision B, within the locked goals of 8,200 and 8,220 um2 that
+release 1.3 missed with 8,540.2 and 8,541.4, with 2,215 hold buffers where release 1.3
+had 10,631. Power is 106.16 mW for A and 108.28 mW for B, within the goals of 107.1 and
+109.3 mW. The final layouts of the run are those of runs [a-area-2](runs/a-area.rst)
+and [b-area-1](runs/b-area.rst) of the main checkout: the final DEF of each revision is
+identical, and the databases differ only in bytes that the run record describes.
 
-Revision A took 1 h 29 min from synthesis to GDS at 8 threads, 30 minutes of it in
-detailed routing. Revision B is made in the same run from revision A's final database
-by the ECO rounds of `make XBAR_REV=b eco-b`. Setup at SS is met by 13.8 ps and hold at
-FF by 10.1 ps, after three rounds that touched 250 instances against the limit of 2,452,
-all in the first. The whole run took 2 h 39 min. Earlier tries of the rounds are
-recorded in runs [eco-b1](runs/eco-b1.rst) to [eco-b4](runs/eco-b4.rst) and b-power-1.
+Revision A took 1 h 44 min from synthesis to GDS at 8 threads, 33 minutes of it in
+detailed routing, beside a rebuild of A in the main checkout. Revision B is made in the
+same run from revision A's final database by the ECO rounds of `make XBAR_REV=b eco-b`
+and a stage that routes again every net left closer to a clock trunk than its rule
+(none in this run). Setup at SS is met by 10.3 ps in A and 21.7 ps in B, and hold at FF
+by 2.4 ps in both, after three rounds that touched 252 instances against the limit of
+2,118, all in the first. The whole run took 3 h 17 min. Release 1.3 keeps three nets at
+18 nm from a trunk on M3, half the rule, which meet the layer's own spacing that
+sign-off checks; release 1.4 has none.
 
-Since release 1.3 the locked limits also carry an area goal for each revision: at most
-8,200 um2 of standard cells for A and 8,220 um2 for B, which release 1.3 misses with
-8,540.2 and 8,541.4 um2. The main checkout now builds revision A at 7,666.4 um2 (run
-[a-area-2](runs/a-area.rst), SIGNOFF PASS with every goal, 106.16 mW) and revision B at
-7,668.6 um2 (run [b-area-1](runs/b-area.rst), SIGNOFF PASS with every goal, 108.28 mW, 252 instances touched of 2,118), with hold repair held to
-what the design needs (section Area). Revision B's rounds now end with a stage that
-routes again every net left closer to a clock trunk than the trunk spacing rule, which
-release 1.3 lacks (it keeps three nets at 18 nm on M3, half the rule, which meet the
-layer's own spacing that sign-off checks). On the main checkout's databases `--release`
-passed for both revisions and the views of both were read back (run record b-area). No
-release run has built this yet: release 1.4 is to be run release-5, from a clean
-checkout at the start of a session.
+After the release, run [setup-corr](runs/setup-corr.rst) found that the flow had never
+read the layer values fitted to extraction, which the documents of release 1.4 say it
+uses: every stage estimates with the platform's values. The main checkout's documents
+and flow comments now say so, and a rebuild of revision A with those changes gave the
+same final DEF (section Open items).
 
 ### Releases
 
 Releases are named by commit and by the clean run that built them. The repository has no
 tags. Until release 1.2 the commit named was the one that added the release to this
-table, with only documents changed since the build. Release 1.3 names the built commit
-itself, because the flow changed after it.
+table, with only documents changed since the build. Releases 1.3 and 1.4 name the built
+commit itself, because the flow's files changed after it.
 
 | Release | Commit | Built by | What changed |
 |---|---|---|---|
@@ -63,6 +62,7 @@ itself, because the flow changed after it.
 | 1.1 | e5e2621 | run [release-2](runs/release-2.rst), from commit 7cd313d | Revision B gets a design description of its own with its clocks and includes its locked limits, so both revisions are signed off. The two rows and the own drop check are gone, and the hand-off views are read back in fresh tool sessions |
 | 1.2 | e0351f5 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
 | 1.3 | af390a8 | run [release-4](runs/release-4.rst), from commit af390a8 | Clock tree for its loads: gates sized and placed for their groups, leaf buffers only for groups over 30 fF, no dummy loads, the trunk spacing rule on M3 to M7 kept in the final databases. Revision B's rounds hold every clock wire as routed. Power within the locked goals, 106.49 mW (A) and 108.63 mW (B) |
+| 1.4 | f1805d7 | run [release-5](runs/release-5.rst), from commit f1805d7 | Area within the locked goals, 7,666.4 um2 (A) and 7,668.6 um2 (B): hold repaired after global routing with margins by endpoint class and delay cells sized to the need, 2,215 hold buffers for 10,631; the SRAM clock one level up; 8 chains of 1,108 or 1,109 flops stitched by clock gate and ordered by arrival, with a lockup latch. Revision B's trunk stage after its rounds. Power 106.16 mW (A) and 108.28 mW (B) |
 
 The pending rows of release 1.0 were wrong. The design description that revision B's
 configuration named gave it revision A's clocks, and sign-off's power check takes the
@@ -73,8 +73,10 @@ period of `axi_clk` from there.
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
 after global routing is the flow's own estimate. All figures of revision A are from run
-[a-area-2](runs/a-area.rst) of the main checkout unless another run is named, with
-release 1.3's (run [release-4](runs/release-4.rst)) in parentheses where they differ.
+[a-area-2](runs/a-area.rst) of the main checkout unless another run is named; release
+1.4 (run [release-5](runs/release-5.rst)) built the same layout and sign-off gave the
+same figures. Release 1.3's (run [release-4](runs/release-4.rst)) are in parentheses
+where they differ.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
@@ -96,7 +98,7 @@ release 1.3's (run [release-4](runs/release-4.rst)) in parentheses where they di
 | Antennas | none | not applicable in every run: the kit's technology LEF and cell LEFs have no antenna rules, so sign-off's antenna check has nothing to judge, the flow's antenna repair after global routing finds 0 violations, and no diode is inserted | |
 | DRC | no class beyond a stock block's | 0 (31,324 markers in rules that stock blocks break too) | |
 | LVS | clean | 0 opens, 0 shorts, nothing missing from the GDS (the kit has no device deck) | |
-| SLVT share | at most 25% of cells | 5.57% (own check) | |
+| SLVT share | at most 25% of cells | 6.42% (own check; 5.57%) | |
 | Static IR drop | at most 3% per rail | 1.94% VDD (13.6 mV), 1.87% VSS | |
 | Power on the workload | at most 107.1 mW (goal of the locked limits) | 106.16 mW (106.49) | |
 | Standard-cell area | at most 8,200 um2 (goal of the locked limits) | 7,666.4 um2 (8,540.2) | |
@@ -108,8 +110,9 @@ release 1.3's (run [release-4](runs/release-4.rst)) in parentheses where they di
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
 Revision B against its own targets, from run [b-area-1](runs/b-area.rst) of the main
-checkout (the rounds, the trunk stage and sign-off on a-area-2's final database), with
-release 1.3's (run release-4) in parentheses where they differ.
+checkout (the rounds, the trunk stage and sign-off on a-area-2's final database), which
+release-5 repeated with the same layout and figures, with release 1.3's (run release-4)
+in parentheses where they differ.
 
 | Target | Limit | Revision B |
 |---|---|---|
@@ -165,6 +168,11 @@ whose rounds also swapped fewer cells to SLVT (250 touched against 662). Registe
 0.04 mW more, because their clock edges are slower (50.8 ps at TT against 32.3 ps), and
 the hold repair needed 218 fewer buffers.
 
+Release 1.4 (runs a-area-2 and b-area-1, repeated by release-5) draws 106.16 mW in A and
+108.28 mW in B. In sign-off's split of A, combinational power fell from 5.35 to 4.99 mW
+with the hold buffers, clock power stayed at 3.02 mW and sequential power rose from
+4.20 to 4.22 mW; in B the three are 5.18, 3.13 and 4.38 mW.
+
 ## Area
 
 Sign-off counts standard cells without fill, decap and taps (`cell_area_um2`), and the
@@ -187,7 +195,7 @@ mends what is left with the margins that revision B needs. The SRAM clock buffer
 one level higher, so the macros are clocked with their registers, and the chains are
 stitched by clock gate and ordered by clock arrival.
 
-| Figure | Release 1.3 (release-4) | Now (a-area-2, b-area-1) |
+| Figure | Release 1.3 (release-4) | Release 1.4 (a-area-2, b-area-1, release-5) |
 |---|---|---|
 | Revision A, `cell_area_um2` (goal 8,200) | 8,540.2 | **7,666.4** |
 | Revision B, `cell_area_um2` (goal 8,220) | 8,541.4 | **7,668.6** |
@@ -289,9 +297,6 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
 
 ## Open items
 
-- Revision B's trunk stage, which routes again the nets that the rounds leave closer to a
-  clock trunk than its rule, has run only in the main checkout (b-power-3). Release 1.3
-  keeps three such nets at 18 nm on M3, where the rule asks for 36 nm.
 - The detailed router's result depends on its thread count: round b1 at 6 threads left
   one net too close to a trunk, where the rounds at 8 threads leave three. The trunk stage
   gave the same database at 6 and 8 threads (runs b-power-3 and b-power-4). Release runs
@@ -382,7 +387,7 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 2 h 40 min at 8 threads (release-4) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 2 h 40 min at 8 threads alone (release-4), 3 h 17 min beside another run of 8 (release-5) |
 | `make XBAR_REV=b eco-b` | revision B's ECO rounds, the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS on revision A's final database |
 | `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
 | `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half and one cell's VDD pin open in the netlist with supplies, which it must reject |
@@ -401,7 +406,9 @@ placement side by side, so at most twice `NUM_CORES` threads. In a fresh clone w
 empty HOME and 4 threads, while release-4 shared the machine, it took
 14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
 the other. At commit 383ef41, with nothing else running, it took 15.3 minutes, and at
-commit 5bc8997, with 3 threads beside revision B's sign-off at 8, 19.4 minutes. The bench, mutants and coverage passed, the flow through placement passed its
+commit 5bc8997, with 3 threads beside revision B's sign-off at 8, 19.4 minutes, and at
+commit 1819003, with 3 threads beside release-5's release bar and views at 4 threads
+each, 18.3 minutes. The bench, mutants and coverage passed, the flow through placement passed its
 checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
 failure.
 `lock` is not applicable in a clone without the locked limits beside it.
