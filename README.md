@@ -336,6 +336,12 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   was 22.7 ps optimistic at a-area-2's worst extracted endpoint, and setup at SS fell from
   +17.3 ps in release 1.3 to +10.3 ps. Not done: a margin of its own for clock-gate
   enables, or clock nets estimated with wire values of their own.
+- Runs of the same commit at the same thread count now give `.odb` files that differ in
+  their bytes from the global route stage on, while the instances, locations,
+  connections, routing guides and preferred pin access points read from them are equal,
+  every log is the same and the final DEF is identical (release-5 against a-area-2 and
+  the main checkout's rebuild). Release-4 had repeated a-power-1's databases byte for
+  byte. Which part of the file differs was not traced.
 - The placed-design check in CI sees the chains as stitched after placement. Their order
   after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
   timing only.
