@@ -51,8 +51,9 @@ define stage
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
-.PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b
-.PHONY: area-split setup-corr rc-fit eco-b eco-b-start eco-b1 eco-b2 eco-b3 eco-b-trunk signoff-a signoff-b
+.PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b timing-rev-c
+.PHONY: area-split setup-corr rc-fit eco-b eco-c eco-start eco-round1 eco-round2 eco-round3 eco-trunk eco-revision
+.PHONY: eco-error signoff-a signoff-b signoff-c
 
 all: place
 
@@ -95,64 +96,85 @@ final: eco
 gds: final
 	$(call stage,gds,do-gds,,final,$(RESULTS)/6_final.gds)
 
-# Revision B
-# Timing ECO rounds on revision A's signed-off database, with XBAR_REV=b. A
-# session of its own extracts the start database. Each round then reads the
-# parasitics that the session before it extracted, and the lists of cells that
-# the earlier rounds changed. The last round's result goes through the final
-# stage and the GDS like a routed database.
-ECO_B_START ?= $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
-ECO_B_INPUTS = flow/eco_b_round.tcl flow/eco_common.tcl flow/clock_wires.tcl flow/xbar_flow.sdc constraints/xbar_func.sdc
-ECO_B_EXTRACT = run RUN_SCRIPT=flow/eco_b_extract.tcl RUN_LOG_NAME_STEM=6_eco_b0_extract \
-    ECO_START=$(ECO_B_START) ECO_SPEF=$(RESULTS)/6_eco_b0.spef
-ECO_B1 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b1 ECO_ROUND=b1 \
-    ECO_START=$(ECO_B_START) ECO_SPEF_SLOW=$(RESULTS)/6_eco_b0.spef ECO_SPEF_FAST=$(RESULTS)/6_eco_b0.spef
-ECO_B2 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b2 ECO_ROUND=b2 \
-    ECO_START=$(RESULTS)/6_eco_b1.odb ECO_SPEF_SLOW=$(RESULTS)/6_eco_b1.spef \
-    ECO_SPEF_FAST=$(RESULTS)/6_eco_b1.spef ECO_EARLIER_CHANGES=$(REPORTS)/6_eco_b1_changes.csv
-ECO_B3 = run RUN_SCRIPT=flow/eco_b_round.tcl RUN_LOG_NAME_STEM=6_eco_b3 ECO_ROUND=b3 \
-    ECO_START=$(RESULTS)/6_eco_b2.odb ECO_SPEF_SLOW=$(RESULTS)/6_eco_b2.spef \
-    ECO_SPEF_FAST=$(RESULTS)/6_eco_b2.spef \
-    ECO_EARLIER_CHANGES='$(REPORTS)/6_eco_b1_changes.csv $(REPORTS)/6_eco_b2_changes.csv'
+# Revisions B and C
+# Timing ECO rounds on the previous revision's signed-off database: B on A's,
+# with XBAR_REV=b, and C on B's, with XBAR_REV=c. A session of its own extracts
+# the start database. Each round then reads the parasitics that the session
+# before it extracted, and the lists of cells that the earlier rounds changed.
+# After the last round, nets too close to a clock trunk are routed again in a
+# session of their own (flow/eco_trunk.tcl), and the result goes through the
+# final stage and the GDS like a routed database. Revision C also mends hold
+# below +2 ps in each round, moves the scan links of critical registers behind
+# buffers, and writes each round's slacks before and after routing.
+ECO_INPUTS_ROUND = flow/eco_round.tcl flow/eco_common.tcl flow/clock_wires.tcl flow/xbar_flow.sdc \
+    constraints/xbar_func.sdc
+ECO_START_b = $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
+ECO_START_c = $(WORK_HOME)/results/asap7/xbar/b/6_final.odb
+ECO_SETTINGS_b = ECO_REV=b ECO_HOLD_MARGIN=5 ECO_HOLD_FLOOR=0 ECO_SCAN_LINKS=0
+ECO_SETTINGS_c = ECO_REV=c ECO_HOLD_MARGIN=2 ECO_HOLD_FLOOR=2 ECO_SCAN_LINKS=1 \
+    ECO_SLACK_DIR=$(abspath $(REPORTS))/6_eco_$$round_slack
+ECO_START = $(ECO_START_$(XBAR_REV))
+ECO_FIRST_SPEF = $(RESULTS)/6_eco_$(XBAR_REV)0.spef
 
-eco-b-start:
-	@test "$(XBAR_REV)" = b || { echo "eco-b makes revision B: run it with XBAR_REV=b"; exit 1; }
-	@test -f $(ECO_B_START) || { echo "$(ECO_B_START) is missing: build revision A first"; exit 1; }
-	$(call stage,eco_b0,$(ECO_B_EXTRACT),flow/eco_b_extract.tcl $(ECO_B_START),,$(RESULTS)/6_eco_b0.spef)
+# Arguments: round number, database and parasitics that it starts from, and
+# the rounds before it
+eco_round = run RUN_SCRIPT=flow/eco_round.tcl RUN_LOG_NAME_STEM=6_eco_$(XBAR_REV)$(1) \
+    ECO_ROUND=$(XBAR_REV)$(1) ECO_START=$(2) ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(3) \
+    $(subst $$round,$(XBAR_REV)$(1),$(ECO_SETTINGS_$(XBAR_REV))) \
+    $(if $(4),ECO_EARLIER_CHANGES='$(foreach n,$(4),$(REPORTS)/6_eco_$(XBAR_REV)$(n)_changes.csv)')
 
-eco-b1: eco-b-start
-	$(call stage,eco_b1,$(ECO_B1),$(ECO_B_INPUTS),eco_b0,$(RESULTS)/6_eco_b1.odb)
+eco-start:
+	@test "$(XBAR_REV)" = b -o "$(XBAR_REV)" = c || { echo "the ECO rounds make revision B or C: run them with XBAR_REV=b or c"; exit 1; }
+	@test -f $(ECO_START) || { echo "$(ECO_START) is missing: build the revision before it first"; exit 1; }
+	$(call stage,eco_$(XBAR_REV)0,run RUN_SCRIPT=flow/eco_start_extract.tcl RUN_LOG_NAME_STEM=6_eco_$(XBAR_REV)0_extract \
+	    ECO_START=$(ECO_START) ECO_SPEF=$(ECO_FIRST_SPEF),flow/eco_start_extract.tcl $(ECO_START),,$(ECO_FIRST_SPEF))
 
-eco-b2: eco-b1
-	$(call stage,eco_b2,$(ECO_B2),$(ECO_B_INPUTS),eco_b1,$(RESULTS)/6_eco_b2.odb)
+eco-round1: eco-start
+	$(call stage,eco_$(XBAR_REV)1,$(call eco_round,1,$(ECO_START),$(ECO_FIRST_SPEF)),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)0,$(RESULTS)/6_eco_$(XBAR_REV)1.odb)
+
+eco-round2: eco-round1
+	$(call stage,eco_$(XBAR_REV)2,$(call eco_round,2,$(RESULTS)/6_eco_$(XBAR_REV)1.odb,$(RESULTS)/6_eco_$(XBAR_REV)1.spef,1),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)1,$(RESULTS)/6_eco_$(XBAR_REV)2.odb)
 
 # A round that starts with no miss and no path near a long wire changes
 # nothing, so the third then costs only its load and extraction.
-eco-b3: eco-b2
-	$(call stage,eco_b3,$(ECO_B3),$(ECO_B_INPUTS),eco_b2,$(RESULTS)/6_eco_b3.odb)
+eco-round3: eco-round2
+	$(call stage,eco_$(XBAR_REV)3,$(call eco_round,3,$(RESULTS)/6_eco_$(XBAR_REV)2.odb,$(RESULTS)/6_eco_$(XBAR_REV)2.spef,1 2),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)2,$(RESULTS)/6_eco_$(XBAR_REV)3.odb)
 
-# Nets that the rounds brought too close to a clock trunk are routed again in a
-# session of their own (flow/eco_b_trunk.tcl).
-ECO_B_TRUNK = run RUN_SCRIPT=flow/eco_b_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk \
-    ECO_START=$(RESULTS)/6_eco_b3.odb
-eco-b-trunk: eco-b3
-	$(call stage,eco_b_trunk,$(ECO_B_TRUNK),flow/eco_b_trunk.tcl flow/trunk_spacing.tcl flow/clock_wires.tcl,eco_b3,$(RESULTS)/6_eco_trunk.odb)
+eco-trunk: eco-round3
+	$(call stage,eco_$(XBAR_REV)_trunk,run RUN_SCRIPT=flow/eco_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk ECO_REV=$(XBAR_REV) \
+	    ECO_START=$(RESULTS)/6_eco_$(XBAR_REV)3.odb,flow/eco_trunk.tcl flow/trunk_spacing.tcl flow/clock_wires.tcl,eco_$(XBAR_REV)3,$(RESULTS)/6_eco_trunk.odb)
 
-eco-b: eco-b-trunk
+eco-revision: eco-trunk
 	cp $(RESULTS)/6_eco_trunk.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/6_eco_b3.sdc $(RESULTS)/5_route.sdc
-	$(call stage,eco_b_final,do-finish,$(FINAL_INPUTS),eco_b_trunk,$(RESULTS)/6_final.odb)
-	$(call stage,eco_b_gds,do-gds,,eco_b_final,$(RESULTS)/6_final.gds)
+	cp $(RESULTS)/6_eco_$(XBAR_REV)3.sdc $(RESULTS)/5_route.sdc
+	$(call stage,eco_$(XBAR_REV)_final,do-finish,$(FINAL_INPUTS),eco_$(XBAR_REV)_trunk,$(RESULTS)/6_final.odb)
+	$(call stage,eco_$(XBAR_REV)_gds,do-gds,,eco_$(XBAR_REV)_final,$(RESULTS)/6_final.gds)
+
+eco-b:
+	$(MAKE) --no-print-directory XBAR_REV=b eco-revision
+
+eco-c:
+	$(MAKE) --no-print-directory XBAR_REV=c eco-revision
+
+# Error of each round's estimate against its own extraction, by endpoint
+eco-error:
+	@for round in 1 2 3; do \
+	    dir=$(REPORTS)/6_eco_$(XBAR_REV)$${round}_slack; \
+	    echo "Round $(XBAR_REV)$$round"; \
+	    $(PYTHON_EXE) scripts/eco_error.py $$dir | tee $$dir/eco_error.txt || exit 1; \
+	done
 
 # Sign-off
 # Revision A is signed off first. Revision B is then made from A's final
-# database and signed off, whatever A's verdict, so that a miss of one does not
-# hide the other. The own checks run whatever the verdict, and any failure
-# fails the target. The main figures go to runs/signoff.csv.
+# database and signed off, and revision C from B's, whatever the verdicts
+# before them, so that a miss of one does not hide the others. The own checks
+# run whatever the verdict, and any failure fails the target. The main figures
+# go to runs/signoff.csv.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory XBAR_REV=a signoff-a || status=1; \
 	$(MAKE) --no-print-directory XBAR_REV=b signoff-b || status=1; \
+	$(MAKE) --no-print-directory XBAR_REV=c signoff-c || status=1; \
 	exit $$status
 
 signoff-a: gds
@@ -162,13 +184,26 @@ signoff-a: gds
 	exit $$status
 
 # The floorplan and the RTL are A's, so utilization and the four-state run are
-# not repeated for B.
+# not repeated for B and C.
+ECO_OWN_CHECKS = check-scan check-scan-bad check-vt check-vt-bad check-skew check-skew-bad \
+    check-clock-rule check-clock-rule-bad check-clock-wires check-clock-wires-bad
+
 signoff-b: eco-b
 	@status=0; \
 	$(SIGNOFF) run signoff/xbar-b.toml -j $(NUM_CORES) --record || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-scan-bad check-vt check-vt-bad \
-	    check-skew check-skew-bad check-clock-rule check-clock-rule-bad check-clock-wires check-clock-wires-bad || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) || status=1; \
 	exit $$status
+
+signoff-c: eco-c
+	@status=0; \
+	$(SIGNOFF) run signoff/xbar-c.toml -j $(NUM_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Sign-off's timing of one round's database, with its own output folder
+signoff-round-%:
+	$(SIGNOFF) run signoff/xbar-$(XBAR_REV).toml -j $(NUM_CORES) -D stage=6_eco_$(XBAR_REV)$* \
+	    --only slack --out build/signoff_$(XBAR_REV)$*
 
 early: place
 	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --early $(RESULTS)/3_place.odb --out build/signoff_early
@@ -245,6 +280,18 @@ timing-rev-b:
 	REPORT_ODB=$(RESULTS)/6_final.odb TIMING_REV=b REPORT_FILE=$(CHECKS)/timing_rev_b.rpt \
 	    SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
 	    $(ORFS) run RUN_SCRIPT=scripts/rev_b_timing.tcl RUN_LOG_NAME_STEM=timing_rev_b
+
+# Revision C constraints on this revision's signed-off database at the slow,
+# typical and fast corners, with sign-off's parasitics of each, cell by cell on
+# the ten worst paths (make XBAR_REV=b timing-rev-c)
+timing-rev-c:
+	@mkdir -p $(CHECKS)
+	REPORT_ODB=$(RESULTS)/6_final.odb TIMING_REV=c REPORT_FILE=$(CHECKS)/timing_rev_c.rpt \
+	    SPEF_SLOW=$(SIGNOFF_PARASITICS)/SS.spef SPEF_TYPICAL=$(SIGNOFF_PARASITICS)/TT.spef \
+	    SPEF_FAST=$(SIGNOFF_PARASITICS)/FF.spef \
+	    $(ORFS) CORNERS='slow typical fast' 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	    run RUN_SCRIPT=scripts/rev_c_preview.tcl RUN_LOG_NAME_STEM=timing_rev_c
+
 TIMING_ODB_cts = 4_cts.odb
 
 TIMING_ODB_grt = 5_1_grt.odb
@@ -264,8 +311,9 @@ area-split:
 	$(PYTHON_EXE) scripts/area_split.py $(SPLIT) | tee $(SPLIT)/area_split.txt
 
 # Setup slack at the slow corner: the flow's estimate at global routing against
-# sign-off's extraction on the final database, for the setup margin
-CORR = $(CHECKS)/setup_corr
+# sign-off's extraction on the final database, for the setup margin. CORR_REV
+# times it at another revision's clocks.
+CORR = $(CHECKS)/setup_corr$(if $(CORR_REV),_$(CORR_REV))
 setup-corr:
 	@mkdir -p $(CORR)
 	CORR_DIR=$(abspath $(CORR)) CORR_SPEF=$(abspath $(SIGNOFF_PARASITICS))/SS.spef \

@@ -8,7 +8,8 @@ if {[info exists ::env(XBAR_REV)] && $::env(XBAR_REV) ne ""} {
 switch -- $revision {
     a {set clk_period 1219.5}
     b {set clk_period 1176.4}
-    default {error "XBAR_REV must be a or b, not '$revision'"}
+    c {set clk_period 1136.3}
+    default {error "XBAR_REV must be a, b or c, not '$revision'"}
 }
 set axi_period [expr {2 * $clk_period}]
 

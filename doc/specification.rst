@@ -1479,7 +1479,7 @@ no miss to mend lost 12.7 and 7.6 ps that way once routed.
 The detailed router holds a new wire only to the layer's own spacing from a fixed clock
 wire, not to the trunk rule's. In run b-power-2 round b1 routed three nets 18 nm from a
 trunk on M3, where the rule asks for 36 nm. After the last round a session of its own
-(``flow/eco_b_trunk.tcl``) therefore finds every shape of another net that lies closer
+(``flow/eco_trunk.tcl``) therefore finds every shape of another net that lies closer
 to a trunk than the rule, puts a blockage over the trunk next to it, widened on each
 side by the rule's spacing less the layer's, and routes those nets again with the clock
 wires held as in the rounds. The router reads blockages only when it first reads the
@@ -1495,6 +1495,158 @@ Three earlier tries without the long-wire
 buffers and the placement estimate ended at -16.4 ps or stopped early (runs eco-b1 to
 eco-b3). Their repair had kept the extracted parasitics of the nets it changed, so its
 estimate came out 25 to 30 ps better than each round's extraction.
+
+Revision C
+----------
+
+Revision C is a faster speed grade. It runs ``clk`` at 1,136.3 ps (880 MHz) and
+``axi_clk`` at 2,272.6 ps, and is made from revision B's signed-off database by timing
+ECO rounds under B's rules: macros, pins, the power grid, the clock tree and every clock
+wire stay as they are, and so does the place of every cell that B placed. A round may
+swap a cell to its SLVT twin, resize it or add buffers, and each round's netlist must be
+equivalent to the frozen RTL. The sign-off configuration is ``xbar-c``, with B's limits
+at C's period and no power goal, since C's power is reported rather than bound.
+
+The rounds together may touch 4% of B's instances, counted as for B. B has 52,969
+instances without fill, tap and decap cells (A's 52,951 and the 18 buffers that B's
+rounds added), so the limit is 2,118.
+
+Starting point
+~~~~~~~~~~~~~~
+
+B's database at C's clock, on sign-off's parasitics (run
+`rev-c-preview <../runs/rev-c-preview.rst>`_), fails setup at SS only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Failing endpoints
+     - Below +50 ps
+     - Hold WNS (ps)
+   * - SS
+     - -18.4
+     - -1,038.3
+     - 139
+     - 581
+     - +9.7
+   * - TT
+     - +275.8
+     - 0
+     - 0
+     - 0
+     - +8.3
+   * - FF
+     - +428.4
+     - 0
+     - 0
+     - 0
+     - +2.4
+
+131 of the failing endpoints are in the allocator, on the grant loop as seen from the
+outputs' ``room_q``, the input VCs' head state and the receive ports' append registers.
+The other 8 are in the transmit ports' replay control and the VC buffers' ``empty`` flag.
+The ten worst paths have 19 to 24 cells, 6 to 21 of them already SLVT, and 40 to 85 ps of
+wire. On every one of them the frozen tree clocks the capturing register 25.8 to
+89.9 ps before the launching one. The worst is at clock-gate enables, because the gates
+sit one level above the flops that they clock. That skew can't be recovered under B's
+rules, so the rounds work on the data path.
+
+Plan
+~~~~
+
+The rounds keep B's sequence (Vt swaps on the failing paths, buffers for far loads,
+sizing and buffering by timing repair, hold where it fails) and add three things that
+the preview and the review of release 1.4 asked for. The estimates below are from the
+preview and from the Liberty tables. An SLVT twin is 17 to 20% faster than its LVT cell
+at SS and 13 to 18% faster at FF (OA211x2, OR3x1, AO21x1, AND2x2, NOR2x1, OA21x2,
+XNOR2x2, BUFx2 and INVx1 at a middle load and slew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 20 18
+
+   * - Change
+     - Gain at SS (estimate)
+     - Touched instances
+     - Hold at FF
+     - Power
+   * - Scan link behind a buffer, on each register that starts a path below +50 ps and
+       drives the next flop's scan input from its functional output over 5 um or more
+     - the link's wire load, about 0.18 fF/um at about 5 ps/fF on an SDFHx1: 6 to 9 ps
+       for the links of 6.6 to 11.9 um, and most of the 64.3 um link's 12 fF
+     - one buffer each, 5 in the preview
+     - the scan hop gains the buffer's delay
+     - under 0.01 mW
+   * - Vt swaps on the paths below +20 ps, worst first
+     - 18% of each swapped cell's delay: about 16 ps on the worst path (two LVT cells of
+       90 ps) and up to 85 ps on paths with ten LVT cells
+     - 300 to 600 (897 LVT cells lie on the worst paths to the 376 endpoints below +25 ps)
+     - a swapped cell is 13 to 18% faster at FF too, so short paths through it lose 1 to
+       4 ps
+     - leakage of SLVT cells, under 0.05 mW
+   * - Far loads of heavy nets behind their own buffer (B's long-wire step), where the
+       extracted wire to a path's load takes more than 20 ps
+     - 10 to 20 ps on the paths through such a net
+     - one buffer each, 10 to 30
+     - none
+     - negligible
+   * - Sizing and buffering by timing repair, on what is left below +20 ps
+     - the rest, about 10 ps
+     - 50 to 150
+     - small
+     - negligible
+   * - Hold repair in the same round, at both corners
+     - none
+     - one delay cell each, 10 to 50
+     - restores every endpoint to at least +2 ps, or to its start slack where that
+       was less
+     - negligible
+
+In all we expect 400 to 800 touched instances of the 2,118 allowed, and an SLVT share of
+about 8%, against 25%. Power rises with the clock: the part of B's 108.28 mW that is not
+the macros' fixed 48 mW grows by the ratio of the periods, about 2.1 mW, for about
+110.4 mW at 880 MHz. Area grows by the added cells only, well under 50 um2.
+
+Scan links. Of the 24 registers that start paths below +50 ps, 19 drive the next flop's
+scan input straight from the QN that feeds their logic (review finding R7-2). Most of
+those links are short, 14 under 5 um, and there the scan input's 0.57 fF is about what a
+BUFx2's input (0.52 fF) would cost. The five of 6.6 to 64.3 um carry 1.2 to 12 fF of
+wire. For those the round inserts a BUFx2 (LVT) at the register for the scan input alone,
+so the functional net carries the buffer's input in place of the link. The scan order
+and the chains do not change, so the scan shift simulation and sign-off's shift mode
+judge the result as before.
+
+Estimates and extraction. Every net that a round does not change is timed on its
+extracted parasitics, the clock nets included, since every clock wire is routed and
+frozen. The rounds' own extraction uses the same rules and via resistances as
+sign-off's, and on B's final database it gives the same capacitance and resistance for
+each of its 54,335 nets. So a round's timing before its changes equals sign-off's, and
+the estimate that the setup-corr record found 27 ps optimistic at clock-gate enables (it
+treats clock wires as plain M5, review finding R7-1) is not used by the rounds. Only
+the nets that a round changes are estimated, from placement with the signal wire
+resistance raised by half, as in B. Each round writes every setup endpoint's slack under
+that estimate and again after its own extraction of the routed result, and the error
+between them is reported by endpoint (mean, 99th percentile and worst) for endpoints
+below +100 ps. The repair aims 20 ps above zero, the error of B's round b1 being 6.7 ps
+at its worst endpoint (+20.5 ps estimated, +13.8 ps extracted).
+
+Hold. B ends at +2.4 ps at FF, so the rounds have almost no hold to spend (review finding
+R7-4). Each round repairs hold at both corners after its setup moves, on the same
+estimate, wherever an endpoint falls below +2 ps, with delay cells sized to the need.
+
+Judging a round. After each round, sign-off's own timing (``signoff run
+signoff/xbar-c.toml -D stage=6_eco_cN --only slack``) judges its database on extraction at
+every corner in both modes. A round that does not converge is stopped and recorded.
+
+Expected clock. The skew of the frozen tree is the same at every period, and the grant
+loop's cells are mostly SLVT already, so the gain comes from the remaining LVT cells, the
+heavy nets and the scan links. With a repair aim of +20 ps and B's estimate error of
+about 7 ps, we expect C to meet 880 MHz by 10 to 15 ps at SS on extraction, which would
+put the fastest clock of its database at about 890 MHz. Beyond that the paths whose
+capture clock comes 60 to 90 ps early, at the allocator's clock gates, bind first.
 
 Model checking
 --------------

@@ -432,3 +432,12 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 15,157 / 15,159
      - `release-5 <release-5.rst>`_
+   * - rev-c-preview
+     - none (revision B's final database timed at 880 MHz on sign-off's parasitics at SS, TT and FF): 139 failing endpoints at SS, 131 in the allocator; the ten worst paths cell by cell
+     - -18.4
+     - -1,038.3
+     - +2.4
+     - \-
+     - \-
+     - \-
+     - `rev-c-preview <rev-c-preview.rst>`_

@@ -116,17 +116,18 @@ check-four-state-bad:
 	    { tail -5 $(BAD)/four_state.log; echo "check-four-state-bad: FAIL four_state_sim failed for another reason"; exit 1; }
 	@echo "check-four-state-bad: PASS four_state_sim rejects axi_bvalid without reset ($$(grep -m1 '^unknown' $(BAD)/four_state.log))"
 
-# Revision B's clock wires against revision A's, net by net
+# A later revision's clock wires against revision A's, net by net
 check-clock-wires:
+	@test "$(XBAR_REV)" != a || { echo "check-clock-wires: FAIL it compares revision B or C with A: run it with XBAR_REV=b or c"; exit 1; }
 	@mkdir -p $(CHECKS)
-	@for rev in a b; do \
+	@for rev in a $(XBAR_REV); do \
 	    odb=$(WORK_HOME)/results/asap7/xbar/$$rev/6_final.odb; \
 	    test -s $$odb || { echo "check-clock-wires: FAIL $$odb is missing"; exit 1; }; \
 	    CLOCK_WIRES_ODB=$$odb CLOCK_WIRES_OUT=$(CHECKS)/clock_wires_$$rev.txt \
 	        $(ORFS) run RUN_SCRIPT=scripts/clock_wires_dump.tcl RUN_LOG_NAME_STEM=clock_wires_$$rev \
 	        > $(CHECKS)/clock_wires_$$rev.log 2>&1 || { echo "check-clock-wires: FAIL dump of $$rev"; exit 1; }; \
 	done
-	@$(PYTHON_EXE) scripts/clock_wires_compare.py $(CHECKS)/clock_wires_a.txt $(CHECKS)/clock_wires_b.txt \
+	@$(PYTHON_EXE) scripts/clock_wires_compare.py $(CHECKS)/clock_wires_a.txt $(CHECKS)/clock_wires_$(XBAR_REV).txt \
 	    > $(CHECKS)/clock_wires.rpt; status=$$?; tail -1 $(CHECKS)/clock_wires.rpt; exit $$status
 
 # The damaged copy of A's shapes lacks one via of the first clock net.

@@ -8,56 +8,21 @@ load_design 6_final.odb 6_final.sdc
 set out_dir $::env(CORR_DIR)
 file mkdir $out_dir
 
+# Another revision's clocks may be asked for (make XBAR_REV=b CORR_REV=c).
+if {[env_var_exists_and_non_empty CORR_REV]} {
+    set ::env(XBAR_REV) $::env(CORR_REV)
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
 set_propagated_clock [all_clocks]
 
-# Endpoint kinds, so that the comparison can be read by kind
-proc endpoint_kind {pin} {
-    if {[get_property $pin is_port]} {
-        return port
-    }
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    set lib_pin [get_property $pin lib_pin_name]
-    if {![regexp {_ASAP7_} $cell]} {
-        return macro
-    }
-    if {[string match ICG* $cell]} {
-        return gate
-    }
-    if {$lib_pin eq "SI" || $lib_pin eq "SE"} {
-        return scan
-    }
-    return register
-}
-
-proc start_kind {pin} {
-    if {[get_property $pin is_port]} {
-        return port
-    }
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {![regexp {_ASAP7_} $cell]} {
-        return macro
-    }
-    return register
-}
+source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
 
 proc write_setup {file} {
-    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000000 \
-                   -endpoint_path_count 1 -slack_max 1.0e6]
-    if {[llength $paths] == 0} {
-        puts "setup_corr: FAIL no setup paths found for $file"
+    if {[catch {write_slacks $file max slow} message]} {
+        puts "setup_corr: FAIL $message"
         exit 1
     }
-    set stream [open $file w]
-    foreach path $paths {
-        set end [get_property $path endpoint]
-        set start [get_property $path startpoint]
-        puts $stream [join [list [get_full_name $end] [get_property $path slack] \
-                                [endpoint_kind $end] [start_kind $start]] \t]
-    }
-    close $stream
-    puts "setup_corr: [llength $paths] endpoints in $file"
 }
 
 # The worst extracted endpoint's path in full, clock paths included, so that

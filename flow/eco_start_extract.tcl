@@ -1,4 +1,4 @@
-# Parasitics of a routed database for the next revision B ECO round
+# Parasitics of the start database for the first ECO round of a revision
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL

@@ -1,4 +1,4 @@
-# Revision B timing ECO round on a routed database
+# Timing ECO round on a routed database, for revisions B and C
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -6,11 +6,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set round $::env(ECO_ROUND)
+set revision $::env(ECO_REV)
+set first_round [string match ${revision}1 $round]
 set start [clock seconds]
 
-# Revision B constraints
+# Constraints of the revision that the round makes
 set ::clock_tree_built 1
-set ::env(XBAR_REV) b
+set ::env(XBAR_REV) $revision
 read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
 set_propagated_clock [all_clocks]
 
@@ -35,7 +37,7 @@ report_corner_slack "Before round $round"
 # changes was up to 30 ps better than their extraction after routing (run
 # eco-b1).
 set setup_margin 20.0
-set hold_margin 5.0
+set hold_margin $::env(ECO_HOLD_MARGIN)
 proc setup_ends {margin} {
     return [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
                 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
@@ -89,10 +91,10 @@ foreach inst [$block getInsts] {
 }
 
 # Instance limit
-# The rounds together may touch 4% of revision A's instances, fill, tap and
-# decap cells left out. A cell touched in several rounds counts once, so the
-# earlier rounds' lists are read, and A's count is this database's less the
-# cells that they added and plus those that they removed.
+# The rounds together may touch 4% of the start revision's instances, fill,
+# tap and decap cells left out. A cell touched in several rounds counts once,
+# so the earlier rounds' lists are read, and the start's count is this
+# database's less the cells that they added and plus those that they removed.
 set touched [dict create]
 set origin $counted
 set earlier {}
@@ -116,7 +118,7 @@ foreach file $earlier {
     close $stream
 }
 set limit [expr {int(0.04 * $origin)}]
-puts "Instances of revision A without fill, tap and decap cells: $origin, limit $limit,\
+puts "Instances of the start revision without fill, tap and decap cells: $origin, limit $limit,\
       touched in earlier rounds: [dict size $touched]"
 
 # Vt swap on the worst paths
@@ -263,6 +265,66 @@ foreach end_name $ends {
 }
 puts "Long-wire buffers: $long_wire_buffers"
 
+# Scan links off the critical registers
+# Where a register that starts a path below +50 ps drives the next flop's scan
+# input from the same output as its logic, over 5 um or more, that scan input
+# moves behind a BUFx2 of its own at the register. The functional net then
+# carries the buffer's input in place of the link's wire, and the chain's order
+# stays as it is. A shorter link costs about as much as the buffer's input
+# (run rev-c-preview: 14 of 19 such links are under 5 um). The registers are
+# on clock nets and held for the repair, so they are released for the
+# insertion.
+set scan_link_min 5.0
+set scan_buffers 0
+if {$::env(ECO_SCAN_LINKS) && [llength $failing] > 0} {
+    set registers [dict create]
+    foreach end [setup_ends 50.0] {
+        set start [get_property $end startpoint]
+        if {![get_property $start is_port]} {
+            set cell [get_cells -of_objects $start]
+            dict set registers [get_full_name $cell] $cell
+        }
+    }
+    release_clock_cells
+    dict for {name cell} $registers {
+        set inst [sta::sta_to_db_inst $cell]
+        foreach output [$inst getITerms] {
+            set net [$output getNet]
+            if {![$output isOutputSignal] || $net eq "NULL" || [dict exists $split_nets [$net getName]]} {
+                continue
+            }
+            set links {}
+            set others 0
+            foreach load [$net getITerms] {
+                if {$load eq $output || ![$load isInputSignal]} {
+                    continue
+                }
+                if {[[$load getMTerm] getName] eq "SI"} {
+                    if {[distance [pin_xy $output] [pin_xy $load]] >= $scan_link_min} {
+                        lappend links [[$load getInst] getName]/SI
+                    }
+                } else {
+                    incr others
+                }
+            }
+            if {[llength $links] == 0 || $others == 0} {
+                continue
+            }
+            set buffer "eco_${round}_scan_${scan_buffers}"
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $links] \
+                -location [pin_xy $output] -buffer_name $buffer -net_name ${buffer}_net
+            dict set split_nets [$net getName] 1
+            lappend far_nets ${buffer}_net
+            incr scan_buffers
+            puts "Scan link of $name moved behind $buffer"
+        }
+    }
+    foreach inst $::frozen_cells {
+        $inst setDoNotTouch 1
+    }
+}
+puts "Scan link buffers: $scan_buffers"
+
 # Parasitics of changed nets
 # With no source set, repair keeps the extracted parasitics of a net that it
 # changes, which no longer fit its pins. Changed nets are estimated from
@@ -356,7 +418,7 @@ proc legalize {before} {
 # back as a tree reaching every pin (RSZ-0074), or whose loads it fails to
 # split (RSZ-3006). Such a net is kept out of the repair and the repair runs
 # again.
-if {$round eq "b1"} {
+if {$first_round} {
     set setup_moves {-sequence sizeup,buffer -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp}
 } else {
     set setup_moves {-sequence sizedown,sizeup,buffer,clone,split -skip_pin_swap}
@@ -411,9 +473,12 @@ if {$repaired} {
     }
 }
 
-# Hold, only where it fails
+# Hold, where it falls below the revision's floor
+# Revision B repairs only where hold fails. Revision C starts from B's +2.4 ps
+# at FF, and mends every endpoint that its changes took below +2 ps.
 release_clock_cells
-if {[worst_slack -corner fast -min] < 0 || [worst_slack -corner slow -min] < 0} {
+set hold_floor $::env(ECO_HOLD_FLOOR)
+if {[worst_slack -corner fast -min] < $hold_floor || [worst_slack -corner slow -min] < $hold_floor} {
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "After hold repair"
 }
@@ -421,6 +486,17 @@ foreach inst [concat $held [legalize $before]] {
     $inst setDoNotTouch 0
 }
 check_placement -verbose
+
+# Slack under the round's estimate, compared after routing with the round's own
+# extraction (scripts/eco_error.py)
+set slack_dir ""
+if {[env_var_exists_and_non_empty ECO_SLACK_DIR]} {
+    set slack_dir $::env(ECO_SLACK_DIR)
+    source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
+    file mkdir $slack_dir
+    write_slacks $slack_dir/setup_estimated.txt max slow
+    write_slacks $slack_dir/hold_estimated.txt min fast
+}
 
 # Cells that the round touched
 # A swap changes only the Vt, a resize the drive or function. A cell whose pins
@@ -535,3 +611,7 @@ write_spef $::env(RESULTS_DIR)/6_eco_${round}.spef
 read_spef -corner slow $::env(RESULTS_DIR)/6_eco_${round}.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_eco_${round}.spef
 report_corner_slack "After round $round"
+if {$slack_dir ne ""} {
+    write_slacks $slack_dir/setup_extracted.txt max slow
+    write_slacks $slack_dir/hold_extracted.txt min fast
+}

@@ -1,4 +1,4 @@
-# Revision B trunk spacing after the ECO rounds
+# Trunk spacing after a revision's ECO rounds
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -46,7 +46,7 @@ write_db $::env(RESULTS_DIR)/6_eco_trunk.odb
 # comes after the database is written.
 if {[llength $pairs] > 0} {
     set ::clock_tree_built 1
-    set ::env(XBAR_REV) b
+    set ::env(XBAR_REV) $::env(ECO_REV)
     read_sdc $::env(FLOW_DIR)/xbar_flow.sdc
     set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
