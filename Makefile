@@ -53,7 +53,7 @@ endef
 .PHONY: all synth floorplan place cts grt route eco final gds signoff model bench
 .PHONY: ci ci-signoff ci-flow check-flow check-floorplan early image clean-flow timing-rev-b timing-rev-c
 .PHONY: area-split setup-corr rc-fit eco-b eco-c eco-start eco-round1 eco-round2 eco-round3 eco-trunk eco-revision
-.PHONY: eco-error signoff-a signoff-b signoff-c
+.PHONY: eco-error signoff-a signoff-b signoff-c odb-compare odb-compare-bad
 
 all: place
 
@@ -110,8 +110,10 @@ ECO_INPUTS_ROUND = flow/eco_round.tcl flow/eco_common.tcl flow/clock_wires.tcl f
     constraints/xbar_func.sdc
 ECO_START_b = $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
 ECO_START_c = $(WORK_HOME)/results/asap7/xbar/b/6_final.odb
-ECO_SETTINGS_b = ECO_REV=b ECO_HOLD_MARGIN=5 ECO_HOLD_FLOOR=0 ECO_SCAN_LINKS=0
-ECO_SETTINGS_c = ECO_REV=c ECO_HOLD_MARGIN=2 ECO_HOLD_FLOOR=2 ECO_SCAN_LINKS=1 \
+ECO_SETTINGS_b = ECO_REV=b ECO_HOLD_MARGIN=5 ECO_HOLD_FLOOR=0 ECO_SCAN_LINKS=0 ECO_LONG_WIRE=20 \
+    ECO_ESTIMATE_WIRES=0
+ECO_SETTINGS_c = ECO_REV=c ECO_HOLD_MARGIN=4 ECO_HOLD_FLOOR=2 ECO_SCAN_LINKS=1 ECO_LONG_WIRE=15 \
+    ECO_ESTIMATE_WIRES=1 \
     ECO_SLACK_DIR=$(abspath $(REPORTS))/6_eco_$$round_slack
 ECO_START = $(ECO_START_$(XBAR_REV))
 ECO_FIRST_SPEF = $(RESULTS)/6_eco_$(XBAR_REV)0.spef
@@ -203,7 +205,7 @@ signoff-c: eco-c
 # Sign-off's timing of one round's database, with its own output folder
 signoff-round-%:
 	$(SIGNOFF) run signoff/xbar-$(XBAR_REV).toml -j $(NUM_CORES) -D stage=6_eco_$(XBAR_REV)$* \
-	    --only slack --out build/signoff_$(XBAR_REV)$*
+	    --only slack,equiv --out build/signoff_$(XBAR_REV)$*
 
 early: place
 	$(SIGNOFF) run signoff/xbar.toml -j $(NUM_CORES) -D rev=$(XBAR_REV) --early $(RESULTS)/3_place.odb --out build/signoff_early
@@ -217,7 +219,11 @@ model:
 # Continuous integration
 # The testbench runs and the flow through placement go side by side, because
 # placement keeps only about two threads busy.
+# The configurations of revisions B and C are read too, since their layouts
+# come only from make signoff.
 ci:
+	$(SIGNOFF) validate signoff/xbar-b.toml
+	$(SIGNOFF) validate signoff/xbar-c.toml
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-signoff ci-flow
 	$(MAKE) --no-print-directory early
 
@@ -434,6 +440,21 @@ views-sdc: views-spef
 	    VIEW_MODE_SDC=constraints/xbar_$$mode.sdc VIEW_OUT=$(VIEWS)/xbar_$$mode.sdc VIEW_SPEF=$(call view_spef,SS) \
 	    $(VIEW_RUN) CORNER=WC RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
 	done
+
+# Two databases of one design, byte for byte and again without the detailed
+# router's pin access data, whose numbering differs between identical runs
+# (make odb-compare FIRST=a.odb SECOND=b.odb). The damaged copy has one cell
+# moved by a site, which must count as another difference.
+ODB_COMPARE = build/checks/odb_compare
+odb-compare:
+	@scripts/odb_compare.sh $(FIRST) $(SECOND) $(ODB_COMPARE); test $$? -le 1
+
+odb-compare-bad:
+	@mkdir -p $(ODB_COMPARE)
+	ODB=$(FIRST) OUT=$(ODB_COMPARE)/moved.odb openroad -python -exit -threads 1 scripts/odb_compare_bad.py
+	@scripts/odb_compare.sh $(FIRST) $(ODB_COMPARE)/moved.odb $(ODB_COMPARE)/bad; status=$$?; \
+	    test $$status -eq 2 || { echo "odb-compare-bad: FAIL exit $$status for a copy with a moved cell"; exit 1; }; \
+	    echo "odb-compare-bad: PASS the comparison finds the moved cell"
 
 # Own checks beyond sign-off
 include scripts/checks.mk

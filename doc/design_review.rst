@@ -9,8 +9,12 @@ rows at closure, by reading the runs and records of revision A. The P rows come 
 review of the changed clock plan for power recovery (specification, sections Clock tree
 and Power) by one reviewer who had no part in it and had only the requirements and the
 plan, and the A rows from a review of the changed scan and hold plan for area recovery
-(specification, sections Scan and clock gating and Area) in the same way. Every row gives the case that failed, and run names refer to
-the verification plan in the Erriapus-XBAR specification.
+(specification, sections Scan and clock gating and Area) in the same way. The R7 rows are
+the findings of the review of release 1.4 that revision C takes up, and the G rows come
+from a review of the revision C plan (specification, section Revision C) by one reviewer
+who had no part in it and had only the requirements and the plan. Every row gives the
+case that failed, and run names refer to the verification plan in the Erriapus-XBAR
+specification or to the run records.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +389,91 @@ the verification plan in the Erriapus-XBAR specification.
        values: its estimate is on the platform's values, whose 99th percentiles on
        a-area-2 were +4.5, +10.7 and +12.0 ps, above the data and macro margins; the
        repair stage on extraction mended the endpoints between (5 delay cells)
+   * - R7-1
+     - The flow's setup estimate treats clock wires as plain M5 (15% more capacitance and
+       28% less resistance than routed). It was 27 ps optimistic at clock-gate enables,
+       and 4 of 474 endpoints lay beyond the 25 ps margin (run setup-corr).
+     - Serious
+     - Revision C's rounds time every net that they do not change, the clock nets
+       included, on their own extraction, which equals sign-off's net for net on B's
+       database. Only changed nets are estimated, and each round writes every endpoint's
+       slack before and after routing.
+     - ``make XBAR_REV=b CORR_REV=c setup-corr`` for the flow's estimate on B's database
+       at C's clock, and ``make XBAR_REV=c eco-error`` for each round (record eco-c)
+   * - R7-2
+     - The chains ordered by clock arrival put 28.6 mm of scan links on the flops'
+       functional outputs (16.5 mm in release 1.3), which loads paths that C must speed
+       up.
+     - Minor
+     - Of the 24 registers that start paths below +50 ps at 880 MHz, 19 carry their
+       link on their functional output, 14 of them under 5 um. The rounds put a BUFx2
+       on each link of 5 um or more from such a register, for the scan input alone.
+     - Record rev-c-preview (links by register) and record eco-c (buffers added), the
+       scan shift simulation of revision C
+   * - R7-3
+     - The ``.odb`` bytes of identical runs differ, untraced, in the databases that we
+       hand over.
+     - Minor
+     - Traced on the databases of a-area-2 and release-5 (README, section Open items).
+     - Release-6 compares its databases with the main checkout's
+   * - R7-4
+     - Hold at FF is +2.4 ps in both revisions, so C's rounds have almost no hold to
+       spend.
+     - Serious
+     - Revision C repairs hold in the round that takes it, once an endpoint falls below
+       +2 ps at either corner, to a margin of 4 ps.
+     - Record eco-c (hold before and after each round, estimate against extraction),
+       sign-off ``slack`` of revision C in both modes
+   * - G-1
+     - The setup moves also take hold at FF beyond the Vt swaps: unloading a driver by a
+       scan-link or far-load buffer makes its other loads 2.5 to 5 ps faster, so a short
+       path from such a register through one swapped cell goes from +2.4 to about -5 ps,
+       while a repair to +2 ps on an estimate whose error is unknown can extract below
+       zero.
+     - Serious
+     - The repair margin is 4 ps, with the trigger at +2 ps, and the round reports the
+       hold error of its estimate on the endpoints in the fanout of a changed net. What
+       extraction still shows below zero is repaired by the next round on extracted
+       parasitics.
+     - Round c1's estimate put FF hold at -10.6 ps after the buffers, repaired to +4.2 ps
+       (record eco-c); sign-off ``slack`` in both modes
+   * - G-2
+     - The worst path does not reach the +20 ps aim with the plan's figures: its two LVT
+       cells give 16 ps, and the long-wire step does not fire, since its heavy nets reach
+       the path's load through 19.2, 9.0 and 9.0 ps of wire.
+     - Serious
+     - Revision C's long-wire threshold is 15 ps. Swapping the launching flops to SLVT is
+       not done: they are on the frozen clock tree, and the specification keeps flops
+       LVT (row A-5).
+     - Round c1 (record eco-c)
+   * - G-3
+     - The plan left out B's trunk stage after the rounds, though C routes new wires
+       beside the same frozen trunks, and a round judged by slack alone leaves out
+       equivalence.
+     - Serious
+     - C has the trunk stage after its last round and ``make check-clock-rule`` in its
+       sign-off. Each round is judged with sign-off's ``slack`` and ``equiv``, and the
+       database after the trunk stage gets the full sign-off.
+     - ``make XBAR_REV=c signoff-c`` (record eco-c)
+   * - G-4
+     - The count of 897 LVT cells on the worst paths includes clock tree buffers, which
+       a swap must not touch.
+     - Minor
+     - No change to the rounds: every cell on a clock net is held, so it has no twin for
+       the swap. The estimate in the plan is corrected.
+     - Sign-off ``frozen`` (clock tree) and ``make XBAR_REV=c check-clock-wires``
+   * - G-5
+     - The +20 ps aim rests on one sample of the estimate's error (round b1), and an
+       error over every endpoint below +100 ps is diluted by endpoints that no change
+       reaches.
+     - Minor
+     - The error is also reported over the endpoints in the fanout of a changed net.
+     - ``make XBAR_REV=c eco-error`` (record eco-c)
+   * - G-6
+     - The power estimate holds 48 mW fixed, and the static drop at C's higher current is
+       not estimated.
+     - Minor
+     - The 48 mW is sign-off's fixed allowance for the macros, added at every period (A
+       to B rose by 2.14 mW, 58.49 mW times the period ratio). B's drop of 1.98% and
+       1.91% grows with the current to about 2.05%.
+     - Sign-off ``power`` and ``ir`` of revision C

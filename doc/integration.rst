@@ -256,19 +256,22 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 30 26
+   :widths: 14 22 22 22 20
 
    * - Clock
      - Revision A
      - Revision B
+     - Revision C
      - Scan shift
    * - ``clk``
      - 1,219.5 ps (820 MHz)
      - 1,176.4 ps (850 MHz)
+     - 1,136.3 ps (880 MHz)
      - 10 ns (100 MHz)
    * - ``axi_clk``
      - 2,439.0 ps
      - 2,352.8 ps
+     - 2,272.6 ps
      - 10 ns (100 MHz)
 
 Both clocks come in on the north edge. ``axi_clk`` is made outside the block from the
@@ -358,42 +361,51 @@ paths lose it, and the other way round.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 22 22
+   :widths: 37 15 16 16 16
 
    * - Pins
      - Budget
      - Revision A (ps)
      - Revision B (ps)
+     - Revision C (ps)
    * - ``rxP_valid``, ``rxP_flit`` (in), ``rxP_credit_valid``, ``rxP_credit_vc`` (out)
      - 40% of T
      - 487.8
      - 470.6
+     - 454.5
    * - ``txP_valid``, ``txP_flit`` (out), ``txP_credit_valid``, ``txP_credit_vc`` (in)
      - 45% of T
      - 548.8
      - 529.4
+     - 511.3
    * - AXI4-Lite signal pins, on ``axi_clk``
      - 45% of 2T
      - 1,097.6
      - 1,058.8
+     - 1,022.7
    * - ``rst_n``
      - 40% of T
      - 487.8
      - 470.6
+     - 454.5
    * - ``axi_rst_n``, on ``axi_clk``
      - 45% of 2T
      - 1,097.6
      - 1,058.8
+     - 1,022.7
    * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]`` in functional mode
      - 40% of T
      - 487.8
      - 470.6
+     - 454.5
    * - ``scan_in[7]`` in functional mode, on ``axi_clk``, and ``scan_out[7]`` on ``clk``
      - 40% of 2T and of T
      - 975.6 and 487.8
      - 941.1 and 470.6
+     - 909.0 and 454.5
    * - every pin in scan shift
      - 40% of 10 ns
+     - 4,000
      - 4,000
      - 4,000
 

@@ -1453,7 +1453,10 @@ router's patches from the wires that it reads. A round then does the following:
 #. The changed nets, and every net that repair changes after them, are estimated from
    placement with the signal wire resistance raised by half. Without a parasitics source,
    repair keeps a changed net's extracted parasitics, which no longer fit its pins. Every
-   other net keeps its extracted parasitics.
+   other net keeps its extracted parasitics. Run eco-c later found that this estimate
+   gives a changed net its pin loads but no wire, because the estimator has not
+   estimated the block as a whole (section Revision C). B's rounds keep it, so that B
+   stays as released.
 #. If setup failed at the start, timing repair then sizes up cells and adds buffers on
    the paths still below 20 ps. Later rounds may also clone gates, split loads and size down side loads. Pin
    swaps are not used, since one moved a critical load to a slower pin in run eco-b1.
@@ -1583,12 +1586,13 @@ XNOR2x2, BUFx2 and INVx1 at a middle load and slew).
    * - Vt swaps on the paths below +20 ps, worst first
      - 18% of each swapped cell's delay: about 16 ps on the worst path (two LVT cells of
        90 ps) and up to 85 ps on paths with ten LVT cells
-     - 300 to 600 (897 LVT cells lie on the worst paths to the 376 endpoints below +25 ps)
+     - 300 to 600 (897 LVT cells, clock tree buffers among them, lie on the worst paths
+       to the 376 endpoints below +25 ps)
      - a swapped cell is 13 to 18% faster at FF too, so short paths through it lose 1 to
        4 ps
      - leakage of SLVT cells, under 0.05 mW
    * - Far loads of heavy nets behind their own buffer (B's long-wire step), where the
-       extracted wire to a path's load takes more than 20 ps
+       extracted wire to a path's load takes more than 15 ps (20 ps in B)
      - 10 to 20 ps on the paths through such a net
      - one buffer each, 10 to 30
      - none
@@ -1601,14 +1605,17 @@ XNOR2x2, BUFx2 and INVx1 at a middle load and slew).
    * - Hold repair in the same round, at both corners
      - none
      - one delay cell each, 10 to 50
-     - restores every endpoint to at least +2 ps, or to its start slack where that
-       was less
+     - once an endpoint falls below +2 ps, every endpoint below +4 ps is repaired
      - negligible
 
 In all we expect 400 to 800 touched instances of the 2,118 allowed, and an SLVT share of
-about 8%, against 25%. Power rises with the clock: the part of B's 108.28 mW that is not
-the macros' fixed 48 mW grows by the ratio of the periods, about 2.1 mW, for about
-110.4 mW at 880 MHz. Area grows by the added cells only, well under 50 um2.
+about 8%, against 25%. A swap never reaches a clock tree buffer, a clock gate or a flop,
+because every cell on a clock net is held for the round and so has no twin to take.
+Power rises with the clock: the part of B's 108.28 mW that is not sign-off's fixed
+allowance of 48 mW for the macros grows by the ratio of the periods, about 2.1 mW, for
+about 110.4 mW at 880 MHz (from A to B it rose by 2.14 mW the same way). The static
+drop grows with the current, from B's 1.98% and 1.91% to about 2.05%. Area grows by the
+added cells only, well under 50 um2.
 
 Scan links. Of the 24 registers that start paths below +50 ps, 19 drive the next flop's
 scan input straight from the QN that feeds their logic (review finding R7-2). Most of
@@ -1627,19 +1634,31 @@ each of its 54,335 nets. So a round's timing before its changes equals sign-off'
 the estimate that the setup-corr record found 27 ps optimistic at clock-gate enables (it
 treats clock wires as plain M5, review finding R7-1) is not used by the rounds. Only
 the nets that a round changes are estimated, from placement with the signal wire
-resistance raised by half, as in B. Each round writes every setup endpoint's slack under
-that estimate and again after its own extraction of the routed result, and the error
-between them is reported by endpoint (mean, 99th percentile and worst) for endpoints
-below +100 ps. The repair aims 20 ps above zero, the error of B's round b1 being 6.7 ps
-at its worst endpoint (+20.5 ps estimated, +13.8 ps extracted).
+resistance raised by half, as in B. Unlike B's rounds, C's first estimate the whole block
+from placement and read the extraction back over it, because the estimator gives a net no
+wire until it has done that once (run eco-c, round c1's first try, where the changed nets'
+error reached 44.7 ps). Each round writes every endpoint's setup slack at
+SS and hold slack at FF under that estimate and again after its own extraction of the
+routed result, with the endpoints in the fanout of a changed net, and ``make
+XBAR_REV=c eco-error`` gives the error by endpoint (mean, 99th percentile and worst),
+over endpoints below +100 ps and over the changed fanout. The repair aims 20 ps above
+zero. B's round b1 estimated +20.5 ps at SS where its sign-off gave +13.8 ps, and that
+is the only earlier sample of the error, so round c1's figures decide the aim of the
+rounds after it.
 
 Hold. B ends at +2.4 ps at FF, so the rounds have almost no hold to spend (review finding
-R7-4). Each round repairs hold at both corners after its setup moves, on the same
-estimate, wherever an endpoint falls below +2 ps, with delay cells sized to the need.
+R7-4). Besides the swaps, a buffer that takes loads off a driver makes the driver's
+other loads faster at FF too. Each round therefore repairs hold at both corners after
+its setup moves, on the same estimate: once an endpoint falls below +2 ps, every
+endpoint below +4 ps gets a delay cell sized to the need. What extraction still shows
+below zero is repaired by the next round, on extracted parasitics.
 
-Judging a round. After each round, sign-off's own timing (``signoff run
-signoff/xbar-c.toml -D stage=6_eco_cN --only slack``) judges its database on extraction at
-every corner in both modes. A round that does not converge is stopped and recorded.
+Judging a round. After each round, sign-off (``make XBAR_REV=c signoff-round-N``, that
+is ``signoff run signoff/xbar-c.toml -D stage=6_eco_cN --only slack,equiv``) judges its
+database on extraction at every corner in both modes, and proves it equivalent. A round
+that does not converge is stopped and recorded. After the last round, B's trunk stage
+routes again any net left closer to a clock trunk than its rule, and the database that
+it writes is the one that gets the full sign-off and ``make check-clock-rule``.
 
 Expected clock. The skew of the frozen tree is the same at every period, and the grant
 loop's cells are mostly SLVT already, so the gain comes from the remaining LVT cells, the

@@ -184,8 +184,10 @@ report_corner_slack "After the Vt swaps"
 # on 28 of the 35 worst paths. Such far loads get a buffer of their own at
 # their centre, so that the long wire carries one input instead of a cluster.
 # Wire delays come from the extracted parasitics, which repair's own estimate
-# underrates on these nets.
-set long_wire 20.0
+# underrates on these nets. The threshold is 20 ps in revision B and 15 ps in
+# revision C, whose worst path reaches its load on a 23-load net through
+# 19.2 ps of wire (run rev-c-preview).
+set long_wire $::env(ECO_LONG_WIRE)
 set cluster_radius 15.0
 proc pin_xy {iterm} {
     set box [$iterm getBBox]
@@ -279,44 +281,40 @@ set scan_buffers 0
 if {$::env(ECO_SCAN_LINKS) && [llength $failing] > 0} {
     set registers [dict create]
     foreach end [setup_ends 50.0] {
-        set start [get_property $end startpoint]
-        if {![get_property $start is_port]} {
-            set cell [get_cells -of_objects $start]
+        set start_pin [get_property $end startpoint]
+        if {![get_property $start_pin is_port]} {
+            set cell [get_cells -of_objects $start_pin]
             dict set registers [get_full_name $cell] $cell
         }
     }
     release_clock_cells
     dict for {name cell} $registers {
-        set inst [sta::sta_to_db_inst $cell]
-        foreach output [$inst getITerms] {
-            set net [$output getNet]
-            if {![$output isOutputSignal] || $net eq "NULL" || [dict exists $split_nets [$net getName]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            set net [[sta::sta_to_db_pin $output] getNet]
+            if {$net eq "NULL" || [dict exists $split_nets [$net getName]]} {
                 continue
             }
+            set from [pin_xy [sta::sta_to_db_pin $output]]
             set links {}
             set others 0
-            foreach load [$net getITerms] {
-                if {$load eq $output || ![$load isInputSignal]} {
-                    continue
-                }
-                if {[[$load getMTerm] getName] eq "SI"} {
-                    if {[distance [pin_xy $output] [pin_xy $load]] >= $scan_link_min} {
-                        lappend links [[$load getInst] getName]/SI
-                    }
-                } else {
+            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+                if {[get_property $load lib_pin_name] ne "SI"} {
                     incr others
+                } elseif {[distance $from [pin_xy [sta::sta_to_db_pin $load]]] >= $scan_link_min} {
+                    lappend links $load
                 }
             }
             if {[llength $links] == 0 || $others == 0} {
                 continue
             }
             set buffer "eco_${round}_scan_${scan_buffers}"
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins [get_pins $links] \
-                -location [pin_xy $output] -buffer_name $buffer -net_name ${buffer}_net
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $links \
+                -location $from -buffer_name $buffer -net_name ${buffer}_net
             dict set split_nets [$net getName] 1
-            lappend far_nets ${buffer}_net
+            set link_net [[sta::sta_to_db_pin [lindex $links 0]] getNet]
+            lappend far_nets [$link_net getName]
             incr scan_buffers
-            puts "Scan link of $name moved behind $buffer"
+            puts "Scan link of $name moved behind [[[$link_net getFirstOutput] getInst] getName]"
         }
     }
     foreach inst $::frozen_cells {
@@ -331,10 +329,21 @@ puts "Scan link buffers: $scan_buffers"
 # placement instead, with the signal wire resistance raised by half, which
 # matched extraction on average over the 200 worst endpoints of run eco-b1.
 # Every other net keeps its extracted parasitics.
+#
+# The estimator gives a net pin loads but no wire until it has estimated the
+# whole block once: in round c1 of run eco-c the changed nets carried 0 fF of
+# wire, and the estimate was 41 ps better than extraction at the worst
+# endpoint. Revision C therefore estimates the block once and reads the
+# extraction back over it. Revision B's rounds stay as released, without it.
 set_wire_rc -signal -resistance 4.85e-2 -capacitance 1.73e-1
+if {$::env(ECO_ESTIMATE_WIRES)} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+}
 est::set_parasitics_src placement
 foreach net_name [concat [dict keys $split_nets] $far_nets] {
-    est::estimate_parasitic_net [get_nets $net_name]
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} $net_name]]
 }
 report_corner_slack "After the long-wire buffers"
 
@@ -475,7 +484,8 @@ if {$repaired} {
 
 # Hold, where it falls below the revision's floor
 # Revision B repairs only where hold fails. Revision C starts from B's +2.4 ps
-# at FF, and mends every endpoint that its changes took below +2 ps.
+# at FF, and once its changes take an endpoint below +2 ps it repairs every
+# endpoint below its margin, which covers the estimate's error on hold.
 release_clock_cells
 set hold_floor $::env(ECO_HOLD_FLOOR)
 if {[worst_slack -corner fast -min] < $hold_floor || [worst_slack -corner slow -min] < $hold_floor} {
@@ -486,17 +496,6 @@ foreach inst [concat $held [legalize $before]] {
     $inst setDoNotTouch 0
 }
 check_placement -verbose
-
-# Slack under the round's estimate, compared after routing with the round's own
-# extraction (scripts/eco_error.py)
-set slack_dir ""
-if {[env_var_exists_and_non_empty ECO_SLACK_DIR]} {
-    set slack_dir $::env(ECO_SLACK_DIR)
-    source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
-    file mkdir $slack_dir
-    write_slacks $slack_dir/setup_estimated.txt max slow
-    write_slacks $slack_dir/hold_estimated.txt min fast
-}
 
 # Cells that the round touched
 # A swap changes only the Vt, a resize the drive or function. A cell whose pins
@@ -568,6 +567,65 @@ if {[dict size $touched] > $limit} {
 set reroute [nets_to_reroute $before [dict get $changes added] [dict get $changes resized] \
                  [dict get $changes moved] [dict get $changes removed] [dict get $changes rewired]]
 check_clock_nets [dict keys $reroute]
+
+# Endpoints in the fanout of some nets, by their names in the timer, which
+# does not escape brackets as the database does. A register, clock gate, latch
+# or macro input ends the walk.
+proc fanout_endpoints {net_names} {
+    set block [ord::get_db_block]
+    set seen [dict create]
+    set ends [dict create]
+    set queue {}
+    foreach name $net_names {
+        lappend queue [$block findNet $name]
+    }
+    while {[llength $queue] > 0} {
+        set net [lindex $queue end]
+        set queue [lreplace $queue end end]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(SDF|DFF|ICG|DLL|fake)} [[$inst getMaster] getName]]} {
+                dict set ends [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                dict set ends [$bterm getName] 1
+            }
+        }
+    }
+    return [dict keys $ends]
+}
+
+# Slack under the round's estimate, compared after routing with the round's own
+# extraction (scripts/eco_error.py), and the endpoints in the fanout of a
+# changed net, where the two can differ
+set slack_dir ""
+if {[env_var_exists_and_non_empty ECO_SLACK_DIR]} {
+    set slack_dir $::env(ECO_SLACK_DIR)
+    source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
+    file mkdir $slack_dir
+    write_slacks $slack_dir/setup_estimated.txt max slow
+    write_slacks $slack_dir/hold_estimated.txt min fast
+    set stream [open $slack_dir/changed_endpoints.txt w]
+    foreach name [fanout_endpoints [dict keys $reroute]] {
+        puts $stream $name
+    }
+    close $stream
+}
 remove_wires [dict keys $reroute]
 puts "Nets to reroute: [dict size $reroute]"
 foreach net_name [lsort [dict keys $reroute]] {

@@ -14,7 +14,7 @@ from setup_corr import read, stats
 NEAR_PS = (100.0, 50.0)
 
 
-def compare(folder, check):
+def compare(folder, check, changed):
     estimate = read(folder / f"{check}_estimated.txt")
     extracted = read(folder / f"{check}_extracted.txt")
     missing = set(extracted) ^ set(estimate)
@@ -35,12 +35,20 @@ def compare(folder, check):
         for kind in sorted({extracted[p][1] for p in near}):
             group = [p for p in near if extracted[p][1] == kind]
             print(f"  {f'    {kind}':34s} {stats([estimate[p][0] - extracted[p][0] for p in group])}")
+        reached = [p for p in near if p in changed]
+        print(f"  {'    in the fanout of a change':34s} "
+              f"{stats([estimate[p][0] - extracted[p][0] for p in reached])}")
+        others = [p for p in near if p not in changed]
+        print(f"  {'    outside it':34s} {stats([estimate[p][0] - extracted[p][0] for p in others])}")
 
 
 def main():
     folder = Path(sys.argv[1])
+    changed = set((folder / "changed_endpoints.txt").read_text().split())
+    if not changed:
+        sys.exit(f"eco_error: FAIL {folder}/changed_endpoints.txt lists no endpoint")
     for check in ("setup", "hold"):
-        compare(folder, check)
+        compare(folder, check, changed)
 
 
 if __name__ == "__main__":

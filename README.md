@@ -336,12 +336,21 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   was 22.7 ps optimistic at a-area-2's worst extracted endpoint, and setup at SS fell from
   +17.3 ps in release 1.3 to +10.3 ps. Not done: a margin of its own for clock-gate
   enables, or clock nets estimated with wire values of their own.
-- Runs of the same commit at the same thread count now give `.odb` files that differ in
-  their bytes from the global route stage on, while the instances, locations,
-  connections, routing guides and preferred pin access points read from them are equal,
-  every log is the same and the final DEF is identical (release-5 against a-area-2 and
-  the main checkout's rebuild). Release-4 had repeated a-power-1's databases byte for
-  byte. Which part of the file differs was not traced.
+- Runs of the same commit at the same thread count give `.odb` files that differ in
+  their bytes from the global route stage on, while everything read from them compares
+  equal and the final DEF is identical (release-5 against a-area-2). The difference is
+  all in the pin access data that the detailed router's pin access step writes into
+  the database: the same access points under other numbers. Hold repair during global
+  routing swaps hold buffers between sizes, and the incremental pin access then numbers
+  four new access pattern classes each of HB1xp67 and HB2xp67 in the order in which it
+  visits them. In 5_1_grt.odb of the two runs this touches 36 bytes of the library
+  section, the preferred access points of 545 hold buffers' pins and their pin access
+  index, and the access point table. With every access point deleted and every pin
+  access index reset in both copies, their 5_1_grt, 5_2_route and 6_final databases are
+  byte for byte the same. Writing a database again does not change its bytes. Why the
+  visiting order changes between runs was not proved: one version of the router's
+  source orders the classes by memory address, a later one by key, and which of them
+  the installed binary has was not checked.
 - The placed-design check in CI sees the chains as stitched after placement. Their order
   after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
   timing only.
@@ -393,18 +402,21 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks (figures to `runs/signoff.csv`); about 2 h 40 min at 8 threads alone (release-4), 3 h 17 min beside another run of 8 (release-5) |
-| `make XBAR_REV=b eco-b` | revision B's ECO rounds, the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS on revision A's final database |
-| `make views`, `make XBAR_REV=b views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks, then revision C's the same way on B's (figures to `runs/signoff.csv`); for A and B about 2 h 40 min at 8 threads alone (release-4), 3 h 17 min beside another run of 8 (release-5) |
+| `make eco-b`, `make eco-c` | a revision's ECO rounds on the previous revision's final database (B on A's, C on B's), the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS |
+| `make XBAR_REV=c signoff-round-1` (2, 3) | sign-off's `slack` and `equiv` on one round's database, in `build/signoff_c1` |
+| `make XBAR_REV=c eco-error` | each round's estimate against its own extraction, by endpoint, for setup at SS and hold at FF |
+| `make views`, `make XBAR_REV=b views`, `make XBAR_REV=c views` | hand-off views of a revision in `build/views/`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode, each then read back in a fresh tool session (`make views-read`) |
 | `make views-read-bad` | the read-back on a copy of the views with the slow Liberty view cut in half and one cell's VDD pin open in the netlist with supplies, which it must reject |
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
+| `make XBAR_REV=b timing-rev-c` | revision B's final database timed with the revision C constraints at SS, TT and FF on sign-off's parasitics, with the ten worst paths cell by cell and the scan links of the registers that start critical paths |
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization, port-register skew and the clock trunk spacing rule, each also on a damaged input that it must reject |
-| `make check-clock-wires` | every clock net's shapes in revision B's final database against revision A's, also on a copy with one via removed that it must reject |
+| `make XBAR_REV=b check-clock-wires` (or `c`) | every clock net's shapes in revision B's or C's final database against revision A's, also on a copy with one via removed that it must reject |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 | `make area-split` | revision A's final database split by role, and its hold buffers by the endpoint class that needed them, with the flow's estimates of hold slack against sign-off's extraction (after `make signoff-a`) |
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `scripts/fitted_rc.tcl` (read by the analyses, not by the flow), and the clock wires' values over all layers |
-| `make setup-corr` | every setup endpoint of revision A's final database at SS with sign-off's extraction and with the flow's global route estimate on the platform's and the fitted layer values, compared by endpoint kind (after `make signoff-a`) |
+| `make setup-corr` | every setup endpoint of revision A's final database at SS with sign-off's extraction and with the flow's global route estimate on the platform's and the fitted layer values, compared by endpoint kind (after `make signoff-a`); `make XBAR_REV=b CORR_REV=c setup-corr` does the same for B's database at C's clock |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
 `.ci/run` calls `make ci`, which runs the testbench checks and the flow through
