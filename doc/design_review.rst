@@ -399,7 +399,11 @@ specification or to the run records.
        database. Only changed nets are estimated, and each round writes every endpoint's
        slack before and after routing.
      - ``make XBAR_REV=b CORR_REV=c setup-corr`` for the flow's estimate on B's database
-       at C's clock, and ``make XBAR_REV=c eco-error`` for each round (record eco-c)
+       at C's clock (-19.0 / +4.2 / +13.4 ps mean, 99th percentile and worst below
+       +100 ps), and ``make XBAR_REV=c eco-error`` for each round. The rounds' own
+       estimate turned out worse (+18.2 / +41.2 / +44.7 ps in the fanout of a change),
+       because it gave changed nets no wire; with the fixes of record eco-c it is
+       +12.1 / +23.3 / +27.3 ps
    * - R7-2
      - The chains ordered by clock arrival put 28.6 mm of scan links on the flops'
        functional outputs (16.5 mm in release 1.3), which loads paths that C must speed
@@ -408,21 +412,27 @@ specification or to the run records.
      - Of the 24 registers that start paths below +50 ps at 880 MHz, 19 carry their
        link on their functional output, 14 of them under 5 um. The rounds put a BUFx2
        on each link of 5 um or more from such a register, for the scan input alone.
-     - Record rev-c-preview (links by register) and record eco-c (buffers added), the
-       scan shift simulation of revision C
+     - Record rev-c-preview (links by register) and record eco-c (three buffers added,
+       the other two registers' paths above +50 ps after the Vt swaps), the scan shift
+       simulation of revision C
    * - R7-3
      - The ``.odb`` bytes of identical runs differ, untraced, in the databases that we
        hand over.
      - Minor
-     - Traced on the databases of a-area-2 and release-5 (README, section Open items).
-     - Release-6 compares its databases with the main checkout's
+     - Traced on the databases of a-area-2 and release-5: every differing byte is in the
+       detailed router's pin access data, the same access points under other numbers
+       (README, section Open items). ``make odb-compare`` tells such a difference from
+       any other, and rejects a copy with one cell moved by a site.
+     - ``make odb-compare`` on revision B rebuilt by the shared round script against
+       b-area-1 (only the pin access data differs, final DEF identical); release-6
+       compares its databases with the main checkout's
    * - R7-4
      - Hold at FF is +2.4 ps in both revisions, so C's rounds have almost no hold to
        spend.
      - Serious
      - Revision C repairs hold in the round that takes it, once an endpoint falls below
        +2 ps at either corner, to a margin of 4 ps.
-     - Record eco-c (hold before and after each round, estimate against extraction),
+     - Record eco-c (hold +2.4 ps at FF before round c1, +4.2 ps after it on extraction),
        sign-off ``slack`` of revision C in both modes
    * - G-1
      - The setup moves also take hold at FF beyond the Vt swaps: unloading a driver by a
@@ -436,16 +446,20 @@ specification or to the run records.
        extraction still shows below zero is repaired by the next round on extracted
        parasitics.
      - Round c1's estimate put FF hold at -10.6 ps after the buffers, repaired to +4.2 ps
-       (record eco-c); sign-off ``slack`` in both modes
+       with 6 delay cells; extraction gave +4.2 ps, and the hold estimate's error was
+       0.0 / +0.7 / +25.8 ps below +100 ps (record eco-c); sign-off ``slack`` in both
+       modes
    * - G-2
      - The worst path does not reach the +20 ps aim with the plan's figures: its two LVT
        cells give 16 ps, and the long-wire step does not fire, since its heavy nets reach
        the path's load through 19.2, 9.0 and 9.0 ps of wire.
      - Serious
-     - Revision C's long-wire threshold is 15 ps. Swapping the launching flops to SLVT is
-       not done: they are on the frozen clock tree, and the specification keeps flops
-       LVT (row A-5).
-     - Round c1 (record eco-c)
+     - Revision C's long-wire threshold was lowered to 15 ps. Once the changed nets were
+       estimated with their wires, the step was seen to cost 24.5 and 14.8 ps in rounds
+       c1 and c2, so C leaves it out and relies on sizing, buffering and the Vt swaps.
+       Swapping the launching flops to SLVT is not done: they are on the frozen clock
+       tree, and the specification keeps flops LVT (row A-5).
+     - Rounds c1 and c2 of the second try and the third try (record eco-c)
    * - G-3
      - The plan left out B's trunk stage after the rounds, though C routes new wires
        beside the same frozen trunks, and a round judged by slack alone leaves out
@@ -467,8 +481,10 @@ specification or to the run records.
        error over every endpoint below +100 ps is diluted by endpoints that no change
        reaches.
      - Minor
-     - The error is also reported over the endpoints in the fanout of a changed net.
-     - ``make XBAR_REV=c eco-error`` (record eco-c)
+     - The error is also reported over the endpoints in the fanout of a changed net,
+       where it turned out large, and the round's estimate was fixed twice.
+     - ``make XBAR_REV=c eco-error`` (record eco-c: +12.1 / +23.3 / +27.3 ps in the
+       fanout of a change, 2.1 ps mean outside it, in the fourth try)
    * - G-6
      - The power estimate holds 48 mW fixed, and the static drop at C's higher current is
        not estimated.

@@ -523,55 +523,67 @@ longest chain of 1,256 flops. The simulation is two-state and without delays, so
 inversion of the chains, and shift timing comes from sign-off. The constraints cover
 functional mode and scan shift only. Capture has no mode of its own.
 
-Revisions A and B
------------------
+Revisions A, B and C
+--------------------
 
-Both revisions ship. Revision B is made from revision A's routed database by timing
-ECO, with no RTL change, so the chip sees the same outline, pins, macros, supply
-straps and clock tree in both. Only the ECO's cells differ: resized cells, Vt swaps
-within the 25% SLVT cap and added buffers, on at most 4% of the instances.
+All three revisions ship as speed grades. Revision B is made from revision A's routed
+database by timing ECO, with no RTL change, and revision C from revision B's in the same
+way, so the chip sees the same outline, pins, macros, supply straps and clock tree in
+all three. Only the ECO's cells differ: resized cells, Vt swaps within the 25% SLVT cap
+and added buffers, on at most 4% of the instances of the revision before.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Item
      - Revision A (``xbar-a``)
      - Revision B (``xbar-b``)
+     - Revision C (``xbar-c``)
    * - ``clk`` period
      - 1,219.5 ps
      - 1,176.4 ps
+     - 1,136.3 ps
    * - Netlist
      - the frozen RTL
-     - the same, with 10 added buffers and 240 cells resized or swapped to SLVT
+     - the same, with 18 added buffers and 234 cells resized or swapped to SLVT
+     - B's, with 101 added cells (scan-link, repair and hold buffers) and 595 cells
+       resized or swapped to SLVT
    * - SLVT share
-     - 5.57%
-     - 5.95%
+     - 6.42%
+     - 6.86%
+     - 7.87%
    * - Worst setup at SS, hold at FF
-     - +17.3 ps, +10.0 ps
-     - +13.8 ps, +10.1 ps
+     - +10.3 ps, +2.4 ps
+     - +21.7 ps, +2.4 ps
+     - +3.5 ps, +4.2 ps
    * - Port-register skew at SS
-     - 31.1 ps
-     - 31.3 ps
+     - 30.7 ps
+     - 30.6 ps
+     - 30.8 ps at SS against 56.8
    * - Power at TT on the workload
-     - 106.49 mW
-     - 108.63 mW
+     - 106.16 mW
+     - 108.28 mW
+     - 110.37 mW
    * - State
-     - signed off (release-4)
-     - signed off (release-4)
+     - signed off (release-5)
+     - signed off (release-5)
+     - signed off in the main checkout (run eco-c), not yet released
 
-The chip can therefore floorplan and build its grid once for both revisions, while the
-timing views differ. The same functional constraints give revision B's period when the
-revision is set to ``b``. Figures in the table are from release-4.
+The chip can therefore floorplan and build its grid once for all revisions, while the
+timing views differ. The same functional constraints give revision B's or C's period
+when the revision is set to ``b`` or ``c``. Figures of A and B are from release-5, those
+of C from run eco-c of the main checkout.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
-``b``) from the revision's final database. When sign-off's report names that very
+``b`` or ``c``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
-views of both revisions were built from the final databases of run release-4 and carry
-sign-off's parasitics. Revision B's netlist has 61,298 cells and the 12 macros, and its
+views of A and B were built from the final databases of run release-4, and C's from run
+eco-c's, and all carry sign-off's parasitics. C's pins, LEF and ports are A's, so the
+chip changes only the netlist, the timing views and the SPEF between revisions. Revision B's netlist has 61,298 cells and the 12 macros, and its
 LEF and pins are those of revision A.
 
 .. list-table::

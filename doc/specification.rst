@@ -1592,7 +1592,8 @@ XNOR2x2, BUFx2 and INVx1 at a middle load and slew).
        4 ps
      - leakage of SLVT cells, under 0.05 mW
    * - Far loads of heavy nets behind their own buffer (B's long-wire step), where the
-       extracted wire to a path's load takes more than 15 ps (20 ps in B)
+       extracted wire to a path's load takes more than 15 ps (20 ps in B). Left out after
+       round c1 of run eco-c: with its wires estimated it cost 24.5 ps
      - 10 to 20 ps on the paths through such a net
      - one buffer each, 10 to 30
      - none
@@ -1637,7 +1638,12 @@ the nets that a round changes are estimated, from placement with the signal wire
 resistance raised by half, as in B. Unlike B's rounds, C's first estimate the whole block
 from placement and read the extraction back over it, because the estimator gives a net no
 wire until it has done that once (run eco-c, round c1's first try, where the changed nets'
-error reached 44.7 ps). Each round writes every endpoint's setup slack at
+error reached 44.7 ps). After each legalization they also read every net back from the
+extraction and estimate again only the nets of cells that were added, resized or moved,
+and repair again while that estimate is below the margin. Repair's own Vt swaps keep
+their wires as routed, but repair estimates their nets from placement, and in the
+second and third tries that made the round's timing 24 to 34 ps better than a fresh
+estimate of the same database. Each round writes every endpoint's setup slack at
 SS and hold slack at FF under that estimate and again after its own extraction of the
 routed result, with the endpoints in the fanout of a changed net, and ``make
 XBAR_REV=c eco-error`` gives the error by endpoint (mean, 99th percentile and worst),
@@ -1666,6 +1672,27 @@ heavy nets and the scan links. With a repair aim of +20 ps and B's estimate erro
 about 7 ps, we expect C to meet 880 MHz by 10 to 15 ps at SS on extraction, which would
 put the fastest clock of its database at about 890 MHz. Beyond that the paths whose
 capture clock comes 60 to 90 ps early, at the allocator's clock gates, bind first.
+
+Results
+~~~~~~~
+
+Four tries of round c1 were made from B's database (run `eco-c <../runs/eco-c.rst>`_).
+The first three estimated the changed nets too well and ended at -18.8, -19.3 and
+-7.6 ps on extraction. The fourth, with the extraction read back after each legalization,
+ended at +3.5 ps after touching 696 instances (101 added, 543 swapped to SLVT, 52
+resized), and rounds c2 and c3 found nothing to mend. Hold at FF rose from +2.4 to
++4.2 ps, since the round repaired the 6 endpoints that its changes took below +2 ps. In
+sign-off revision C gave SIGNOFF PASS. Setup is met by +3.5, +285.4 and +431.0 ps at SS,
+TT and FF and hold by +9.8, +10.0 and +4.2 ps. Power on the workload is 110.37 mW
+(110.4 mW planned), the static drop 2.02% (2.05% planned), the SLVT share 7.87% and the
+standard-cell area 7,678.5 um2.
+
+The plan expected 10 to 15 ps at SS, and C has +3.5 ps: the repair aimed 20 ps above zero
+and its estimate was still 12 ps too good on average on the paths that it changed. The
+fastest clock that C's database meets is about 882 MHz (1,132.8 ps). What binds it is the
+same grant loop as in the preview: sign-off's worst path runs from port 3's
+``append_out_vc[0]``, clocked at 388.5 ps behind the append group's gate, to input 2
+VC 6's ``second_valid_q``, clocked at 314.0 ps, so the frozen tree takes 74.5 ps of it.
 
 Model checking
 --------------

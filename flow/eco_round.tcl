@@ -183,10 +183,11 @@ report_corner_slack "After the Vt swaps"
 # loads. In run eco-b1, one 32-load net took 50 ps to reach a load 48 um away,
 # on 28 of the 35 worst paths. Such far loads get a buffer of their own at
 # their centre, so that the long wire carries one input instead of a cluster.
-# Wire delays come from the extracted parasitics, which repair's own estimate
-# underrates on these nets. The threshold is 20 ps in revision B and 15 ps in
-# revision C, whose worst path reaches its load on a 23-load net through
-# 19.2 ps of wire (run rev-c-preview).
+# Wire delays come from the extracted parasitics. The threshold is 20 ps in
+# revision B. Revision C leaves the step out (threshold 0): once the changed
+# nets were estimated with their wires, its buffers took round c1 from -16.6 to
+# -41.1 ps and round c2 from -12.0 to -26.8 ps (run eco-c), since the long
+# wire stays, now to the buffer, and the buffer adds its own delay.
 set long_wire $::env(ECO_LONG_WIRE)
 set cluster_radius 15.0
 proc pin_xy {iterm} {
@@ -207,7 +208,7 @@ set long_wire_buffers 0
 set split_nets [dict create]
 set far_nets {}
 set ends {}
-if {[llength $failing] > 0} {
+if {$long_wire > 0 && [llength $failing] > 0} {
     foreach end [setup_ends $setup_margin] {
         lappend ends [get_full_name [get_property $end endpoint]]
     }
@@ -410,7 +411,48 @@ proc legalize {before} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    if {$::env(ECO_ESTIMATE_WIRES)} {
+        estimate_changed_nets $before
+    }
     return $undone
+}
+
+# After legalization every net goes back to its extracted parasitics, and only
+# the nets on a cell that the round added, resized or moved are estimated again,
+# from the cells' places. Repair's own Vt swaps leave their wires as routed, but
+# repair estimates their nets from placement, and in the second and third tries
+# of run eco-c that put the worst endpoint at +20.3 and +20.6 ps where a fresh
+# session with this estimate gave -14.1 and -3.1 ps and extraction -19.3 and
+# -7.6 ps.
+proc estimate_changed_nets {before} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        # A Vt swap keeps the pins and outline, so its wires stay as extracted.
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master place pins
+            regsub {_ASAP7_75t_(L|SL)$} $master "" base
+            regsub {_ASAP7_75t_(L|SL)$} [[$inst getMaster] getName] "" now
+            if {$base eq $now && $place eq [list {*}[$inst getLocation] [$inst getOrient]]
+                && $pins eq [pin_nets $inst]} {
+                continue
+            }
+        }
+        foreach {pin net_name} [pin_nets $inst] {
+            if {![dict exists $::clock_nets $net_name]} {
+                dict set nets $net_name 1
+            }
+        }
+    }
+    foreach net_name [dict keys $nets] {
+        est::estimate_parasitic_net [get_nets [string map {\\ {}} $net_name]]
+    }
+    puts "Nets estimated again after legalization: [dict size $nets]"
 }
 
 # Sizing and buffering
@@ -476,7 +518,10 @@ if {$repaired} {
         set undone [legalize $before]
         set held [concat $held $undone]
         report_corner_slack "After sizing and buffering, pass $pass"
-        if {[llength $undone] == 0} {
+        # Revision C estimates the changed nets again after legalization, and
+        # repairs again while that estimate is below the margin.
+        if {[llength $undone] == 0
+            && !($::env(ECO_ESTIMATE_WIRES) && [worst_slack -corner slow -max] < $setup_margin)} {
             break
         }
     }

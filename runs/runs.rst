@@ -441,3 +441,48 @@ means that the stage did not produce the figure.
      - \-
      - \-
      - `rev-c-preview <rev-c-preview.rst>`_
+   * - eco-c, c1 first try
+     - revision C round c1 on b-area-1's database at 880 MHz, judged by sign-off (slack, equiv): changed nets estimated without wire, +20.0 ps estimated; 766 instances touched
+     - -18.8
+     - -68.7
+     - +4.1
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-c <eco-c.rst>`_
+   * - eco-c, c1 second try
+     - as above with the block estimated once and the long-wire buffers: +20.0 ps estimated; 696 instances touched; round c2 stopped in repair
+     - -19.3
+     - -44.5
+     - +4.1
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-c <eco-c.rst>`_
+   * - eco-c, c1 and c2 third try
+     - as above with changed nets estimated again after legalization and no long-wire buffers: c1 +20.0 ps estimated, 657 instances touched; c2 stopped on ODB-0373
+     - -7.6
+     - -19.9
+     - +4.1
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-c <eco-c.rst>`_
+   * - eco-c, fourth try
+     - rounds c1 to c3 with the extraction read back after each legalization: c1 +20.0 ps estimated, 696 instances touched, c2 and c3 none
+     - +3.5
+     - 0
+     - +4.2
+     - \-
+     - 0 (router)
+     - \-
+     - `eco-c <eco-c.rst>`_
+   * - eco-c, sign-off
+     - revision C (880 MHz) after the fourth try's rounds and the trunk stage: SIGNOFF PASS, 696 of 2,118 instances touched, 110.37 mW, own checks and views read-back pass
+     - +3.5
+     - 0
+     - +4.2
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,169
+     - `eco-c <eco-c.rst>`_

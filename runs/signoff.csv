@@ -28,3 +28,18 @@ xbar-b,setup_slack_ns,0.021677
 xbar-b,synth_cells,49843
 xbar-b,timed_endpoints,40208
 xbar-b,wire_length_um,412732
+xbar-c,bench_flits_per_cycle,4
+xbar-c,bench_latency_cycles,6
+xbar-c,cell_area_um2,7678.51
+xbar-c,core_area_um2,30850.7
+xbar-c,die_area_um2,32408.5
+xbar-c,eco_touched_cells,696
+xbar-c,excepted_endpoints,0
+xbar-c,exceptions,2
+xbar-c,hold_slack_ns,0.004163
+xbar-c,period_ns,1.1363
+xbar-c,power_mw,110.371
+xbar-c,setup_slack_ns,0.003543
+xbar-c,synth_cells,49843
+xbar-c,timed_endpoints,40208
+xbar-c,wire_length_um,412938

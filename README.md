@@ -8,7 +8,8 @@ channel. The receive halves sit on the west edge and the transmit halves on the 
 edge, so every flit crosses the block once. The block is one flat level, `xbar`, in
 ASAP7, built with OpenROAD-flow-scripts and our own Tcl hooks. Revision A (`xbar-a`)
 runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is made from revision A's routed
-database by timing ECO.
+database by timing ECO, and revision C (`xbar-c`, 880 MHz), a faster speed grade, from
+revision B's in the same way.
 
 <img src="runs/a-area-2.png" width="300" alt="routed layout of xbar-a, run a-area-2">
 
@@ -19,6 +20,15 @@ The design is described in [the specification](doc/specification.rst) and
 record in [runs/](runs/runs.rst).
 
 ## Status
+
+The block has three revisions. Revisions A (820 MHz) and B (850 MHz) are signed off in
+release 1.4. Revision C (880 MHz) is made from revision B's database by the timing ECO
+rounds of `make eco-c` (run [eco-c](runs/eco-c.rst)), and in the main checkout it gave
+**SIGNOFF PASS** with its own configuration, the lock compared, and touched 696 of the
+2,118 instances allowed, all in round c1. Setup at SS is met by +3.5 ps and hold
+at FF by +4.2 ps, so the fastest clock that C's database meets is about 882 MHz.
+Release 1.5, with all three revisions built from a clean checkout (run release-6), has
+not been made yet, so C is not part of a release.
 
 Release 1.4 (commit f1805d7, run [release-5](runs/release-5.rst)) is the signed-off
 release: `make signoff` in a fresh clone of that commit, with the locked limits beside
@@ -133,6 +143,31 @@ in parentheses where they differ.
 | Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,668.6 um2 (8,541.4) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (own checks: scan shift through 8 chains, Vt 6.86%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
 
+Revision C against its own targets, from run [eco-c](runs/eco-c.rst) of the main checkout
+(the rounds on b-area-1's final database, the trunk stage and sign-off), with revision B
+(run b-area-1) in parentheses. The limits are B's at C's period, and C's power is
+reported, not bound.
+
+| Target | Limit | Revision C |
+|---|---|---|
+| Period | 1,136.3 ps | 1,136.3 ps (880 MHz) |
+| Setup slack, `func` | 0 | +3.5 ps, +285.4, +431.0 at SS, TT and FF (B at 880 MHz before the rounds: -18.4 ps at SS) |
+| Hold slack, `func` | 0 | +9.8 ps, +10.0, +4.2 at SS, TT and FF (+10.2, +8.3, +2.4) |
+| Setup slack, `shift` | 0 | +4.71 ns at SS (+4.71 ns), hold as in `func` |
+| Instances touched | at most 2,118 (4% of B's 52,969) | round c1 696 (101 added, 543 swapped to SLVT, 52 resized), c2 0, c3 0; 696 (101 added, 595 resized or swapped) by sign-off's count |
+| Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
+| Clock wires | as in A | every one of 971 clock nets as in A (`make XBAR_REV=c check-clock-wires`) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 185 trunk nets with the rule and no wire closer (`make XBAR_REV=c check-clock-rule`); the trunk stage routed one net again |
+| Equivalence with the frozen RTL | proved | proved on round c1's database and on the final one (sign-off `equiv`); rounds c2 and c3 changed nothing |
+| Routing, DRC, LVS | as for A | 0 violations from the router and in sign-off's check of the layout, DRC deck and LVS passed |
+| Clock-pin slew at TT | at most 60 ps | 53.4 ps |
+| Port-register skew | 5% of the period (56.8 ps) | 30.8 ps at SS against 56.8 |
+| Static IR drop | at most 3% per rail | 2.02% VDD (14.2 mV), 1.95% VSS |
+| SLVT share | at most 25% of cells | 7.87% (own check, 4,175 of 53,058 cells) |
+| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,678.5 um2 |
+| Power on the workload at 880 MHz | reported | 110.37 mW |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (own checks: scan shift through 8 chains, Vt 7.87%, port skew, trunk rule, clock wires, each rejecting its damaged input; views of C read back, and the damaged copy rejected) |
+
 ## Power
 
 Sign-off measures power at TT on the workload run (`test=workload`, permutation traffic
@@ -169,7 +204,8 @@ whose rounds also swapped fewer cells to SLVT (250 touched against 662). Registe
 the hold repair needed 218 fewer buffers.
 
 Release 1.4 (runs a-area-2 and b-area-1, repeated by release-5) draws 106.16 mW in A and
-108.28 mW in B. In sign-off's split of A, combinational power fell from 5.35 to 4.99 mW
+108.28 mW in B. Revision C draws 110.37 mW at 880 MHz (run eco-c): the part outside
+sign-off's fixed 48 mW for the macros grows with the clock, as the plan estimated. In sign-off's split of A, combinational power fell from 5.35 to 4.99 mW
 with the hold buffers, clock power stayed at 3.02 mW and sequential power rose from
 4.20 to 4.22 mW; in B the three are 5.18, 3.13 and 4.38 mW.
 
@@ -371,11 +407,14 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   a 10% derate.
 - `lock` is not applicable in a clone without the locked limits beside it. In the
   project's checkout `signoff run --only lock` compares them.
-- Revision B's repair estimate is still optimistic: round b1 of eco-b4 estimated
-  +23.3 ps and its extraction gave -1.6 ps, and on the new tree round b1 estimated
-  +20.5 ps and gave +13.8 ps. In run b-power-1 the long-wire buffers of two rounds that
-  had no miss to mend cost 12.7 and 7.6 ps once routed and left setup 6.5 ps short, so
-  that step now runs only in a round that starts with a miss.
+- Revision B's repair estimate is optimistic: round b1 of eco-b4 estimated +23.3 ps and
+  its extraction gave -1.6 ps, and on the new tree round b1 estimated +20.5 ps and gave
+  +13.8 ps. In run b-power-1 the long-wire buffers of two rounds that had no miss to
+  mend cost 12.7 and 7.6 ps once routed, so that step runs only in a round that starts
+  with a miss. Run eco-c found the cause of the optimism: the per-net estimate that B's rounds use gives a
+  changed net its pin loads but no wire, because the estimator has not estimated the
+  block as a whole. B's rounds keep it, so that B stays as released. Revision C's rounds
+  estimate the block once, and estimate every changed net again after legalization.
 - In release 1.2 the detailed router rerouted part of `clknet_4_6__leaf_clk_regs` in
   revision B's round b1. The rounds now hold every clock wire, and `make
   check-clock-wires` finds every clock net of B as in A (run b-power-2), while on
@@ -413,6 +452,7 @@ runs the Murphi models.
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization, port-register skew and the clock trunk spacing rule, each also on a damaged input that it must reject |
 | `make XBAR_REV=b check-clock-wires` (or `c`) | every clock net's shapes in revision B's or C's final database against revision A's, also on a copy with one via removed that it must reject |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
+| `make odb-compare FIRST=a.odb SECOND=b.odb` | two databases of the design compared byte for byte and again without the detailed router's pin access data; `make odb-compare-bad FIRST=a.odb` must find a copy with one cell moved |
 | `make timing-placed`, `timing-cts`, `timing-grt` | slow-corner timing report of that stage |
 | `make area-split` | revision A's final database split by role, and its hold buffers by the endpoint class that needed them, with the flow's estimates of hold slack against sign-off's extraction (after `make signoff-a`) |
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `scripts/fitted_rc.tcl` (read by the analyses, not by the flow), and the clock wires' values over all layers |
