@@ -1,6 +1,16 @@
-# Slack of every endpoint, with its kind and the kind of its start, for the
-# comparisons of estimates against extraction (scripts/setup_corr.py,
-# scripts/eco_error.py)
+# Endpoints by kind and by unit, for the timing analyses, and the slack of
+# every endpoint for the comparisons of estimates against extraction
+# (scripts/setup_corr.py, scripts/eco_error.py)
+
+# Unit of a pin: the first two levels of its instance name
+proc unit_of {pin} {
+    set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    set parts [split $name .]
+    if {[string match g_* [lindex $parts 0]]} {
+        return [join [lrange $parts 0 1] .]
+    }
+    return [lindex $parts 0]
+}
 
 proc endpoint_kind {pin} {
     if {[get_property $pin is_port]} {

@@ -14,15 +14,7 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
-# Unit of a pin: the first two levels of its instance name
-proc unit_of {pin} {
-    set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
-    set parts [split $name .]
-    if {[string match g_* [lindex $parts 0]]} {
-        return [join [lrange $parts 0 1] .]
-    }
-    return [lindex $parts 0]
-}
+source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
 
 proc endpoint_summary {corner kind limit} {
     set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \

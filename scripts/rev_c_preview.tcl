@@ -21,15 +21,7 @@ proc say {text} {
     append ::report $text \n
 }
 
-# Unit of a pin: the first two levels of its instance name
-proc unit_of {pin} {
-    set name [get_full_name [get_cells -of_objects [get_pins $pin]]]
-    set parts [split $name .]
-    if {[string match g_* [lindex $parts 0]]} {
-        return [join [lrange $parts 0 1] .]
-    }
-    return [lindex $parts 0]
-}
+source $::env(XBAR_ROOT)/scripts/endpoint_slack.tcl
 
 proc paths_below {corner kind slack} {
     return [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \

@@ -387,6 +387,13 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   visiting order changes between runs was not proved: one version of the router's
   source orders the classes by memory address, a later one by key, and which of them
   the installed binary has was not checked.
+- Revision C meets 880 MHz by only +3.5 ps at SS. Its round c1 aimed 20 ps above zero,
+  and the estimate was still 12.1 ps optimistic on average, 27.3 ps at worst, on the
+  endpoints that its changes reach (run eco-c). The changed nets' capacitance came
+  within 10% of extraction; whether the rest is their resistance, the router's detours
+  around swapped cells or repair's estimate of the nets it buffers was not traced.
+- Each of revision C's rounds was judged by sign-off in the main checkout (`make
+  XBAR_REV=c signoff-round-1`); `make signoff` judges only C's final database.
 - The placed-design check in CI sees the chains as stitched after placement. Their order
   after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
   timing only.
