@@ -153,7 +153,8 @@ reported, not bound.
 | Period | 1,136.3 ps | 1,136.3 ps (880 MHz) |
 | Setup slack, `func` | 0 | +3.5 ps, +285.4, +431.0 at SS, TT and FF (B at 880 MHz before the rounds: -18.4 ps at SS) |
 | Hold slack, `func` | 0 | +9.8 ps, +10.0, +4.2 at SS, TT and FF (+10.2, +8.3, +2.4) |
-| Setup slack, `shift` | 0 | +4.71 ns at SS (+4.71 ns), hold as in `func` |
+| Setup slack, `shift` | 0 | +4.71 ns at SS, +4.80 at TT, +4.84 at FF (+4.71 at SS) |
+| Hold slack, `shift` | 0 | +9.8 ps at SS, +10.0 at TT, +4.2 at FF, as in `func` |
 | Instances touched | at most 2,118 (4% of B's 52,969) | round c1 696 (101 added, 543 swapped to SLVT, 52 resized), c2 0, c3 0; 696 (101 added, 595 resized or swapped) by sign-off's count |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
 | Clock wires | as in A | every one of 971 clock nets as in A (`make XBAR_REV=c check-clock-wires`) |
@@ -399,6 +400,10 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   timing only.
 - Two mutants survive (18 and 29: the discard and count logic of output VCs of port 0
   that a socket output never uses). The bench record gives why no port can reach them.
+  Mutant 95 of the control draw (`g_port[0].u_buffer.rst` stuck at 0 in
+  `partner_clear` of port 0's receive side) was proved equivalent in revision C's
+  sign-off and counted as a survivor in the CI run of commit 83c42ee (4 threads); why
+  the outcome differs between the runs was not traced. The mutants check passed in both.
 - The bench reads STATUS in every cycle of the start exchange's window by repeating each
   case with the read one cycle later, and checks at most two UP reads before FAILED with
   the cause. The pins do not show in which cycle the flit that waits for the port is
@@ -466,14 +471,17 @@ runs the Murphi models.
 | `make setup-corr` | every setup endpoint of revision A's final database at SS with sign-off's extraction and with the flow's global route estimate on the platform's and the fitted layer values, compared by endpoint kind (after `make signoff-a`); `make XBAR_REV=b CORR_REV=c setup-corr` does the same for B's database at C's clock |
 
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
-`.ci/run` calls `make ci`, which runs the testbench checks and the flow through
-placement side by side, so at most twice `NUM_CORES` threads. In a fresh clone with an
+`.ci/run` calls `make ci`, which reads the configurations of revisions B and C, then runs
+the testbench checks and the flow through placement side by side, so at most twice
+`NUM_CORES` threads. In a fresh clone with an
 empty HOME and 4 threads, while release-4 shared the machine, it took
 14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
 the other. At commit 383ef41, with nothing else running, it took 15.3 minutes, and at
 commit 5bc8997, with 3 threads beside revision B's sign-off at 8, 19.4 minutes, and at
 commit 1819003, with 3 threads beside release-5's release bar and views at 4 threads
-each, 18.3 minutes. The bench, mutants and coverage passed, the flow through placement passed its
+each, 18.3 minutes. At commit a89b202, with 3 threads beside revision C's rounds at 8,
+it took 22.6 minutes, and at commit 83c42ee, with 4 threads beside revision C's release
+bar at 4, 26.9 minutes. The bench, mutants and coverage passed, the flow through placement passed its
 checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
 failure.
 `lock` is not applicable in a clone without the locked limits beside it.
