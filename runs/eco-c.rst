@@ -359,6 +359,13 @@ The own checks of revision C then passed and rejected their damaged inputs::
 parasitics, and read them back (``views_read: PASS build/views/c``); ``make XBAR_REV=c
 views-read-bad`` rejected the damaged copy.
 
+The release bars of revision C (``signoff run signoff/xbar-c.toml --release``, 4 threads,
+its own output folder, beside CI) then passed on the same database, with the figures
+that the sign-off above wrote to ``runs/signoff.csv``::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS xbar-c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Revision B with the shared round script
 ---------------------------------------
 

@@ -26,7 +26,8 @@ release 1.4. Revision C (880 MHz) is made from revision B's database by the timi
 rounds of `make eco-c` (run [eco-c](runs/eco-c.rst)), and in the main checkout it gave
 **SIGNOFF PASS** with its own configuration, the lock compared, and touched 696 of the
 2,118 instances allowed, all in round c1. Setup at SS is met by +3.5 ps and hold
-at FF by +4.2 ps, so the fastest clock that C's database meets is about 882 MHz.
+at FF by +4.2 ps, so the fastest clock that C's database meets is about 882 MHz. Its
+release bars (`--release`) passed too, and its hand-off views were read back.
 Release 1.5, with all three revisions built from a clean checkout (run release-6), has
 not been made yet, so C is not part of a release.
 
