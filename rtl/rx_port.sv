@@ -98,6 +98,7 @@ module rx_port
     logic listening;
     logic draining;
     logic receiving;
+    logic check_failed_q;
 
     assign listening = (state_q == LINK_WAIT) || (state_q == LINK_STARTING) || (state_q == LINK_UP);
     assign draining = (state_q == LINK_OFF) || (state_q == LINK_WAIT) || (state_q == LINK_FAILED);
@@ -180,7 +181,7 @@ module rx_port
     assign exchanging = listening && !exchange_done;
     assign promote_term = in_valid_q && (state_q == LINK_STARTING) && sent_current && !stale_q && !is_start;
     assign promote = crc_good && promote_term;
-    assign receiving = exchange_done || promote;
+    assign receiving = (exchange_done || promote) && !check_failed_q;
 
     // starts taken while exchanging, and those that bring a new partner session
     logic start_term;
@@ -283,6 +284,17 @@ module rx_port
         error[CAUSE_VC_RANGE] = data && in_sequence && (kind_invalid || vc_out_of_range);
         error[CAUSE_START] = good && start_foreign;
         error[CAUSE_NOT_UP] = good && listening && !receiving && !is_control;
+    end
+
+    // A flit that fails a check must stop acceptance, acks and credits from the next
+    // cycle on. Our copy of the link state shows FAILED only four edges after the flit
+    // was captured, so this flag covers the cycles in between.
+    always_ff @(posedge clk) begin
+        if (rst || !listening) begin
+            check_failed_q <= 1'b0;
+        end else if (|error) begin
+            check_failed_q <= 1'b1;
+        end
     end
 
     // route and output VC of a head or single
