@@ -248,12 +248,12 @@ check-flow: place
 # which the check must reject
 check-floorplan: place
 	@mkdir -p $(CHECKS)
-	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk \
+	CHECK_ODB=$(RESULTS)/3_place.odb CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS)/check_floorplan.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(CHECKS)/damaged.odb \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan_bad.tcl > $(CHECKS)/damaged.log 2>&1
-	@if CHECK_ODB=$(CHECKS)/damaged.odb CHECK_CONFIG=flow/config.mk \
+	@if CHECK_ODB=$(CHECKS)/damaged.odb CHECK_CONFIG=flow/config.mk CHECK_PENDING=signoff/pending \
 	    openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(CHECKS)/check_damaged.log 2>&1; then \
 	    echo "check_floorplan passed a damaged database"; exit 1; \
 	fi

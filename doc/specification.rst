@@ -489,8 +489,8 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a rectangle 1.4 times as tall as it is wide, at a starting utilization of 48%
-counted as standard cells plus macros over the core area. The crossbar is wire-bound, so
+The outline is to be a rectangle 1.4 times as tall as it is wide, at a starting
+utilization of 48% counted as standard cells plus macros over the core area. The crossbar is wire-bound, so
 the utilization is kept low on purpose.
 
 .. list-table::
@@ -520,7 +520,11 @@ netlist (49,619 cells, 7,302.5 um2 of standard cells with the flops counted as s
 flops) gives a core of 148.392 x 207.900 um (30,850.7 um2) at 47.95% utilization and a
 die of 152.712 x 212.220 um (32,408.5 um2), with a 2.16 um margin on every side (run
 freeze-a). That outline is given in the flow's configuration since, so that a later
-netlist keeps it. The sizes below are for the plan's 147 x 206 um and scale with it.
+netlist keeps it. The derivation set the core to 1.4, and the margin then makes the die
+1.390 times as tall as it is wide. That is 0.0103 from 1.4, outside the 0.01 that the
+floorplan check allows on the die, so the outline misses its target, and the miss is
+listed in ``signoff/pending``. The outline stays, because a new one would move the block's slot
+in the chip. The sizes below are for the plan's 147 x 206 um and scale with it.
 
 Regions
 ~~~~~~~

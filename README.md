@@ -95,7 +95,7 @@ where they differ.
 | Latency, west pin to east pin | at most 8 cycles | 6 | bench `test=latency` |
 | Cells at synthesis | about 50,000 | 49,843 | |
 | Utilization at floorplan | 48% | 48.18% (own check) | |
-| Aspect | 1.4 | 1.401 | |
+| Aspect of the outline | 1.4 | 1.390 (die 152.712 x 212.220 um), missed: 0.0103 from 1.4 against the floorplan check's 0.01, listed in `signoff/pending` | |
 | Setup slack after global routing | 0 | +28.6 ps (flow estimate on the platform's layer values, 25 ps margin; +25.2) | |
 | Hold slack after global routing | 0 | +2.6 ps (flow estimate; margins by class of 5, 8 and 10 ps, removed after the repair; +20.0 with one margin of 20 ps) | |
 | Setup slack, `func` | 0 | +10.3 ps at SS, +317.6 at TT, +476.3 at FF (+17.3 at SS) | |
@@ -335,6 +335,12 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
 
 ## Open items
 
+- The outline is 1.390 times as tall as it is wide, where the requirements ask for 1.4.
+  The outline was derived with the core at 1.4 (1.401), and the 2.16 um margin on every
+  side puts the die 0.0103 from 1.4, outside the floorplan check's 0.01. The miss is
+  listed in `signoff/pending`, and `make check-floorplan` reports it as open. The outline
+  was fixed at RTL freeze and stays, because a new one would move the block's slot in the
+  chip.
 - The detailed router's result depends on its thread count: round b1 at 6 threads left
   one net too close to a trunk, where the rounds at 8 threads leave three. The trunk stage
   gave the same database at 6 and 8 threads (runs b-power-3 and b-power-4). Release runs
