@@ -163,6 +163,12 @@ module xbar_tb;
   int trace = 0;
   bit running = 0;
 
+  // A test can take the receive pins of one port from its partner and drive them from
+  // this queue, one entry a cycle (bit 128 is valid). The partner stands still meanwhile,
+  // so it is restarted before it gets the pins back.
+  int direct_port = -1;
+  bit [128:0] direct_queue[$];
+
   // from this pin cycle on, a port must send nothing and return no credit
   longint quiet_from[4] = '{-1, -1, -1, -1};
   bit credit_quiet[4] = '{0, 0, 0, 0};
@@ -289,6 +295,16 @@ module xbar_tb;
     if (running) begin
       feed_traffic();
       for (int p = 0; p < 4; p++) begin
+        if (p == direct_port) begin
+          flit = direct_queue.size() != 0 ? direct_queue[0][127:0] : '0;
+          valid = direct_queue.size() != 0 && direct_queue[0][128];
+          if (direct_queue.size() != 0)
+            void'(direct_queue.pop_front());
+          rx_valid[p] <= valid;
+          rx_flit[p] <= flit;
+          tx_credit_valid[p] <= 0;
+          continue;
+        end
         partner[p].step(tx_valid[p] === 1'b1, tx_flit[p], rx_credit_valid[p] === 1'b1,
                         rx_credit_vc[p], valid, flit, credit_valid, credit_vc);
         rx_valid[p] <= valid;
@@ -2229,6 +2245,9 @@ module xbar_tb;
       clear_counters(p);
     final_checks(4'hF);
 
+    // nothing behind a flit that fails a check is taken
+    behind_up_sweep();
+
     // A data flit right behind the partner's first start, before the port has sent a
     // start with SEEN = 1, is not a licence to go up.
     expect_failure(1);
@@ -2831,6 +2850,7 @@ module xbar_tb;
       for (int offset = -4; offset <= 6; offset++)
         if (offset != 0)
           window_case(0, 0, third, offset, window, measured);
+    behind_start_sweep(0, window);
     exchange_port = -1;
     silent_restart(0);
     wake_partner(0);
@@ -3354,6 +3374,310 @@ module xbar_tb;
     reg_write(port_reg(1, OFS_CREDIT), model.credit_reset());
     enable_ports(4'b0010);
     partner[1].expect_restart = 0;
+  endtask
+
+  // ------------------------------------------------------------------ flits behind a failing flit
+
+  // The pins while one case runs: the flits that reached the port under test, its credits,
+  // and every flit that any output sent
+  typedef struct {
+    longint pin_cycle;
+    int port;
+    bit [127:0] flit;
+  } pin_flit;
+
+  int behind_port = -1;
+  pin_flit behind_received[$];
+  pin_flit behind_sent[$];
+  longint behind_credit_cycles[$];
+  int behind_credit_vcs[$];
+  string behind_misses[$];
+
+  always @(posedge clk) begin
+    pin_flit entry;
+    if (behind_port >= 0) begin
+      entry.pin_cycle = edge_now() - 1;
+      entry.port = behind_port;
+      if (rx_valid[behind_port] === 1'b1) begin
+        entry.flit = rx_flit[behind_port];
+        behind_received.push_back(entry);
+      end
+      if (rx_credit_valid[behind_port] === 1'b1) begin
+        behind_credit_cycles.push_back(entry.pin_cycle);
+        behind_credit_vcs.push_back(int'(rx_credit_vc[behind_port]));
+      end
+      for (int p = 0; p < 4; p++)
+        if (tx_valid[p] === 1'b1) begin
+          entry.port = p;
+          entry.flit = tx_flit[p];
+          behind_sent.push_back(entry);
+        end
+    end
+  end
+
+  function automatic void watch_behind(int port);
+    behind_received.delete();
+    behind_sent.delete();
+    behind_credit_cycles.delete();
+    behind_credit_vcs.delete();
+    behind_misses.delete();
+    behind_port = port;
+  endfunction
+
+  // pin cycle in which a good flit with this body reached the port, or -1
+  function automatic longint received_at(bit [111:0] body);
+    foreach (behind_received[i])
+      if (crc_good(behind_received[i].flit) && behind_received[i].flit[111:0] == body)
+        return behind_received[i].pin_cycle;
+    return -1;
+  endfunction
+
+  // From the failing flit on, the port returns no credit and acks nothing, and no output
+  // sends the failing flit or the one behind it. The only abort tail is the one that closes
+  // the opener, a packet whose head the port took before the failing flit.
+  function automatic void judge_behind(int port, longint failing_cycle, int seq,
+                                       ref_packet failing, ref_packet follower, ref_packet opener);
+    bit [127:0] flit;
+    string at;
+    int open_port;
+    int open_vc;
+    bit closed;
+    int id;
+    open_port = -1;
+    open_vc = -1;
+    closed = 0;
+    foreach (behind_credit_cycles[i])
+      if (behind_credit_cycles[i] >= failing_cycle)
+        behind_misses.push_back($sformatf("credit on rx%0d_credit_valid for VC %0d at t%s", port,
+                                          behind_credit_vcs[i],
+                                          signed_text(int'(behind_credit_cycles[i] - failing_cycle))));
+    foreach (behind_sent[i]) begin
+      flit = behind_sent[i].flit;
+      at = $sformatf("t%s", signed_text(int'(behind_sent[i].pin_cycle - failing_cycle)));
+      if (flit_kind(flit) == KIND_CONTROL) begin
+        if (behind_sent[i].port == port && behind_sent[i].pin_cycle >= failing_cycle &&
+            flit_ack_kind(flit) == ACK_ACK && flit_ack_seq(flit) == seq)
+          behind_misses.push_back($sformatf("tx%0d acked sequence %0d at %s", port, seq, at));
+        continue;
+      end
+      if (flit_kind(flit) == KIND_ABORT) begin
+        if (behind_sent[i].port == open_port && flit_vc(flit) == open_vc && !closed)
+          closed = 1;
+        else
+          behind_misses.push_back($sformatf("abort tail on tx%0d VC %0d at %s for a packet that port %0d never opened",
+                                            behind_sent[i].port, flit_vc(flit), at, port));
+        continue;
+      end
+      id = payload_packet(flit);
+      if (opener != null && id == opener.id) begin
+        open_port = behind_sent[i].port;
+        open_vc = flit_vc(flit);
+      end else if (follower != null && id == follower.id) begin
+        behind_misses.push_back($sformatf("the flit behind the failing one (kind %0d) left on tx%0d VC %0d at %s",
+                                          flit_kind(flit), behind_sent[i].port, flit_vc(flit), at));
+      end else if (failing != null && id == failing.id) begin
+        behind_misses.push_back($sformatf("the failing flit left on tx%0d at %s",
+                                          behind_sent[i].port, at));
+      end else begin
+        behind_misses.push_back($sformatf("flit %h left on tx%0d at %s", flit, behind_sent[i].port,
+                                          at));
+      end
+    end
+    if (opener != null && open_port < 0)
+      behind_misses.push_back("the head taken before the failing flit never left");
+    else if (opener != null && !closed)
+      behind_misses.push_back("no abort tail closed the packet open before the failing flit");
+  endfunction
+
+  // The port shows FAILED with exactly the one cause, and every miss of the case is listed.
+  task automatic report_behind(int port, int cause, string name, inout int failed_cases);
+    bit [31:0] value;
+    wait_state(port, LINK_FAILED, 200);
+    reg_read(port_reg(port, OFS_STATUS), value);
+    if ((value & ~(32'(1) << STATUS_RX_EMPTY)) != status_value(LINK_FAILED, 0, 1 << cause))
+      behind_misses.push_back($sformatf("STATUS %h, expected FAILED with cause %0d only", value,
+                                        cause));
+    behind_port = -1;
+    if (behind_misses.size() == 0)
+      $display("behind a failing flit, %s: STATUS %h, nothing taken", name, value);
+    foreach (behind_misses[i])
+      $display("behind a failing flit, %s: MISS %s", name, behind_misses[i]);
+    if (behind_misses.size() != 0)
+      failed_cases++;
+  endtask
+
+  function automatic bit partner_silent(int port);
+    if (!partner[port].idle() || partner[port].ack_due || partner[port].nak_due)
+      return 0;
+    foreach (partner[port].to_switch[i])
+      if (partner[port].to_switch[i].valid)
+        return 0;
+    return 1;
+  endfunction
+
+  // Port 1 is up and idle. A flit that fails a check reaches it, and gap cycles later a
+  // good single or head on VC 1 for socket 6, which would leave on port 3, with the
+  // sequence number that the port expects. The bench drives the pins, so that the flits
+  // land in exactly those cycles.
+  task automatic behind_up_case(int cause, int gap, bit head, inout int failed_cases);
+    int port;
+    int seq;
+    bit [7:0] ack;
+    ref_packet opener;
+    ref_packet failing;
+    ref_packet follower;
+    bit [111:0] failing_body;
+    bit [111:0] follower_body;
+    bit [111:0] body;
+    bit [128:0] script[$];
+    int failing_index;
+    longint planned;
+    longint failing_cycle;
+    longint start;
+    string name;
+    port = 1;
+
+    // the partner stops with nothing on the wire and every flit acknowledged
+    start = cycle;
+    while (!partner_silent(port)) begin
+      if (cycle - start > 400)
+        fail($sformatf("the partner of port %0d never fell silent", port));
+      clocks(1);
+    end
+    expect_failure(port);
+    direct_port = port;
+    clocks(2);
+    seq = mod256(partner[port].next_seq);
+    ack = 8'(partner[port].expected - 1);
+    opener = null;
+    failing = null;
+
+    // for the framing error, a packet open on VC 0 well before
+    if (cause == CAUSE_FRAMING) begin
+      opener = model.new_packet(port, 0, 7, 0, port, 7, random);
+      model.route_head(opener);
+      body = opener.flits[0];
+      body[105:88] = {8'(seq), 2'(ACK_ACK), ack};
+      script.push_back({1'b1, seal(body)});
+      repeat (10)
+        script.push_back('0);
+      seq = mod256(seq + 1);
+    end
+
+    // the failing flit
+    case (cause)
+      CAUSE_VC_RANGE: begin
+        failing_body = make_body(7, 1, seq, ACK_ACK, ack, 0);
+        name = "VC_RANGE (kind 7)";
+      end
+      CAUSE_FRAMING: begin
+        failing = model.new_packet(port, 0, 7, 0, port, 7, random);
+        model.route_head(failing);
+        failing_body = failing.flits[0];
+        failing_body[105:88] = {8'(seq), 2'(ACK_ACK), ack};
+        name = "FRAMING (head on VC 0 inside a packet)";
+      end
+      default: begin
+        failing_body = make_body(KIND_CONTROL, 0, 0, ACK_START, 0, 88'(partner[port].session));
+        name = "START (SEEN = 0 of the partner session)";
+      end
+    endcase
+    failing_index = script.size();
+    script.push_back({1'b1, seal(failing_body)});
+
+    // the good flit behind it
+    follower = model.new_packet(port, 1, 6, 1, port, head ? 7 : 1, random);
+    model.route_head(follower);
+    follower_body = follower.flits[0];
+    follower_body[105:88] = {8'(seq), 2'(ACK_ACK), ack};
+    repeat (gap - 1)
+      script.push_back('0);
+    script.push_back({1'b1, seal(follower_body)});
+    name = $sformatf("port %0d, %s, %s with sequence %0d at t+%0d", port, name,
+                     head ? string'("head") : string'("single"), seq, gap);
+
+    @(negedge clk);
+    planned = cycle + 1 + failing_index;
+    watch_behind(port);
+    direct_queue = script;
+    clocks(script.size() + 40);
+    failing_cycle = received_at(failing_body);
+    if (failing_cycle != planned || received_at(follower_body) != planned + gap)
+      fail($sformatf("%s: the flits reached the port in cycles %0d and %0d, planned %0d and %0d",
+                     name, failing_cycle, received_at(follower_body), planned, planned + gap));
+    judge_behind(port, failing_cycle, seq, failing, follower, opener);
+    report_behind(port, cause, name, failed_cases);
+
+    // the partner gets its pins back silent, and the link restarts
+    partner[port].restart(0);
+    direct_port = -1;
+    recover_port(port, cause);
+  endtask
+
+  task automatic behind_up_sweep();
+    int causes[3] = '{CAUSE_VC_RANGE, CAUSE_FRAMING, CAUSE_START};
+    int failed_cases;
+    failed_cases = 0;
+    foreach (causes[c])
+      for (int head = 0; head < 2; head++)
+        for (int gap = 1; gap <= 3; gap++)
+          behind_up_case(causes[c], gap, head, failed_cases);
+    if (failed_cases != 0)
+      fail($sformatf("port 1 took, forwarded, acked or credited a flit behind a failing flit in %0d of 18 cases",
+                     failed_cases));
+  endtask
+
+  // Port 0 is starting and has the partner's answer. A data flit of sequence 0 reaches it one
+  // cycle before its first counted start with SEEN = 1 and fails it (NOT_UP), and gap cycles
+  // later a good single or head of sequence 0 for socket 1 follows.
+  task automatic behind_start_case(int port, int window, int gap, bit head,
+                                   inout int failed_cases);
+    ref_packet failing;
+    ref_packet follower;
+    int answer_session;
+    int length;
+    longint failing_cycle;
+    longint follower_cycle;
+    string name;
+    silent_restart(port);
+    clear_exchange(port);
+    answer_session = mod256(partner[port].session + 5);
+    failing = model.new_packet(port, 0, port ^ 1, 0, port, 1, random);
+    follower = model.new_packet(port, 1, port ^ 1, 1, port, head ? 7 : 1, random);
+    partner[port].start_script.push_back(make_body(KIND_CONTROL, 0, 0, ACK_START, 1,
+                                                   {72'd0, 8'(session_now[port]), 8'(answer_session)}));
+    repeat (window - 2)
+      partner[port].start_script.push_back(SCRIPT_GAP);
+    partner[port].start_script.push_back(failing.flits[0]);
+    repeat (gap - 1)
+      partner[port].start_script.push_back(SCRIPT_GAP);
+    partner[port].start_script.push_back(follower.flits[0]);
+    length = partner[port].start_script.size();
+    name = $sformatf("port %0d starting, NOT_UP, %s with sequence 0 at t+%0d", port,
+                     head ? string'("head") : string'("single"), gap);
+
+    watch_behind(port);
+    partner[port].enable();
+    clocks(length + partner[port].delay + 40);
+    failing_cycle = received_at(failing.flits[0]);
+    follower_cycle = received_at(follower.flits[0]);
+    if (failing_cycle < 0 || follower_cycle != failing_cycle + gap ||
+        tx_answer_first[answer_session] != failing_cycle + 1)
+      fail($sformatf("%s: the flits reached the port in cycles %0d and %0d, and its first counted start left in %0d",
+                     name, failing_cycle, follower_cycle, tx_answer_first[answer_session]));
+    judge_behind(port, failing_cycle, 0, failing, follower, null);
+    report_behind(port, CAUSE_NOT_UP, name, failed_cases);
+  endtask
+
+  task automatic behind_start_sweep(int port, int window);
+    int failed_cases;
+    failed_cases = 0;
+    for (int head = 0; head < 2; head++)
+      for (int gap = 1; gap <= 3; gap++)
+        behind_start_case(port, window, gap, head, failed_cases);
+    if (failed_cases != 0)
+      fail($sformatf("port %0d took, forwarded, acked or credited a flit behind a failing flit in %0d of 6 start window cases",
+                     port, failed_cases));
   endtask
 
   // ------------------------------------------------------------------ main
