@@ -281,17 +281,22 @@ SEEN = 1, the partner session. It goes to UP once it has received a good start f
 SEEN = 1 that answers its own session (payload bits 15:8 equal to its SESSION) and has
 itself sent at least one start flit with SEEN = 1 since the partner session last changed.
 Only a start with SEEN = 1 whose bits 15:8 carry the current partner session counts as
-sent.
+sent. Its last start is on ``txP_flit`` in the fourth cycle after that answer is on
+``rxP_flit``, or in the cycle after its first counted start if that is later. From the
+cycle after the answer, or from its first counted start if that is later, the receive
+half handles every flit by the rules of UP, and the port's remaining starts answer a
+start with SEEN = 1 of the partner session.
 
-The port decides to go UP from the flits received up to two cycles before its first
-counted start with SEEN = 1. A data flit that arrives in those two cycles still fails the
-port (NOT_UP), and a good start with a session other than the partner session fails it
-(START), as it would once the port is UP. In both cases STATUS can read
-UP for one or two cycles first. A flit that waits for the port can be granted in those
-cycles, as it would be in an exchange that succeeds. The transmit half has failed by the
-time the flit reaches it and drops it, as under `Collisions and ordering`_ for a grant
-against a failing output, so no data flit leaves on ``txP_flit``, and the flit's credit
-still goes back to its own input's partner.
+The port decides to go UP from the flits on ``rxP_flit`` up to three cycles before its
+first counted start with SEEN = 1 is on ``txP_flit``. A data flit that arrives in the
+two cycles after those still fails the port (NOT_UP), and a good start with a session
+other than the partner session fails it (START), as it would once the port is UP. In
+both cases STATUS can read UP for one or two cycles first, and the receive half accepts
+no flit behind the one that fails the port. A flit that waits for the port can be
+granted in those cycles, as it would be in an exchange that succeeds. The transmit half
+has failed by the time the flit reaches it and drops it, as under `Collisions and
+ordering`_ for a grant against a failing output, so no data flit leaves on ``txP_flit``,
+and the flit's credit still goes back to its own input's partner.
 
 A good start whose session differs from the partner session held, or the first one after
 the port left OFF or FAILED, sets the partner session anew. Starts with SEEN = 1 that the
@@ -300,7 +305,7 @@ count, so the exchange runs again with the new partner session.
 
 For example, with both ends enabled, end A reaches STARTING first and sends starts with
 SEEN = 0. End B receives one and sends starts with SEEN = 1 from then on. A receives
-B's SEEN = 1 start, sends one or two starts with SEEN = 1 and then goes UP, and its
+B's SEEN = 1 start, sends two starts with SEEN = 1 and then goes UP, and its
 data follows that start on the link. B goes UP when that start arrives, so no data flit
 from A reaches B before B is UP.
 
@@ -331,8 +336,8 @@ other.
 
 While the port is UP, a good start flit with SEEN = 1 whose session equals the partner
 session does not change its state, since the partner may still be finishing its
-exchange. The port answers it with a control flit
-carrying an ack of its last accepted number (255 before any flit was accepted), on which
+exchange. The port answers it with an ack of its last accepted number (255 before any
+flit was accepted) on the next flit that it sends, a control flit when it has no data, on which
 the partner goes UP as above. Without that answer, a partner whose SEEN = 1 start from us
 was corrupted would stay in STARTING for as long as we have no data to send. A good start
 flit with SEEN = 0, or with a session other than the partner session, means that the
@@ -375,13 +380,15 @@ Only a flit with sequence E is checked for protocol errors, in this order:
 3. no free buffer entry (OVERFLOW).
 
 A flit that fails a check is not accepted and fails the port with that one cause. The
-input VC is out of range when it is 4 or more on ports 0 and 1, or ``NUM_VC``
+receive half then handles the flits behind it as a failed one does: it accepts none of
+them, passes none of their ack fields on and sends no nak. The port is FAILED from the
+third cycle after the failing flit is on ``rxP_flit``. The input VC is out of range when it is 4 or more on ports 0 and 1, or ``NUM_VC``
 or more on ports 2 and 3. A framing error is a body, tail or abort tail on a VC with no
 open packet, or a head or single on a VC with an open packet.
 
 While in NAK_WAIT the receive half sends no second nak. A lost nak is recovered by the
 partner's ack timeout. The ack fields of every good flit, whether accepted or dropped, go
-to the transmit half of the same port.
+to the transmit half of the same port, up to and including a flit that fails a check.
 
 Transmit rules
 --------------
@@ -392,7 +399,8 @@ O - 1 is the last freed number. N - O is at most 255 at all times.
 Sending. In UP, data flits are sent in the order the allocator grants them, each with
 the next number N, and each is kept in the retry buffer until it is acknowledged. Every
 flit sent in UP, whether new, replayed or control, carries the receive half's current
-state in its ack fields: ack kind 1 with L, or ack kind 2 with E when a nak is due. A nak
+state in its ack fields: ack kind 1 with L, or ack kind 2 with E as it stands when the
+flit is sent, when a nak is due. A nak
 goes out once, on the next flit sent, and acks resume after it. When there is no data
 flit to send, a control flit is sent only if an ack or nak is due that no flit has
 carried yet. Otherwise ``txP_valid`` is low. A data flit never waits for a control flit.
@@ -433,7 +441,8 @@ new numbers and written to the retry buffer. Then the flits from the replay's st
 N - 1 are read from the retry buffer and sent again with their own sequence numbers,
 VC, kind and payload, and with fresh ack fields and CRC. Grants then resume. Replayed
 flits can be separated by idle cycles or control flits. A nak or timeout that starts a
-new replay while one is running abandons it and starts from the new number. When an ack
+new replay while one is running abandons it and starts from the new number after the
+flits that the running replay has already read from the retry buffer. When an ack
 frees flits that a running replay has not sent yet, the replay may still send them, and
 the partner drops them as duplicates.
 
@@ -444,13 +453,16 @@ progress, and with limit 1 at the second.
 
 Window. Grants to a port stop early enough that at most 255 flits are ever
 unacknowledged, so an 8-bit ack number is never ambiguous. With acks withheld the count
-stops at 255 or a few below.
+stops at 251 to 255.
 
 Credits
 -------
 
-Each input has 64 buffer entries shared by all its VCs. The sender keeps the accounting,
-and the switch does it for its own transmit halves as follows. For every output port and
+Each input has 64 buffer entries shared by all its VCs. The sender keeps the accounting.
+A sender keeps at least one entry for each VC, so RESERVED is at least 1. Without one,
+heads of packets on other VCs can fill the buffer while the packets that hold their
+output VCs cannot send on, and the links deadlock. The switch keeps the accounting for its
+own transmit halves as follows. For every output port and
 output VC v, ``outstanding[v]`` counts the data flits sent for the first time on v since
 the port entered UP, less the credits that came back on v. Replays are not counted. A
 data flit can be granted on v when ``outstanding[v]`` is below RESERVED, or when the
@@ -467,7 +479,10 @@ flit of its input that is granted while the port is UP, with the flit's input VC
 credit is returned when the flit is granted, even if the flit is then dropped at a
 failed output. At most one credit leaves per cycle. No credit is returned for a flit
 granted while the port is not UP, nor for abort tails. Credits for flits granted in the
-last cycles before a port leaves UP can still appear for 2 cycles after it.
+last cycles before a port leaves UP can still appear for 2 cycles after it, except when
+a flit that fails a check fails the port: then the last credit can appear in the second
+cycle after that flit is on ``rxP_flit``, and none from the third, in which the port is
+FAILED.
 
 Routing and virtual channels
 ----------------------------
@@ -511,7 +526,8 @@ accepted. Body, tail and abort tail flits follow the route and output VC of thei
 packet's head.
 
 1. The output port is ROUTE[d] for the destination socket d.
-2. A packet from port 0 or 1 takes VN = REMAP[class] and class 0. A packet from port 2
+2. A packet from port 0 or 1 takes VN = REMAP[c], for the class field c of its head
+   flit, and class 0. A packet from port 2
    or 3 keeps the VN and class of its input VC, so a REMAP write never moves a packet that
    is already on the ring.
 3. To port 0 or 1 the output VC is the message class of the head flit.
@@ -538,9 +554,11 @@ is OFF, WAIT or STARTING.
 
 At the pins this gives:
 
-- Each output sends at most one flit per cycle, and with a permutation of traffic (every
-  input to a different output) and credit available all four outputs send one data flit
-  every cycle.
+- Each output sends at most one flit per cycle. With a permutation of traffic (every
+  input to a different output), credit available and the packets of one input that share
+  an output VC sent one after the other, all four outputs send one data flit every cycle.
+  An output idles while the packet that holds its VC has no flit waiting, even if another
+  packet waits for that VC.
 - Flits of one input VC leave in the order they arrived. Packets of one flow (same
   source, destination and message class) never overtake each other.
 - The flits of one packet are contiguous on their output VC, but packets on different
@@ -569,12 +587,17 @@ Other pin-level response times that a testbench can rely on:
      - ack of it on ``txP_flit`` within 8 cycles
    * - flit on ``rxP_flit`` granted at once
      - its credit on ``rxP_credit_valid`` 4 cycles later
-   * - ack or nak on ``rxP_flit``, or credit on ``txP_credit_valid``, that fails the port
+   * - flit on ``rxP_flit`` (by a check or by its ack fields), or credit on
+       ``txP_credit_valid``, that fails the port
      - port FAILED and ``txP_valid`` low within 8 cycles
+   * - nak on ``rxP_flit`` that starts a replay
+     - the replay's first flit on ``txP_flit`` within 16 cycles
    * - ack, nak or send that restarts the ack timer
      - timeout replay begins on ``txP_flit`` between TIMEOUT - 8 and TIMEOUT + 16 cycles later
    * - AXI address handshake
      - response (BVALID or RVALID) within 8 ``axi_clk`` cycles
+
+STATUS shows a change of state within 8 cycles of the pin event that causes it.
 
 Failure and restart
 -------------------
@@ -613,7 +636,7 @@ bit.
    * - 10
      - START
      - a start flit with SEEN = 0, or with a session other than the partner session,
-       while UP, and one with another session in the two cycles before UP (see
+       while UP, and one with another session in the start exchange's window (see
        `Start exchange`_)
    * - 11
      - NOT_UP
@@ -752,10 +775,15 @@ Access rules:
   RESTART is judged against the state before the write, so ENABLE = 0 with RESTART = 1 to
   an UP port leaves it FAILED.
 - CTRL takes effect on the link in the second ``clk`` cycle after the write is
-  performed. A flit on ``rxP_flit`` before that cycle is handled in the old state.
+  performed, and a flit on ``rxP_flit`` before that cycle is accepted or dropped in the
+  old state. Against a failure, ENABLE = 0 and RESTART act in the second cycle after the
+  address handshake, and a flit that fails a check fails the port in the third cycle
+  after it is on ``rxP_flit``. A failing flit one cycle before the address handshake
+  therefore meets the write in the same cycle (see `Collisions and ordering`_), an
+  earlier one fails the port before the write, and a later one after it.
 - RESERVED, SHARED, the retry limit and TIMEOUT take effect at once. Software changes
-  RESERVED and SHARED only while the port is OFF, and keeps RESERVED x ``NUM_VC`` +
-  SHARED within the partner's buffer.
+  RESERVED and SHARED only while the port is OFF, keeps RESERVED at least 1 (see
+  `Credits`_), and keeps RESERVED x ``NUM_VC`` + SHARED within the partner's buffer.
 - ROUTE, REMAP and DATELINE are read when a head or single flit is accepted. A head that
   arrives on ``rxP_flit`` in any cycle after the BVALID handshake of the write uses the
   new value.
@@ -767,8 +795,8 @@ The slave handles one access at a time and follows AXI4-Lite. It waits until bot
 AWVALID and WVALID are high and then asserts AWREADY and WREADY together, so the address
 and data handshakes of a write happen in the same cycle. It holds BVALID or RVALID until
 BREADY or RREADY. When a read address and a complete write are both waiting, the access
-of the other kind than the last one served goes first, and after a reset the write goes
-first. A waiting write address without its data does not hold up a read.
+of the other kind than the last one served goes first, and after an AXI reset the write
+goes first (a core reset alone leaves the order as it was). A waiting write address without its data does not hold up a read.
 
 Every access is carried across to the ``clk`` register file and performed there in one
 ``clk`` cycle, after its address handshake and before its response. Accesses therefore
@@ -835,6 +863,12 @@ Collisions and ordering
      - The counter reads 1 afterwards, so no event is lost. An event seen at the pins
        more than 4 ``clk`` cycles before the write's address handshake is cleared, and one
        seen after its BVALID handshake is counted. Events in between fall either way.
+       A replay is seen at the pins with the nak on ``rxP_flit`` that starts it, and a
+       timeout replay with its first flit on ``txP_flit``.
+   * - Counter event and a read of the counter
+     - The read counts every event seen at the pins more than 4 ``clk`` cycles before
+       its address handshake and none seen after its RVALID handshake. Events in between
+       fall either way.
    * - ROUTE, REMAP or DATELINE write against a head flit
      - A head that arrives after the write's BVALID handshake uses the new value. A head
        that arrives while the write is in flight uses the old or the new value, and the
