@@ -83,7 +83,10 @@ counters. It runs on ``clk``, and its AXI4-Lite slave runs on ``axi_clk``.
 
 The link state of a port lives in its ``tx_port``. The other units get registered copies
 of it. That keeps the decisions of one link in one place, next to the retry buffer that
-most of them concern.
+most of them concern. The receive half's copy shows FAILED only four edges after it
+captured a flit that fails a check, so ``rx_port`` keeps a flag of its own, set by any
+receive error and cleared when the port leaves WAIT, STARTING and UP, that stops it
+taking flits, passing acks on and returning credits from the next cycle.
 
 Pipeline and latency
 --------------------
@@ -1871,7 +1874,10 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
    * - ``+test=protocol_errors``
      - every protocol error of the link state rules on every port (VC range, framing,
        overflow, acks and naks outside the window, flits out of turn in WAIT and
-       STARTING), each followed by a restart.
+       STARTING), each followed by a restart. On port 1 a flit that fails a check
+       (VC range, framing, or a start with SEEN = 0) is followed one, two or three
+       cycles later by a good single or head with the same sequence number, which must
+       not be accepted, forwarded, acknowledged or credited.
    * - ``+test=start_races``
      - a quick restart that falls within one link round trip of the link coming UP,
        while the partner's starts of the old session are still on the link (M-2 in the
@@ -1881,7 +1887,10 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
        failure on one side, no flit may be lost or repeated, and traffic resumes once
        both ends are restarted with new sessions. It also sweeps the start window, and on
        ports 0 and 2 reads STATUS in every cycle of a window failure (NOT_UP and START),
-       which may read UP for at most two cycles before FAILED with its cause.
+       which may read UP for at most two cycles before FAILED with its cause. On port 0
+       a data flit that fails NOT_UP one cycle before the first counted start is
+       followed one, two or three cycles later by a good flit with sequence 0, which must
+       not be taken.
 
 Every run also checks, throughout: the scoreboard against the reference model, at most
 255 unacknowledged flits per transmit port, credits returned never more than the flits
