@@ -103,16 +103,14 @@ gds: final
 # before it extracted, and the lists of cells that the earlier rounds changed.
 # After the last round, nets too close to a clock trunk are routed again in a
 # session of their own (flow/eco_trunk.tcl), and the result goes through the
-# final stage and the GDS like a routed database. Revision C also mends hold
-# below +2 ps in each round, moves the scan links of critical registers behind
-# buffers, and writes each round's slacks before and after routing.
+# final stage and the GDS like a routed database. Each round also mends hold
+# below +2 ps, moves the scan links of critical registers behind buffers, and
+# writes its slacks before and after routing.
 ECO_INPUTS_ROUND = flow/eco_round.tcl flow/eco_common.tcl flow/clock_wires.tcl flow/xbar_flow.sdc \
     constraints/xbar_func.sdc
 ECO_START_b = $(WORK_HOME)/results/asap7/xbar/a/6_final.odb
 ECO_START_c = $(WORK_HOME)/results/asap7/xbar/b/6_final.odb
-ECO_SETTINGS_b = ECO_REV=b ECO_HOLD_MARGIN=5 ECO_HOLD_FLOOR=0 ECO_SCAN_LINKS=0 ECO_LONG_WIRE=20 \
-    ECO_ESTIMATE_WIRES=0
-ECO_SETTINGS_c = ECO_REV=c ECO_HOLD_MARGIN=4 ECO_HOLD_FLOOR=2 ECO_SCAN_LINKS=1 ECO_LONG_WIRE=0 \
+ECO_SETTINGS = ECO_REV=$(XBAR_REV) ECO_HOLD_MARGIN=4 ECO_HOLD_FLOOR=2 ECO_SCAN_LINKS=1 ECO_LONG_WIRE=0 \
     ECO_ESTIMATE_WIRES=1 \
     ECO_SLACK_DIR=$(abspath $(REPORTS))/6_eco_$$round_slack
 ECO_START = $(ECO_START_$(XBAR_REV))
@@ -122,7 +120,7 @@ ECO_FIRST_SPEF = $(RESULTS)/6_eco_$(XBAR_REV)0.spef
 # the rounds before it
 eco_round = run RUN_SCRIPT=flow/eco_round.tcl RUN_LOG_NAME_STEM=6_eco_$(XBAR_REV)$(1) \
     ECO_ROUND=$(XBAR_REV)$(1) ECO_START=$(2) ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(3) \
-    $(subst $$round,$(XBAR_REV)$(1),$(ECO_SETTINGS_$(XBAR_REV))) \
+    $(subst $$round,$(XBAR_REV)$(1),$(ECO_SETTINGS)) \
     $(if $(4),ECO_EARLIER_CHANGES='$(foreach n,$(4),$(REPORTS)/6_eco_$(XBAR_REV)$(n)_changes.csv)')
 
 eco-start:
