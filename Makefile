@@ -39,10 +39,11 @@ FINAL_INPUTS = flow/layer_rc.tcl
 
 # A stage runs again when the content of its inputs, or the stamp of the stage
 # before it, has changed. Dates are not used, because every checkout is laid
-# anew. Arguments: stage, flow targets, inputs, stage before, result.
+# anew. Arguments: stage, flow targets, inputs, stage before, result, and the
+# settings that the flow targets pass on, where a change of them must count.
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( { cat $(if $(4),$(STAMPS)/$(4).hash) $(3); echo '$(XBAR_REV) $(DONT_USE_CELLS)'; } | sha1sum | cut -c1-40 ); \
+	@hash=$$( { cat $(if $(4),$(STAMPS)/$(4).hash) $(3); echo '$(XBAR_REV) $(DONT_USE_CELLS)$(if $(6), $(6))'; } | sha1sum | cut -c1-40 ); \
 	if [ -f $(5) ] && [ -f $(STAMPS)/$(1).hash ] && [ "$$(cat $(STAMPS)/$(1).hash)" = "$$hash" ]; then \
 	    echo "$(1): inputs unchanged, $(5) kept"; \
 	else \
@@ -130,15 +131,15 @@ eco-start:
 	    ECO_START=$(ECO_START) ECO_SPEF=$(ECO_FIRST_SPEF),flow/eco_start_extract.tcl $(ECO_START),,$(ECO_FIRST_SPEF))
 
 eco-round1: eco-start
-	$(call stage,eco_$(XBAR_REV)1,$(call eco_round,1,$(ECO_START),$(ECO_FIRST_SPEF)),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)0,$(RESULTS)/6_eco_$(XBAR_REV)1.odb)
+	$(call stage,eco_$(XBAR_REV)1,$(call eco_round,1,$(ECO_START),$(ECO_FIRST_SPEF)),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)0,$(RESULTS)/6_eco_$(XBAR_REV)1.odb,$(ECO_SETTINGS))
 
 eco-round2: eco-round1
-	$(call stage,eco_$(XBAR_REV)2,$(call eco_round,2,$(RESULTS)/6_eco_$(XBAR_REV)1.odb,$(RESULTS)/6_eco_$(XBAR_REV)1.spef,1),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)1,$(RESULTS)/6_eco_$(XBAR_REV)2.odb)
+	$(call stage,eco_$(XBAR_REV)2,$(call eco_round,2,$(RESULTS)/6_eco_$(XBAR_REV)1.odb,$(RESULTS)/6_eco_$(XBAR_REV)1.spef,1),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)1,$(RESULTS)/6_eco_$(XBAR_REV)2.odb,$(ECO_SETTINGS))
 
 # A round that starts with no miss and no path near a long wire changes
 # nothing, so the third then costs only its load and extraction.
 eco-round3: eco-round2
-	$(call stage,eco_$(XBAR_REV)3,$(call eco_round,3,$(RESULTS)/6_eco_$(XBAR_REV)2.odb,$(RESULTS)/6_eco_$(XBAR_REV)2.spef,1 2),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)2,$(RESULTS)/6_eco_$(XBAR_REV)3.odb)
+	$(call stage,eco_$(XBAR_REV)3,$(call eco_round,3,$(RESULTS)/6_eco_$(XBAR_REV)2.odb,$(RESULTS)/6_eco_$(XBAR_REV)2.spef,1 2),$(ECO_INPUTS_ROUND),eco_$(XBAR_REV)2,$(RESULTS)/6_eco_$(XBAR_REV)3.odb,$(ECO_SETTINGS))
 
 eco-trunk: eco-round3
 	$(call stage,eco_$(XBAR_REV)_trunk,run RUN_SCRIPT=flow/eco_trunk.tcl RUN_LOG_NAME_STEM=6_eco_trunk ECO_REV=$(XBAR_REV) \
