@@ -8,14 +8,14 @@ registers are reached through an AXI4-Lite slave on the north edge. It is one fl
 block in ASAP7 with twelve SRAM macros inside.
 
 These notes give what the chip needs to place, power, clock and constrain the block.
-Figures name the run they come from. Both revisions are signed off, with SIGNOFF PASS
-from the clean run release-4 of release 1.3, which rebuilt revision A's final database
-bit for bit as run a-power-1 had built it, and revision B's as run b-power-2. Release 1.3
-has the clock tree built for its loads, so the clock and power figures of release 1.2
-(clean-a2 to release-3) no longer apply. Outline, pins, macros and straps are those of
-clean-a2, whose placement release-4 repeated, and positions and strap shapes were read
-from that database. The hand-off views of both revisions come from release-4's final
-databases (see `Views`_).
+Figures name the run they come from. The three revisions are signed off in release 1.5,
+with SIGNOFF PASS from its clean run release-6. Its revisions A and B have the final
+layouts of release 1.4 (run release-5), and its revision C that of run eco-c. Outline,
+pins, macros and straps are those of clean-a2, and positions and strap shapes were read
+from that database. The hand-off views of all three come from release-6's final
+databases (see `Views`_). Each table names the release or run of its figures, and a few
+still give release 1.3's (run release-4), which has the same outline, pins and clock
+tree structure.
 
 Outline and layers
 ------------------
@@ -215,25 +215,31 @@ specification (section Power grid).
 
    * - Figure
      - Value
-     - Run
+     - Release (run)
    * - Power on the workload at TT (0.7 V), revision A
-     - 106.49 mW, about 152 mA
-     - release-4
+     - 106.16 mW, about 152 mA
+     - 1.5 (release-6)
    * - of which in the twelve macros
      - 93.9 mW
-     - release-4
+     - 1.5 (release-6)
    * - Static drop, VDD, from the M9 pins, revision A
      - 1.94% (13.6 mV), on the VC buffer of port 3
-     - release-4
+     - 1.5 (release-6)
    * - Static drop, VSS, from the M9 pins, revision A
      - 1.87% (13.1 mV), on the VC buffer of port 2
-     - release-4
+     - 1.5 (release-6)
    * - Power of revision B at TT
-     - 108.63 mW, 155 mA
-     - release-4
+     - 108.28 mW, 155 mA
+     - 1.5 (release-6)
    * - Static drop of revision B
      - 1.98% VDD, 1.91% VSS
-     - release-4
+     - 1.5 (release-6)
+   * - Power of revision C at TT
+     - 110.37 mW, 158 mA
+     - 1.5 (release-6)
+   * - Static drop of revision C
+     - 2.02% VDD, 1.95% VSS
+     - 1.5 (release-6)
 
 All of these are estimates, because the SRAM models are abstract. Sign-off adds the specification's 3 mW per VC buffer macro and 6 mW
 per retry buffer macro to each macro's own Liberty power, and a VC buffer macro then
@@ -284,19 +290,23 @@ relation is part of the design.
 The constraints declare ``axi_clk`` as generated from the ``clk`` pin with no latency of
 its own, so the block is timed as if the two pins rise together. It has no margin for
 skew between the pins beyond the 35 ps setup and 8 ps hold uncertainty of each clock.
-Hold is what limits it. In release-4 the worst hold path at the fast corner from a
-``clk`` register to an ``axi_clk`` register runs from
-``u_regs.port_regs[0].timeout[0]`` to ``u_regs.axi_rdata[16]`` with +10.0 ps, the
-block's worst hold path, and an ``axi_clk`` that reaches its pin late takes its delay
-straight off that slack.
-The chip must drive both pins through matched branches from the common source and keep
-their skew, with jitter, inside the 8 ps hold uncertainty.
+Hold is what limits it. In revision A of release 1.5 (run release-6, sign-off's
+parasitics) the worst hold path at the fast corner from a ``clk`` register to an
+``axi_clk`` register runs from ``u_regs.port_regs[0].timeout[6]`` to
+``u_regs.axi_rdata[22]`` with +15.4 ps, and an ``axi_clk`` that reaches its pin late
+takes its delay straight off that slack. The worst path the other way, from
+``u_regs.request_data_upper[29]`` on ``axi_clk`` to ``u_regs.port_regs[0].timeout[13]``
+on ``clk``, has +17.9 ps and loses an early ``axi_clk``. The chip must drive both pins
+through matched branches from the common source and keep their skew, with jitter,
+inside the 8 ps hold uncertainty, which leaves those slacks as the margin.
 
 In scan shift both clocks run at 100 MHz with aligned edges. The divider must therefore
 be bypassed in test, so that ``axi_clk`` gets the same shift clock as ``clk``.
 
-Clock latency inside the block, as the mean arrival at the registers after the pin edge
-(run release-4, sign-off report, revision A; revision B is within 0.2 ps):
+Clock latency inside the block, as the mean arrival at the registers after the pin edge,
+in revision A of release 1.5 (run release-6, sign-off report; revision B is within 0.2
+ps, and revision C keeps B's tree). The port register column comes from the own port
+skew check, which reads the slow and fast corners only:
 
 .. list-table::
    :header-rows: 1
@@ -307,25 +317,26 @@ Clock latency inside the block, as the mean arrival at the registers after the p
      - ``axi_clk`` registers (ps)
      - Port registers of ``clk``, worst from the mean (ps)
    * - SS
-     - 330.0
-     - 348.8
-     - 31.1
+     - 342.2
+     - 347.7
+     - 30.7
    * - TT
-     - 238.1
-     - 257.0
-     - 21.4
+     - 246.7
+     - 255.9
+     - not measured
    * - FF
-     - 187.3
-     - 202.9
-     - 18.1
+     - 193.7
+     - 202.0
+     - 16.6
 
 The ``axi_clk`` tree starts with a chain of 12 BUFx4 at its pin that brings its
 registers near the ``clk`` registers, and the difference left inside the block is timed
-with the rest. Clock-pin slew is 50.8 ps at TT (run release-4), because each clock gate
-now drives its registers directly. The spread of the ``clk`` registers is 54.3 ps at SS.
+with the rest. Clock-pin slew is 53.4 ps at TT (release 1.5, run release-6), because each
+clock gate drives its registers directly. The spread of the ``clk`` registers is 56.7 ps
+at SS.
 
 The Liberty views give the spread of the insertion delay as the minimum and maximum clock
-tree paths from the pin, for a rising edge (run release-4, revision A):
+tree paths from the pin, for a rising edge (release 1.5, run release-6, revision A):
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +346,14 @@ tree paths from the pin, for a rising edge (run release-4, revision A):
      - ``clk``, minimum to maximum (ps)
      - ``axi_clk``, minimum to maximum (ps)
    * - SS
-     - 236.7 to 379.0
-     - 331.6 to 351.4
+     - 240.7 to 311.0
+     - 331.4 to 350.5
    * - TT
-     - 181.8 to 280.1
-     - 244.2 to 258.9
+     - 182.9 to 236.9
+     - 244.2 to 258.3
    * - FF
-     - 147.9 to 222.7
-     - 192.9 to 204.7
+     - 148.3 to 194.3
+     - 193.0 to 204.4
 
 The timing arcs of the views start at the clock pins, so they already contain the
 block's own tree. A chip that times with them must not add the insertion delay again.
@@ -355,7 +366,7 @@ before the capturing edge and for outputs after the launching edge. They count f
 mean clock arrival at the block's own registers, not from the clock pin. The chip
 should therefore clock the link-layer and AXI registers that face the block at the same
 time as the block's port registers, which means treating the block's clock pins as
-sinks with the insertion delay above (330.0 ps for ``clk`` at SS in release-4). If the
+sinks with the insertion delay above (342.2 ps for ``clk`` at SS in release 1.5). If the
 chip clocks its registers earlier, its input paths gain that difference and its output
 paths lose it, and the other way round.
 
@@ -411,20 +422,19 @@ paths lose it, and the other way round.
 
 T is the ``clk`` period. The minimum delays are 0 on every pin, so a chip register
 clocked at the block's mean arrival needs no hold delay toward the block, and the
-block's outputs hold past that edge (tightest +34.9 ps at FF on ``rx3_credit_valid``, run
-release-4). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
+block's outputs hold past that edge (tightest +38.9 ps at FF on ``tx0_flit[79]`` in
+revision A of release 1.5, run release-6). Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``, the clock pins
 included, and every output to see a load of 5 fF. The chip should therefore put a
 buffer of at least that strength next to every input pin and keep every output's wire
 and load within 5 fF, which in practice means the link layers' registers or buffers sit
 right at the edge.
 
-Most inputs load their driver with 0.7 to 2.5 fF in the SS Liberty view of release-4.
-The pins below load it with more, because their first cell sits far from the pin, and
-``clk`` because it drives the root of the tree. The input buffer of
-``tx3_credit_valid``, for example, was placed at (89.2, 123.9) um in clean-a2, near the
-allocator, 63 um west and 81 um south of its pin. Between 2.5 and 4 fF are also
-``scan_in[5]``, ``axi_awaddr[9]``, ``tx1_credit_valid``, ``tx2_credit_valid`` and
-``rx1_flit[123]``. Sign-off timed every one of them with the BUFx2 driver.
+Most inputs load their driver with 0.7 to 2.5 fF in the SS Liberty view of revision A
+of release 1.5 (run release-6). The pins below load it with more, because their first
+cell sits far from the pin, and ``clk`` because it drives the root of the tree. The input
+buffer of ``tx3_credit_valid``, for example, was placed at (89.2, 123.9) um in clean-a2,
+near the allocator, 63 um west and 81 um south of its pin. Sign-off timed every one of
+them with the BUFx2 driver.
 
 .. list-table::
    :header-rows: 1
@@ -433,15 +443,17 @@ allocator, 63 um west and 81 um south of its pin. Between 2.5 and 4 fF are also
    * - Pin
      - Load at SS (fF)
    * - ``clk``
-     - 19.1
+     - 21.9
    * - ``tx3_credit_valid``
-     - 18.3
-   * - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[6]``
-     - 11.7, 9.5, 9.3
-   * - ``scan_in[4]``, ``scan_in[2]``
-     - 7.2, 4.7
-   * - ``axi_awaddr[10]``, ``axi_awvalid``
-     - 4.3, 4.3
+     - 17.7
+   * - ``tx2_credit_valid``
+     - 10.1
+   * - ``axi_awvalid``
+     - 4.1
+   * - ``axi_awaddr[9]``, ``axi_awaddr[10]``
+     - 3.5, 3.4
+   * - ``tx1_credit_valid``
+     - 3.0
 
 Resets
 ------
@@ -450,8 +462,8 @@ Both resets are active low. They may be asserted asynchronously, and each enters
 domain through a synchronizer of two ``DFFASRHQNx1`` flops, kept out of scan, that
 asserts at once and releases on the second clock edge. The pins are timed as inputs of
 their domain with the budgets above, so a release from a register on the same clock
-meets recovery and removal (in release-4 the ``axi_rst_n`` removal slack was +51.1 ps at
-SS and +22.9 ps at FF). A release that comes at an arbitrary time is also safe, but it
+meets recovery and removal (in revision A of release 1.5 the ``axi_rst_n`` removal slack
+is +29.3 ps at SS and +9.8 ps at FF, run release-6). A release that comes at an arbitrary time is also safe, but it
 can land one edge later. Both resets must be asserted at power-up with both clocks
 running, and both clocks must run while either reset is asserted.
 
@@ -566,14 +578,14 @@ and added buffers, on at most 4% of the instances of the revision before.
      - 108.28 mW
      - 110.37 mW
    * - State
-     - signed off (release-5)
-     - signed off (release-5)
-     - signed off in the main checkout (run eco-c), not yet released
+     - signed off (release 1.5, run release-6)
+     - signed off (release 1.5, run release-6)
+     - signed off (release 1.5, run release-6)
 
 The chip can therefore floorplan and build its grid once for all revisions, while the
 timing views differ. The same functional constraints give revision B's or C's period
-when the revision is set to ``b`` or ``c``. Figures of A and B are from release-5, those
-of C from run eco-c of the main checkout.
+when the revision is set to ``b`` or ``c``. The figures are release 1.5's (run release-6),
+the same as those of runs a-area-2, b-area-1 and eco-c.
 
 Views
 -----
@@ -581,10 +593,11 @@ Views
 ``make views`` writes the hand-off views of a revision into ``build/views/a`` (or
 ``b`` or ``c``) from the revision's final database. When sign-off's report names that very
 database, its three SPEF files are copied. Otherwise the block is extracted again. The
-views of A and B were built from the final databases of run release-4, and C's from run
-eco-c's, and all carry sign-off's parasitics. C's pins, LEF and ports are A's, so the
-chip changes only the netlist, the timing views and the SPEF between revisions. Revision B's netlist has 61,298 cells and the 12 macros, and its
-LEF and pins are those of revision A.
+views of release 1.5 were built from the final databases of run release-6, and all carry
+sign-off's parasitics. B's and C's pins, LEF and ports
+are A's, so the chip changes only the netlist, the timing views and the SPEF between
+revisions. In release 1.5 revision A's netlist has 52,939 cells and the 12 macros,
+revision B's 52,957 and revision C's 53,058.
 
 .. list-table::
    :header-rows: 1
@@ -603,9 +616,9 @@ LEF and pins are those of revision A.
        mode without the port drivers and loads. ``VDD`` and ``VSS`` appear in them as
        inputs without timing, and the chip's tools should take them as supply pins.
    * - ``xbar.v``, ``xbar_pg.v``
-     - the netlist without fill, tap and decap cells (61,288 cells and 12 macros in
-       revision A) for timing and simulation, and the netlist with supplies and every
-       cell for LVS
+     - the netlist without fill, tap and decap cells (52,939 cells and 12 macros in
+       revision A of release 1.5) for timing and simulation, and the netlist with
+       supplies and every cell for LVS
    * - ``xbar_SS.spef``, ``xbar_TT.spef``, ``xbar_FF.spef``
      - sign-off's parasitics. The three files are the same, because the kit has one set of
        RC rules.
@@ -649,7 +662,7 @@ The chip must therefore add the block's OCV itself, and a derate on the model's 
 does not do it, because it scales a negative setup value the wrong way. The loss is 5%
 of the block's clock path plus 5% of its internal data path, 19.5 ps and 24.2 ps in the
 two arcs above. We measured no other arc. A margin of 5% of the largest insertion delay
-(19.0 ps at SS in release 1.3, 22.3 ps in release 1.2) plus 5% of the arc's own value
+(17.5 ps at SS in release 1.5, 19.0 ps in release 1.3) plus 5% of the arc's own value
 covers both, and the chip should add its
 own clock uncertainty on top. Where the margin matters, the chip should time the block's
 port paths from the netlist, the SPEF and ``xbar_func.sdc``, which hold the derates.
@@ -670,13 +683,13 @@ explain with its reason. ``make views-read-bad`` cuts the slow Liberty view in h
 leaves one cell's VDD pin open in the netlist with supplies, and the read-back rejects
 both.
 
-On both revisions of release-4 the read-back passed, with no unconstrained endpoint in
-any mode or corner. The netlist with supplies was read back from the main checkout on
-those views, after the release (160,192 cells and 320,384 supply pins in revision A).
-Every view has 1,197 signal ports, and 262 drivers have no parasitics, each of them
-without load (unused macro outputs and the ignored AXI inputs). The slack that the
-netlist sessions report is sign-off's to within 1 ps in functional mode (revision A at
-SS +17.3 ps setup and +38.5 ps hold, at FF +460.3 ps and +10.0 ps).
+On the three revisions of release 1.5 (run release-6) the read-back passed, with no
+unconstrained endpoint in any mode or corner. The netlist with supplies has 152,652
+cells and 305,304 supply pins in revision A, 152,674 and 305,348 in B and 152,794 and
+305,588 in C. Every view has 1,197 signal ports, and 262 drivers have no parasitics,
+each of them without load (unused macro outputs and the ignored AXI inputs). The slack
+that the netlist sessions report is sign-off's to within 1 ps in functional mode
+(revision A at SS +10.3 ps setup and +10.8 ps hold, at FF +476.4 ps and +2.4 ps).
 
 Three messages are explained. One comes from the platform's Liberty, which gives FAx1
 and HAxp5 an arc between two outputs, one from ``axi_clk`` being divided outside the
@@ -710,9 +723,15 @@ Open items
   dropped (Erriapus-XBAR interface document, section Start exchange). The testbench checks
   the STATUS cycles and that the flit is dropped, but not the cycle of its grant, which
   the pins do not show.
+- Release 1.5 breaks one receive rule of the interface document: after a flit that
+  fails a receive check, the port still accepts, forwards and credits a good flit with
+  the same sequence number that follows one to three cycles later. The repair (run
+  rx-check) changes the RTL, so the next release brings a new netlist and layout of all
+  three revisions, with the same outline, pins and grid.
 - The SRAM macros have a typical Liberty model only and no layout. Paths through them at
   SS and FF, and the power and drop above, are therefore estimates.
-- Release 1.3's revision B has three nets routed 18 nm from a clock trunk on M3, where
-  the trunk rule asks for 36 nm. They meet the layer's spacing and sign-off. The main
-  checkout reroutes them in a stage after the ECO rounds (run b-power-3), which no release
-  has included yet.
+- The ECO rounds hold the clock wires as routed, and the router can then leave another
+  wire closer to a clock trunk than the trunk rule (36 nm on M3). A stage after the rounds
+  routes such nets again. In release 1.5 it found none in revision B and routed one net
+  again in revision C, and no wire of any revision is closer to a trunk than the rule
+  (185 trunk nets, run release-6).
