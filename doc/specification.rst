@@ -1427,10 +1427,10 @@ Instance limit
 
 The rounds together may touch at most 4% of revision A's instances. Fill, tap and decap
 cells are left out of the count, because they carry no logic and are placed again in
-every round. Revision A with hold repair held to what it needs (run a-area-2) has 52,951
-such instances (52,939 standard cells and 12 macros), so the limit is 2,118. Release 1.3
-had 61,300 and 2,452, and until release 1.2 the tree builder's clock tree made it 63,772
-and 2,550. An instance counts once if it was added, removed, resized, swapped to another
+every round. Revision A of release 1.4 (run a-area-2) has 52,951 such
+instances (52,939 standard cells and 12 macros), so the limit is 2,118, and
+``signoff/xbar-b.toml`` holds B to it. Run rx-check's A has 53,162, for which 4% would be
+2,126, so the configured limit is the stricter one. An instance counts once if it was added, removed, resized, swapped to another
 Vt or moved, however many rounds touched it, so a buffer added in one round and removed in
 the next does not count. A cell whose input only moved behind an added buffer is not
 counted. Sign-off counts by comparing B's final layout with A's (the goal
@@ -1452,18 +1452,17 @@ router's patches from the wires that it reads. A round then does the following:
 #. If setup fails, it swaps path by path, worst first, every LVT cell on a path with
    less than 20 ps of setup slack at SS to its SLVT twin. A twin has the same pins and outline, so its wires
    stay as routed.
-#. If setup failed at the start, then on each path still below 20 ps, a net of several
-   loads whose extracted wire takes more than 20 ps to reach a load on the path gets a
-   buffer (BUFx6f, SLVT) for its far loads: those within 15 um of that load and more
-   than 15 um from the driver. The buffer goes to their centre, so that the long wire
-   carries one input instead of a cluster.
-#. The changed nets, and every net that repair changes after them, are estimated from
-   placement with the signal wire resistance raised by half. Without a parasitics source,
-   repair keeps a changed net's extracted parasitics, which no longer fit its pins. Every
-   other net keeps its extracted parasitics. Run eco-c later found that this estimate
-   gives a changed net its pin loads but no wire, because the estimator has not
-   estimated the block as a whole (section Revision C). B's rounds keep it, so that B
-   stays as released.
+#. On each register that starts a path below +50 ps and drives the next flop's scan
+   input from its functional output over 5 um or more, the scan link goes behind a
+   buffer of its own (section Revision C, Plan).
+#. The block is estimated from placement once, with the signal wire resistance raised by
+   half, and every net that the round does not change keeps its extracted parasitics. The
+   changed nets, and every net that repair changes after them, keep the estimate, and
+   after each legalization the round reads the extraction back and estimates only the
+   changed cells' nets again (section Revision C, Estimates and extraction). Without a
+   parasitics source, repair would keep a changed net's extracted parasitics, which no
+   longer fit its pins, and without the estimate of the block it would give a changed
+   net its pin loads but no wire.
 #. If setup failed at the start, timing repair then sizes up cells and adds buffers on
    the paths still below 20 ps. Later rounds may also clone gates, split loads and size down side loads. Pin
    swaps are not used, since one moved a critical load to a slower pin in run eco-b1.
@@ -1474,7 +1473,8 @@ router's patches from the wires that it reads. A round then does the following:
 #. A resized cell stays at its origin if the sites that it now needs are free. Otherwise
    it goes back to its old size and is held while the repair runs again, up to four
    passes.
-#. Hold repair runs only where hold fails at either corner, with a 5 ps margin.
+#. Hold repair runs at both corners once an endpoint falls below +2 ps, with a 4 ps
+   margin.
 #. Every start cell is locked while new cells are placed, and the changed cells are
    written to a list.
 #. Only nets whose pins changed or moved lose their wires and are routed again.
@@ -1482,9 +1482,9 @@ router's patches from the wires that it reads. A round then does the following:
    database and SDC are written before the round's own extraction, which reports the
    timing after the round and serves the next round.
 
-A round changes no cell if it starts with no setup or hold miss. Until run b-power-1 the
-long-wire buffers were added in every round, and on the new clock tree two rounds with
-no miss to mend lost 12.7 and 7.6 ps that way once routed.
+A round changes no cell if it starts with no setup or hold miss. Buffers for the far
+loads of heavy nets (the long-wire step of release 1.5's B) are not used, because once
+routed they cost more than they gained (runs b-power-1, eco-c and rx-check).
 
 The detailed router holds a new wire only to the layer's own spacing from a fixed clock
 wire, not to the trunk rule's. In run b-power-2 round b1 routed three nets 18 nm from a
@@ -1499,12 +1499,10 @@ close. With no such shape it writes the database unchanged. Its database goes th
 final stage and GDS like a routed database, and ``make check-clock-rule`` checks the
 result (every trunk net with its rule, no other net's wire within the rule's spacing).
 
-With these rounds revision B meets setup at SS by 20.5 ps and hold at FF by 5.1 ps after
-touching 662 instances (run eco-b4), and signs off with its own clocks (run release-2).
-Three earlier tries without the long-wire
-buffers and the placement estimate ended at -16.4 ps or stopped early (runs eco-b1 to
-eco-b3). Their repair had kept the extracted parasitics of the nets it changed, so its
-estimate came out 25 to 30 ps better than each round's extraction.
+With these rounds revision B meets setup at SS by 20.9 ps and hold at FF by 4.0 ps after
+touching 237 instances, all in round b1, whose estimate at the worst endpoint (+21.3 ps)
+came within 0.4 ps of its extraction (run rx-check). B and C run the rounds with the same
+settings (``ECO_SETTINGS`` in the Makefile).
 
 Revision C
 ----------
@@ -1517,9 +1515,10 @@ swap a cell to its SLVT twin, resize it or add buffers, and each round's netlist
 equivalent to the frozen RTL. The sign-off configuration is ``xbar-c``, with B's limits
 at C's period and no power goal, since C's power is reported rather than bound.
 
-The rounds together may touch 4% of B's instances, counted as for B. B has 52,969
-instances without fill, tap and decap cells (A's 52,951 and the 18 buffers that B's
-rounds added), so the limit is 2,118.
+The rounds together may touch 4% of B's instances, counted as for B. B of release 1.5 has
+52,969 instances without fill, tap and decap cells (A's 52,951 and the 18 buffers that
+B's rounds added), so the limit is 2,118. Run rx-check's B has 53,189, for which 4% would
+be 2,127, and ``signoff/xbar-c.toml`` keeps the stricter 2,118.
 
 Starting point
 ~~~~~~~~~~~~~~

@@ -486,3 +486,48 @@ means that the stage did not produce the figure.
      - 0 (router), 0 (DRC deck)
      - 15,169
      - `eco-c <eco-c.rst>`_
+   * - release-6
+     - make signoff from a clean checkout of 0d9b60d (figures A / B / C, at 820, 850 and 880 MHz): SIGNOFF PASS for all three with the goals, A's final DEF as in release-5, every figure as in release-5 and eco-c, the release bars and views of all three; release 1.5
+     - +10.3 / +21.7 / +3.5
+     - 0 / 0 / 0
+     - +2.4 / +2.4 / +4.2
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,157 / 15,159 / 15,169
+     - `release-6 <release-6.rst>`_
+   * - rx-check, A
+     - revision A of the receive-check repair, laid out from synthesis: SIGNOFF PASS, 106.11 mW, 7,691.2 um2, own checks pass
+     - +26.3
+     - 0
+     - +2.3
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,182
+     - `rx-check <rx-check.rst>`_
+   * - rx-check, B first try
+     - revision B's rounds on rx-check's A with release 1.5's B settings (long-wire step, changed nets without wire), at 850 MHz: round b1 estimated +21.3 ps, extracted -13.2 ps; b2 -10.0 ps; stopped in b3
+     - -10.0
+     - -20.9
+     - +5.0
+     - \-
+     - \-
+     - \-
+     - `rx-check <rx-check.rst>`_
+   * - rx-check, B
+     - revision B with C's round settings: SIGNOFF PASS, 237 instances touched, 108.23 mW, 7,693.7 um2
+     - +20.9
+     - 0
+     - +4.0
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,184
+     - `rx-check <rx-check.rst>`_
+   * - rx-check, C
+     - revision C (880 MHz) on rx-check's B: SIGNOFF PASS, 648 instances touched, 110.32 mW, 7,701.9 um2, own checks and views pass
+     - +1.5
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 15,193
+     - `rx-check <rx-check.rst>`_

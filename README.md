@@ -11,7 +11,7 @@ runs at 820 MHz. Revision B (`xbar-b`, 850 MHz) is made from revision A's routed
 database by timing ECO, and revision C (`xbar-c`, 880 MHz), a faster speed grade, from
 revision B's in the same way.
 
-<img src="runs/a-area-2.png" width="300" alt="routed layout of xbar-a, run a-area-2">
+<img src="runs/rx-check.png" width="300" alt="routed layout of xbar-a, run rx-check">
 
 The design is described in [the specification](doc/specification.rst) and
 [the interface document](doc/interface.rst), chip integration in
@@ -21,51 +21,39 @@ record in [runs/](runs/runs.rst).
 
 ## Status
 
-The block has three revisions. Revisions A (820 MHz) and B (850 MHz) are signed off in
-release 1.4. Revision C (880 MHz) is made from revision B's database by the timing ECO
-rounds of `make eco-c` (run [eco-c](runs/eco-c.rst)), and in the main checkout it gave
-**SIGNOFF PASS** with its own configuration, the lock compared, and touched 696 of the
-2,118 instances allowed, all in round c1. Setup at SS is met by +3.5 ps and hold
-at FF by +4.2 ps, so the fastest clock that C's database meets is about 882 MHz. Its
-release bars (`--release`) passed too, and its hand-off views were read back.
-Release 1.5, with all three revisions built from a clean checkout (run release-6), has
-not been made yet, so C is not part of a release.
+The block has three revisions, made from one RTL: A at 820 MHz, and B (850 MHz) and C
+(880 MHz) by timing ECO rounds on the routed database of the revision before.
 
-Release 1.4 (commit f1805d7, run [release-5](runs/release-5.rst)) is the signed-off
+Release 1.5 (commit 0d9b60d, run [release-6](runs/release-6.rst)) is the signed-off
 release: `make signoff` in a fresh clone of that commit, with the locked limits beside
-it, an empty build folder and its own HOME, gave **SIGNOFF PASS** for `xbar-a` and
-`xbar-b` with the lock compared and every goal met, `--release` passed for both, and the
-hand-off views of both revisions were read back. It recovers area with hold repair held
-to what the design needs (section Area): 7,666.4 um2 of standard cells for revision A
-and 7,668.6 um2 for revision B, within the locked goals of 8,200 and 8,220 um2 that
-release 1.3 missed with 8,540.2 and 8,541.4, with 2,215 hold buffers where release 1.3
-had 10,631. Power is 106.16 mW for A and 108.28 mW for B, within the goals of 107.1 and
-109.3 mW. The final layouts of the run are those of runs [a-area-2](runs/a-area.rst)
-and [b-area-1](runs/b-area.rst) of the main checkout: the final DEF of each revision is
-identical, and the databases differ only in bytes that the run record describes.
+it, an empty build folder and its own HOME, gave **SIGNOFF PASS** for `xbar-a`, `xbar-b`
+and `xbar-c` with the lock compared and every goal met, `--release` passed for all
+three, and the hand-off views of all three were read back. Its A and B have the final
+layouts of release 1.4, and its C that of run [eco-c](runs/eco-c.rst). Setup at SS is met
+by 10.3, 21.7 and 3.5 ps and hold at FF by 2.4, 2.4 and 4.2 ps, B's and C's rounds
+touched 252 and 696 instances against 2,118 allowed for each, and power is 106.16,
+108.28 and 110.37 mW. The run took 2 h 34 min at 8 threads.
 
-Revision A took 1 h 44 min from synthesis to GDS at 8 threads, 33 minutes of it in
-detailed routing, beside a rebuild of A in the main checkout. Revision B is made in the
-same run from revision A's final database by the ECO rounds of `make XBAR_REV=b eco-b`
-and a stage that routes again every net left closer to a clock trunk than its rule
-(none in this run). Setup at SS is met by 10.3 ps in A and 21.7 ps in B, and hold at FF
-by 2.4 ps in both, after three rounds that touched 252 instances against the limit of
-2,118, all in the first. The whole run took 3 h 17 min. Release 1.3 keeps three nets at
-18 nm from a trunk on M3, half the rule, which meet the layer's own spacing that
-sign-off checks; release 1.4 has none.
+Release 1.5 breaks one receive rule of the interface document: after a flit that fails
+a receive check, the port still accepts, forwards and credits a good flit with the same
+sequence number that follows one to three cycles later. The main checkout repairs
+`rx_port`, and the bench checks 24 such cases, all of which fail on release 1.5's RTL
+(run [rx-check](runs/rx-check.rst)). The RTL change needs a new layout, so all three
+revisions were built again in the main checkout, with B's rounds now run by C's method.
+Each gives **SIGNOFF PASS** there: setup at SS is met by 26.3, 20.9 and 1.5 ps and hold
+at FF by 2.3, 4.0 and 3.9 ps, the rounds touched 237 (B) and 648 (C) instances, and power
+is 106.11, 108.23 and 110.32 mW. Release 1.6, a clean checkout's build of the repair, has
+not been made yet.
 
-After the release, run [setup-corr](runs/setup-corr.rst) found that the flow had never
-read the layer values fitted to extraction, which the documents of release 1.4 say it
-uses: every stage estimates with the platform's values. The main checkout's documents
-and flow comments now say so, and a rebuild of revision A with those changes gave the
-same final DEF (section Open items).
+The outline misses its aspect target in every release: the die is 1.390 times as tall as
+it is wide, against 1.4 (section Open items).
 
 ### Releases
 
 Releases are named by commit and by the clean run that built them. The repository has no
 tags. Until release 1.2 the commit named was the one that added the release to this
-table, with only documents changed since the build. Releases 1.3 and 1.4 name the built
-commit itself, because the flow's files changed after it.
+table, with only documents changed since the build. From release 1.3 on the release
+names the built commit itself, because the flow's files changed after it.
 
 | Release | Commit | Built by | What changed |
 |---|---|---|---|
@@ -74,6 +62,7 @@ commit itself, because the flow's files changed after it.
 | 1.2 | e0351f5 | run [release-3](runs/release-3.rst), from commit b20de75 | The shift constraints time every register in a chip session on the views. The bench checks STATUS in every cycle of the start window, and the interface document is corrected on grants in those cycles. Clock tree figures |
 | 1.3 | af390a8 | run [release-4](runs/release-4.rst), from commit af390a8 | Clock tree for its loads: gates sized and placed for their groups, leaf buffers only for groups over 30 fF, no dummy loads, the trunk spacing rule on M3 to M7 kept in the final databases. Revision B's rounds hold every clock wire as routed. Power within the locked goals, 106.49 mW (A) and 108.63 mW (B) |
 | 1.4 | f1805d7 | run [release-5](runs/release-5.rst), from commit f1805d7 | Area within the locked goals, 7,666.4 um2 (A) and 7,668.6 um2 (B): hold repaired after global routing with margins by endpoint class and delay cells sized to the need, 2,215 hold buffers for 10,631; the SRAM clock one level up; 8 chains of 1,108 or 1,109 flops stitched by clock gate and ordered by arrival, with a lockup latch. Revision B's trunk stage after its rounds. Power 106.16 mW (A) and 108.28 mW (B) |
+| 1.5 | 0d9b60d | run [release-6](runs/release-6.rst), from commit 0d9b60d | Revision C at 880 MHz, made from B's database by the timing ECO rounds: 696 instances touched, setup +3.5 ps at SS, 110.37 mW. One round script for B and C. A and B as in release 1.4 |
 
 The pending rows of release 1.0 were wrong. The design description that revision B's
 configuration named gave it revision A's clocks, and sign-off's power check takes the
@@ -83,92 +72,91 @@ period of `axi_clk` from there.
 
 Setup is at the slow corner (SS, 0.63 V, 100 C) and hold at the fast corner, with 5%
 OCV and 35 ps setup and 8 ps hold uncertainty, from sign-off's own extraction. Slack
-after global routing is the flow's own estimate. All figures of revision A are from run
-[a-area-2](runs/a-area.rst) of the main checkout unless another run is named; release
-1.4 (run [release-5](runs/release-5.rst)) built the same layout and sign-off gave the
-same figures. Release 1.3's (run [release-4](runs/release-4.rst)) are in parentheses
-where they differ.
+after global routing is the flow's own estimate. The figures are those of run
+[rx-check](runs/rx-check.rst) of the main checkout, the receive-check repair laid out
+again, with release 1.5's (run [release-6](runs/release-6.rst), the layout of release
+1.4) in parentheses where they differ.
 
 | Target | Limit | Revision A | Run |
 |---|---|---|---|
 | Throughput, permutation traffic | at least 4.0 flits per cycle | 4.00 | bench `test=workload` |
 | Latency, west pin to east pin | at most 8 cycles | 6 | bench `test=latency` |
-| Cells at synthesis | about 50,000 | 49,843 | |
-| Utilization at floorplan | 48% | 48.18% (own check) | |
+| Cells at synthesis | about 50,000 | 50,064 (49,843) | |
+| Utilization at floorplan | 48% | 48.30% (own check; 48.18%) | |
 | Aspect of the outline | 1.4 | 1.390 (die 152.712 x 212.220 um), missed: 0.0103 from 1.4 against the floorplan check's 0.01, listed in `signoff/pending` | |
-| Setup slack after global routing | 0 | +28.6 ps (flow estimate on the platform's layer values, 25 ps margin; +25.2) | |
-| Hold slack after global routing | 0 | +2.6 ps (flow estimate; margins by class of 5, 8 and 10 ps, removed after the repair; +20.0 with one margin of 20 ps) | |
-| Setup slack, `func` | 0 | +10.3 ps at SS, +317.6 at TT, +476.3 at FF (+17.3 at SS) | |
-| Hold slack, `func` | 0 | +10.8 ps at SS, +8.3 at TT, +2.4 at FF (+38.5, +21.7, +10.0) | |
-| Setup slack, `shift` | 0 | +4.71 ns at SS (+5.36), hold as in `func` | |
-| Slew and capacitance | 320 ps, Liberty limits | no pin over (worst slew 294 ps) | |
-| Clock-pin slew at TT | at most 60 ps | 53.4 ps (50.8) | |
-| Port-register skew | 5% of the period | 30.7 ps at SS against 61.0 (31.1) | |
+| Setup slack after global routing | 0 | +25.4 ps (flow estimate on the platform's layer values, 25 ps margin; +28.6) | |
+| Hold slack after global routing | 0 | +0.5 ps (flow estimate; margins by class of 5, 8 and 10 ps, removed after the repair; +2.6) | |
+| Setup slack, `func` | 0 | +26.3 ps at SS, +325.2 at TT, +478.7 at FF (+10.3, +317.6, +476.3) | |
+| Hold slack, `func` | 0 | +7.6 ps at SS, +7.3 at TT, +2.3 at FF (+10.8, +8.3, +2.4) | |
+| Setup slack, `shift` | 0 | +4.67 ns at SS (+4.71), hold as in `func` | |
+| Slew and capacitance | 320 ps, Liberty limits | no pin over (worst slew 283 ps) | |
+| Clock-pin slew at TT | at most 60 ps | 50.5 ps (53.4) | |
+| Port-register skew | 5% of the period | 46.9 ps at SS against 61.0 (30.7) | |
 | Global routing overflow | none | none | |
 | Routing violations | none | 0 from the router and 0 in sign-off's check of the layout | |
 | Antennas | none | not applicable in every run: the kit's technology LEF and cell LEFs have no antenna rules, so sign-off's antenna check has nothing to judge, the flow's antenna repair after global routing finds 0 violations, and no diode is inserted | |
-| DRC | no class beyond a stock block's | 0 (31,324 markers in rules that stock blocks break too) | |
+| DRC | no class beyond a stock block's | 0 (31,806 markers in rules that stock blocks break too) | |
 | LVS | clean | 0 opens, 0 shorts, nothing missing from the GDS (the kit has no device deck) | |
-| SLVT share | at most 25% of cells | 6.42% (own check; 5.57%) | |
+| SLVT share | at most 25% of cells | 7.66% (own check; 6.42%) | |
 | Static IR drop | at most 3% per rail | 1.94% VDD (13.6 mV), 1.87% VSS | |
-| Power on the workload | at most 107.1 mW (goal of the locked limits) | 106.16 mW (106.49) | |
-| Standard-cell area | at most 8,200 um2 (goal of the locked limits) | 7,666.4 um2 (8,540.2) | |
-| Cells placed, utilization after repair | | 52,939, 49.8% (61,288, 52.6%) | |
-| Repair stage on the routed database | | 15.7 min, 10 cells changed (5 delay cells added), 10 nets rerouted | |
+| Power on the workload | at most 107.1 mW (goal of the locked limits) | 106.11 mW (106.16) | |
+| Standard-cell area | at most 8,200 um2 (goal of the locked limits) | 7,691.2 um2 (7,666.4) | |
+| Cells placed, utilization after repair | | 53,150, 49.8% (52,939) | |
+| Repair stage on the routed database | | 11.3 min, 30 cells changed (5 hold buffers added), 24 nets rerouted (10 and 10) | |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | |
 | Coverage | 90% of lines and branches | 99.7% and 99.6% | |
-| Own checks (scan shift, four-state, Vt, utilization, port skew, trunk rule) | pass, and reject their damaged inputs | all pass and reject their damaged inputs: scan shift through 8 chains in 2,234 shifts, SLVT 6.42%, utilization 48.18%, port skew 30.7 ps, 185 trunk nets with the rule | |
+| Own checks (scan shift, four-state, Vt, utilization, port skew, trunk rule, floorplan) | pass, and reject their damaged inputs | all pass and reject their damaged inputs: scan shift through 8 chains in 2,234 shifts, SLVT 7.66%, utilization 48.30%, port skew 39.4 ps, 179 trunk nets with the rule; the floorplan check is open on the outline's aspect alone | |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | |
 
-Revision B against its own targets, from run [b-area-1](runs/b-area.rst) of the main
-checkout (the rounds, the trunk stage and sign-off on a-area-2's final database), which
-release-5 repeated with the same layout and figures, with release 1.3's (run release-4)
-in parentheses where they differ.
+Revision B against its own targets, from run rx-check (the rounds, the trunk stage and
+sign-off on that run's revision A), with release 1.5's (run release-6, the layout of
+release 1.4) in parentheses where they differ.
 
 | Target | Limit | Revision B |
 |---|---|---|
 | Period | 1,176.4 ps | 1,176.4 ps |
-| Setup slack, `func` | 0 | +21.7 ps at SS, +315.9 at TT, +452.6 at FF (+13.8 at SS) |
-| Hold slack, `func` | 0 | +10.2 ps at SS, +8.3 at TT, +2.4 at FF (+38.2, +21.8, +10.1) |
-| Setup slack, `shift` | 0 | +4.71 ns at SS (+5.36), hold as in `func` |
-| Instances touched by the rounds | at most 2,118 (4% of 52,951) | 252 by sign-off's count (18 added, 234 resized or Vt-swapped), all in round b1 (250 of 2,452) |
+| Setup slack, `func` | 0 | +20.9 ps at SS, +304.6 at TT, +454.3 at FF (+21.7, +315.9, +452.6) |
+| Hold slack, `func` | 0 | +7.4 ps at SS, +7.2 at TT, +4.0 at FF (+10.2, +8.3, +2.4) |
+| Setup slack, `shift` | 0 | +4.67 ns at SS (+4.71), hold as in `func` |
+| Instances touched by the rounds | at most 2,118 (4% of release 1.4's 52,951; 4% of this A's 53,162 would be 2,126) | 237 by sign-off's count, all in round b1 (252) |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
-| Clock wires | as in A | every one of 971 clock nets as in A (`make check-clock-wires`) |
-| Trunk spacing rule | on every trunk net, no other wire closer | 185 trunk nets with the rule and no wire closer (`make check-clock-rule`); release 1.3 has 3 nets 18 nm from a trunk on M3 |
+| Clock wires | as in A | every one of 957 clock nets as in A (`make check-clock-wires`; 971) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 179 trunk nets with the rule and no wire closer (`make check-clock-rule`; 185) |
 | Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations, 0 judged markers, clean |
-| Clock-pin slew at TT | at most 60 ps | 53.4 ps (50.9) |
-| Port-register skew | 5% of the period | 30.6 ps at SS against 58.8 (31.3) |
+| Clock-pin slew at TT | at most 60 ps | 50.5 ps (53.4) |
+| Port-register skew | 5% of the period | 47.0 ps at SS against 58.8 (30.6) |
 | Static IR drop | at most 3% per rail | 1.98% VDD, 1.91% VSS |
-| Power on the workload | at most 109.3 mW (goal of the locked limits) | 108.28 mW at 850 MHz (108.63) |
-| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,668.6 um2 (8,541.4) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (own checks: scan shift through 8 chains, Vt 6.86%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
+| SLVT share | at most 25% of cells | 8.04% (own check, 4,276 of 53,177 cells; 6.86%) |
+| Power on the workload | at most 109.3 mW (goal of the locked limits) | 108.23 mW at 850 MHz (108.28) |
+| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,693.7 um2 (7,668.6) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (own checks: scan shift through 8 chains, Vt 8.04%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
 
-Revision C against its own targets, from run [eco-c](runs/eco-c.rst) of the main checkout
-(the rounds on b-area-1's final database, the trunk stage and sign-off), with revision B
-(run b-area-1) in parentheses. The limits are B's at C's period, and C's power is
-reported, not bound.
+Revision C against its own targets, from run rx-check (the rounds on that run's revision
+B, the trunk stage and sign-off), with release 1.5's (run release-6, the layout of run
+eco-c) in parentheses where they differ. The limits are B's at C's period, and C's power
+is reported, not bound.
 
 | Target | Limit | Revision C |
 |---|---|---|
 | Period | 1,136.3 ps | 1,136.3 ps (880 MHz) |
-| Setup slack, `func` | 0 | +3.5 ps, +285.4, +431.0 at SS, TT and FF (B at 880 MHz before the rounds: -18.4 ps at SS) |
-| Hold slack, `func` | 0 | +9.8 ps, +10.0, +4.2 at SS, TT and FF (+10.2, +8.3, +2.4) |
-| Setup slack, `shift` | 0 | +4.71 ns at SS, +4.80 at TT, +4.84 at FF (+4.71 at SS) |
-| Hold slack, `shift` | 0 | +9.8 ps at SS, +10.0 at TT, +4.2 at FF, as in `func` |
-| Instances touched | at most 2,118 (4% of B's 52,969) | round c1 696 (101 added, 543 swapped to SLVT, 52 resized), c2 0, c3 0; 696 (101 added, 595 resized or swapped) by sign-off's count |
+| Setup slack, `func` | 0 | +1.5 ps, +273.1, +417.8 at SS, TT and FF (+3.5, +285.4, +431.0; B at 880 MHz before the rounds: -19.2 ps at SS) |
+| Hold slack, `func` | 0 | +6.9 ps, +7.2, +3.9 at SS, TT and FF (+9.8, +10.0, +4.2) |
+| Setup slack, `shift` | 0 | +4.67 ns at SS, +4.77 at TT, +4.82 at FF (+4.71, +4.80, +4.84) |
+| Hold slack, `shift` | 0 | as in `func` |
+| Instances touched | at most 2,118 (4% of release 1.5's B, 52,969; 4% of this B's 53,189 would be 2,127) | 648 by sign-off's count, all in round c1, 98 of them added (696) |
 | Frozen macros, pins, outline, clock tree, placement | unchanged | unchanged (sign-off `frozen`, 11 of 11, clock tree 0 changes) |
-| Clock wires | as in A | every one of 971 clock nets as in A (`make XBAR_REV=c check-clock-wires`) |
-| Trunk spacing rule | on every trunk net, no other wire closer | 185 trunk nets with the rule and no wire closer (`make XBAR_REV=c check-clock-rule`); the trunk stage routed one net again |
-| Equivalence with the frozen RTL | proved | proved on round c1's database and on the final one (sign-off `equiv`); rounds c2 and c3 changed nothing |
+| Clock wires | as in A | every one of 957 clock nets as in A (`make XBAR_REV=c check-clock-wires`; 971) |
+| Trunk spacing rule | on every trunk net, no other wire closer | 179 trunk nets with the rule and no wire closer (`make XBAR_REV=c check-clock-rule`); the trunk stage routed 4 nets again (185, 1) |
+| Equivalence with the frozen RTL | proved | proved (sign-off `equiv`) |
 | Routing, DRC, LVS | as for A | 0 violations from the router and in sign-off's check of the layout, DRC deck and LVS passed |
-| Clock-pin slew at TT | at most 60 ps | 53.4 ps |
-| Port-register skew | 5% of the period (56.8 ps) | 30.8 ps at SS against 56.8 |
+| Clock-pin slew at TT | at most 60 ps | 50.5 ps (53.4) |
+| Port-register skew | 5% of the period (56.8 ps) | 47.0 ps at SS (30.8) |
 | Static IR drop | at most 3% per rail | 2.02% VDD (14.2 mV), 1.95% VSS |
-| SLVT share | at most 25% of cells | 7.87% (own check, 4,175 of 53,058 cells) |
-| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,678.5 um2 |
-| Power on the workload at 880 MHz | reported | 110.37 mW |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (own checks: scan shift through 8 chains, Vt 7.87%, port skew, trunk rule, clock wires, each rejecting its damaged input; views of C read back, and the damaged copy rejected) |
+| SLVT share | at most 25% of cells | 9.02% (own check, 4,804 of 53,275 cells; 7.87%) |
+| Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,701.9 um2 (7,678.5) |
+| Power on the workload at 880 MHz | reported | 110.32 mW (110.37) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (own checks: scan shift through 8 chains, Vt 9.02%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
 
 ## Power
 
@@ -205,11 +193,13 @@ whose rounds also swapped fewer cells to SLVT (250 touched against 662). Registe
 0.04 mW more, because their clock edges are slower (50.8 ps at TT against 32.3 ps), and
 the hold repair needed 218 fewer buffers.
 
-Release 1.4 (runs a-area-2 and b-area-1, repeated by release-5) draws 106.16 mW in A and
-108.28 mW in B. Revision C draws 110.37 mW at 880 MHz (run eco-c): the part outside
-sign-off's fixed 48 mW for the macros grows with the clock, as the plan estimated. In sign-off's split of A, combinational power fell from 5.35 to 4.99 mW
-with the hold buffers, clock power stayed at 3.02 mW and sequential power rose from
-4.20 to 4.22 mW; in B the three are 5.18, 3.13 and 4.38 mW.
+Release 1.4 (runs a-area-2 and b-area-1, repeated by release-5 and release-6) draws
+106.16 mW in A and 108.28 mW in B. Revision C draws 110.37 mW at 880 MHz (run eco-c,
+repeated by release-6): the part outside sign-off's fixed 48 mW for the macros grows
+with the clock, as the plan estimated. In sign-off's split of A, combinational power
+fell from 5.35 to 4.99 mW with the hold buffers, clock power stayed at 3.02 mW and
+sequential power rose from 4.20 to 4.22 mW; in B the three are 5.18, 3.13 and 4.38 mW.
+Run rx-check's layout draws 106.11, 108.23 and 110.32 mW in A, B and C.
 
 ## Area
 
@@ -395,18 +385,25 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   visiting order changes between runs was not proved: one version of the router's
   source orders the classes by memory address, a later one by key, and which of them
   the installed binary has was not checked.
-- Revision C meets 880 MHz by only +3.5 ps at SS. Its round c1 aimed 20 ps above zero,
-  and the estimate was still 12.1 ps optimistic on average, 27.3 ps at worst, on the
-  endpoints that its changes reach (run eco-c). The changed nets' capacitance came
-  within 10% of extraction; whether the rest is their resistance, the router's detours
-  around swapped cells or repair's estimate of the nets it buffers was not traced.
+- Revision C meets 880 MHz by only +1.5 ps at SS in run rx-check and +3.5 ps in release
+  1.5. Round c1 aims 20 ps above zero, and in rx-check it estimated +20.8 ps where the
+  extraction gave +1.5 ps, while round b1 of the same run estimated +21.3 ps and
+  extracted at +20.9 ps. In run eco-c the estimate was 12.1 ps optimistic on average,
+  27.3 ps at worst, on the endpoints that the changes reach. The changed nets'
+  capacitance came within 10% of extraction; whether the rest is their resistance, the
+  router's detours around swapped cells or repair's estimate of the nets it buffers was
+  not traced.
+- Release 1.5 has the receive-check fault that run rx-check repairs (section Status).
+  Its revisions were built before the repair, and release 1.6 is to rebuild all three
+  from a clean checkout of the repair.
 - Each of revision C's rounds was judged by sign-off in the main checkout (`make
   XBAR_REV=c signoff-round-1`); `make signoff` judges only C's final database.
 - The placed-design check in CI sees the chains as stitched after placement. Their order
   after the tree, by clock arrival, is checked by the scan shift simulation and sign-off's
   timing only.
-- Two mutants survive (18 and 29: the discard and count logic of output VCs of port 0
-  that a socket output never uses). The bench record gives why no port can reach them.
+- Two mutants survive (17 and 29 in run rx-check, 18 and 29 in earlier draws: the
+  discard and count logic of output VCs 7 and 5 of port 0, which a socket output never
+  uses). The bench record gives why no port can reach them.
   Mutant 95 of the control draw (`g_port[0].u_buffer.rst` stuck at 0 in
   `partner_clear` of port 0's receive side) was proved equivalent in revision C's
   sign-off and counted as a survivor in the CI run of commit 83c42ee (4 threads); why
@@ -430,10 +427,12 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   its extraction gave -1.6 ps, and on the new tree round b1 estimated +20.5 ps and gave
   +13.8 ps. In run b-power-1 the long-wire buffers of two rounds that had no miss to
   mend cost 12.7 and 7.6 ps once routed, so that step runs only in a round that starts
-  with a miss. Run eco-c found the cause of the optimism: the per-net estimate that B's rounds use gives a
-  changed net its pin loads but no wire, because the estimator has not estimated the
-  block as a whole. B's rounds keep it, so that B stays as released. Revision C's rounds
-  estimate the block once, and estimate every changed net again after legalization.
+  with a miss. Run eco-c found the cause of the optimism: the per-net estimate that
+  release 1.5's B rounds use gives a changed net its pin loads but no wire, because the
+  estimator has not estimated the block as a whole. From run rx-check on, B's and C's
+  rounds estimate the block once, estimate every changed net again after legalization,
+  and add no long-wire buffers; on rx-check's A the old settings had ended round b2 at
+  -10.0 ps.
 - In release 1.2 the detailed router rerouted part of `clknet_4_6__leaf_clk_regs` in
   revision B's round b1. The rounds now hold every clock wire, and `make
   check-clock-wires` finds every clock net of B as in A (run b-power-2), while on
