@@ -228,8 +228,18 @@ started with no miss and changed nothing. The trunk stage routed 4 nets again::
 
 Sign-off's worst setup path is the grant loop again, from port 3's
 ``append_out_vc[2]`` to ``u_allocator.g_input[3].g_vc[2].third_valid_q`` (+1.5 ps), the
-endpoint that B's first try had missed. Round c1's estimate was 19.3 ps optimistic at the
-worst endpoint, where round b1's was 0.4 ps; the cause was not traced in this run.
+endpoint that B's first try had missed. ``make XBAR_REV=b eco-error`` and ``make
+XBAR_REV=c eco-error`` compare each round's estimate with its own extraction, endpoint by
+endpoint, at SS (estimate less extraction, ps, endpoints whose extracted slack is below
+100 ps and that lie in the fanout of a change)::
+
+   Round b1   530 endpoints   mean 0.8   sd 3.1   p99 7.5    max 7.8
+   Round c1   601 endpoints   mean 9.1   sd 7.2   p99 27.7   max 28.8
+
+Round c1's estimate is as optimistic as in run eco-c (mean 12.1, p99 23.3, max 27.3),
+while round b1's, with the same settings, is close. Why the two differ was not traced.
+Rounds b2, b3, c2 and c3 changed nothing, so ``eco-error`` has no changed endpoint to
+judge there and says so.
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +274,23 @@ The own checks passed and rejected their damaged inputs: scan shift through 8 ch
 SLVT 9.02% of 53,275 cells, port skew 39.4 ps against 56.8, 179 trunk nets, and 957 clock
 nets as in A.
 
+Hand-off views
+--------------
+
+``make XBAR_REV=r views`` and ``views-read-bad`` ran for each revision in the main
+checkout at 4 threads. The read-back passed on all three, with the netlist sessions
+within 0.5 ps of sign-off's functional slack, and the damaged copies were rejected::
+
+   netlist_SS_func: setup slack 26.3 ps, hold slack 7.6 ps        (A)
+   netlist_FF_func: setup slack 478.0 ps, hold slack 2.3 ps       (A)
+   netlist_pg: 152858 instances, 305716 supply pins               (A)
+   netlist_SS_func: setup slack 20.9 ps, hold slack 7.4 ps        (B)
+   netlist_FF_func: setup slack 454.3 ps, hold slack 3.6 ps       (B)
+   netlist_SS_func: setup slack 1.5 ps, hold slack 6.9 ps         (C)
+   netlist_FF_func: setup slack 417.8 ps, hold slack 4.4 ps       (C)
+   views_read: PASS build/views/c
+   views-read-bad: PASS the read-back rejects a truncated Liberty view and a cell with its VDD pin open
+
 Layout picture
 --------------
 
@@ -278,5 +305,4 @@ Not run
 -------
 
 A clean checkout's build of this commit (release 1.6) has not run; it must start at the
-start of a session. The rounds' estimate error was not measured endpoint by endpoint
-(``make eco-error``) in this run.
+start of a session.

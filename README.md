@@ -156,7 +156,7 @@ is reported, not bound.
 | SLVT share | at most 25% of cells | 9.02% (own check, 4,804 of 53,275 cells; 7.87%) |
 | Standard-cell area | at most 8,220 um2 (goal of the locked limits) | 7,701.9 um2 (7,678.5) |
 | Power on the workload at 880 MHz | reported | 110.32 mW (110.37) |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (own checks: scan shift through 8 chains, Vt 9.02%, port skew, trunk rule, clock wires, each rejecting its damaged input) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (own checks: scan shift through 8 chains, Vt 9.02%, port skew, trunk rule, clock wires, each rejecting its damaged input; views of A, B and C read back, and their damaged copies rejected) |
 
 ## Power
 
@@ -459,7 +459,7 @@ runs the Murphi models.
 |---|---|
 | `make ci` | the CI test: testbench through `signoff` (lock, design, bench, mutants, coverage), the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow up to that stage; a stage runs again only when its inputs' content changes. `eco` is the repair stage on the routed database |
-| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks, then revision C's the same way on B's (figures to `runs/signoff.csv`); for A and B about 2 h 40 min at 8 threads alone (release-4), 3 h 17 min beside another run of 8 (release-5) |
+| `make signoff` | revision A to GDS with `signoff run` in full and the project's own checks, then revision B's ECO rounds on A's final database, its GDS, its sign-off and own checks, then revision C's the same way on B's (figures to `runs/signoff.csv`); all three in 2 h 34 min at 8 threads beside another run of 7, on a machine with 15 cores (release-6) |
 | `make eco-b`, `make eco-c` | a revision's ECO rounds on the previous revision's final database (B on A's, C on B's), the trunk stage that routes again nets too close to a clock trunk, the final stage and GDS |
 | `make XBAR_REV=c signoff-round-1` (2, 3) | sign-off's `slack` and `equiv` on one round's database, in `build/signoff_c1` |
 | `make XBAR_REV=c eco-error` | each round's estimate against its own extraction, by endpoint, for setup at SS and hold at FF |
@@ -468,6 +468,7 @@ runs the Murphi models.
 | `make timing-rev-b` | revision A's final database timed with the revision B constraints |
 | `make XBAR_REV=b timing-rev-c` | revision B's final database timed with the revision C constraints at SS, TT and FF on sign-off's parasitics, with the ten worst paths cell by cell and the scan links of the registers that start critical paths |
 | `make own-checks` | scan shift simulation, four-state simulation, Vt mix, utilization, port-register skew and the clock trunk spacing rule, each also on a damaged input that it must reject |
+| `make check-floorplan` | the placed design and the flow's settings against the floorplan and scan targets, the outline's aspect among them, and a damaged copy that it must reject; a failed item listed in `signoff/pending` under `check_floorplan` leaves it open, not failed |
 | `make XBAR_REV=b check-clock-wires` (or `c`) | every clock net's shapes in revision B's or C's final database against revision A's, also on a copy with one via removed that it must reject |
 | `make model` | the Murphi models of the link protocol and the transmit pipeline |
 | `make odb-compare FIRST=a.odb SECOND=b.odb` | two databases of the design compared byte for byte and again without the detailed router's pin access data; `make odb-compare-bad FIRST=a.odb` must find a copy with one cell moved |
@@ -476,18 +477,19 @@ runs the Murphi models.
 | `make rc-fit` | per-layer wire resistance and capacitance fitted to the final database's routed segments, the source of `scripts/fitted_rc.tcl` (read by the analyses, not by the flow), and the clock wires' values over all layers |
 | `make setup-corr` | every setup endpoint of revision A's final database at SS with sign-off's extraction and with the flow's global route estimate on the platform's and the fitted layer values, compared by endpoint kind (after `make signoff-a`); `make XBAR_REV=b CORR_REV=c setup-corr` does the same for B's database at C's clock |
 
+The rounds' settings are one list for B and C (`ECO_SETTINGS` in the Makefile).
+`flow/eco_round.tcl` still has the long-wire step (`ECO_LONG_WIRE` above 0) and the
+estimate of changed nets without the block's estimate (`ECO_ESTIMATE_WIRES=0`), which
+release 1.5's revision B used and the build no longer sets; they run at commit 0d9b60d,
+whose Makefile passes them to B (`ECO_SETTINGS_b`).
+
 `NUM_CORES` sets the thread count (default 8). Runs repeat exactly at a fixed count.
 `.ci/run` calls `make ci`, which reads the configurations of revisions B and C, then runs
 the testbench checks and the flow through placement side by side, so at most twice
-`NUM_CORES` threads. In a fresh clone with an
-empty HOME and 4 threads, while release-4 shared the machine, it took
-14.4 minutes at commit ec564eb and 25.4 minutes at af390a8, where the two ran one after
-the other. At commit 383ef41, with nothing else running, it took 15.3 minutes, and at
-commit 5bc8997, with 3 threads beside revision B's sign-off at 8, 19.4 minutes, and at
-commit 1819003, with 3 threads beside release-5's release bar and views at 4 threads
-each, 18.3 minutes. At commit a89b202, with 3 threads beside revision C's rounds at 8,
-it took 22.6 minutes, and at commit 83c42ee, with 4 threads beside revision C's release
-bar at 4, 26.9 minutes. The bench, mutants and coverage passed, the flow through placement passed its
-checks, and `signoff --early` on the placed database ended with SIGNOFF PARTIAL and no
-failure.
+`NUM_CORES` threads. In a fresh clone with an empty HOME and 4 threads it took 7.3
+minutes at commit 632b2ed, beside revision C's sign-off at 7 threads, on the machine
+of release-6; on the earlier machine it took 15 to 27 minutes (commits ec564eb to
+83c42ee). The bench, mutants and coverage passed, the floorplan check reported its one
+listed miss as open, the flow through placement passed its other checks, and `signoff
+--early` on the placed database ended with SIGNOFF PARTIAL and no failure.
 `lock` is not applicable in a clone without the locked limits beside it.
