@@ -183,11 +183,11 @@ report_corner_slack "After the Vt swaps"
 # loads. In run eco-b1, one 32-load net took 50 ps to reach a load 48 um away,
 # on 28 of the 35 worst paths. Such far loads get a buffer of their own at
 # their centre, so that the long wire carries one input instead of a cluster.
-# Wire delays come from the extracted parasitics. The threshold is 20 ps in
-# revision B. Revision C leaves the step out (threshold 0): once the changed
-# nets were estimated with their wires, its buffers took round c1 from -16.6 to
-# -41.1 ps and round c2 from -12.0 to -26.8 ps (run eco-c), since the long
-# wire stays, now to the buffer, and the buffer adds its own delay.
+# Wire delays come from the extracted parasitics. The build leaves the step out
+# (threshold 0): once the changed nets were estimated with their wires, its
+# buffers took round c1 from -16.6 to -41.1 ps and round c2 from -12.0 to
+# -26.8 ps (run eco-c), since the long wire stays, now to the buffer, and the
+# buffer adds its own delay. Release 1.5's revision B ran it at 20 ps.
 set long_wire $::env(ECO_LONG_WIRE)
 set cluster_radius 15.0
 proc pin_xy {iterm} {
@@ -334,8 +334,8 @@ puts "Scan link buffers: $scan_buffers"
 # The estimator gives a net pin loads but no wire until it has estimated the
 # whole block once: in round c1 of run eco-c the changed nets carried 0 fF of
 # wire, and the estimate was 41 ps better than extraction at the worst
-# endpoint. Revision C therefore estimates the block once and reads the
-# extraction back over it. Revision B's rounds stay as released, without it.
+# endpoint. The rounds therefore estimate the block once and read the
+# extraction back over it. Release 1.5's revision B ran without that.
 set_wire_rc -signal -resistance 4.85e-2 -capacitance 1.73e-1
 if {$::env(ECO_ESTIMATE_WIRES)} {
     estimate_parasitics -placement
@@ -527,10 +527,10 @@ if {$repaired} {
     }
 }
 
-# Hold, where it falls below the revision's floor
-# Revision B repairs only where hold fails. Revision C starts from B's +2.4 ps
-# at FF, and once its changes take an endpoint below +2 ps it repairs every
-# endpoint below its margin, which covers the estimate's error on hold.
+# Hold, where it falls below the floor
+# Revision A leaves about +2.4 ps at FF, so once a round's changes take an
+# endpoint below +2 ps it repairs every endpoint below its margin, which
+# covers the estimate's error on hold.
 release_clock_cells
 set hold_floor $::env(ECO_HOLD_FLOOR)
 if {[worst_slack -corner fast -min] < $hold_floor || [worst_slack -corner slow -min] < $hold_floor} {
