@@ -43,7 +43,8 @@ revisions were built again in the main checkout, with B's rounds now run by C's 
 Each gives **SIGNOFF PASS** there: setup at SS is met by 26.3, 20.9 and 1.5 ps and hold
 at FF by 2.3, 4.0 and 3.9 ps, the rounds touched 237 (B) and 648 (C) instances, and power
 is 106.11, 108.23 and 110.32 mW. Release 1.6, a clean checkout's build of the repair, has
-not been made yet.
+not been made yet. Run rx-check used 7 threads, and the detailed router's result depends
+on the thread count, so release 1.6 is to run `make signoff NUM_CORES=7` to repeat it.
 
 The outline misses its aspect target in every release: the die is 1.390 times as tall as
 it is wide, against 1.4 (section Open items).
@@ -334,7 +335,8 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
 - The detailed router's result depends on its thread count: round b1 at 6 threads left
   one net too close to a trunk, where the rounds at 8 threads leave three. The trunk stage
   gave the same database at 6 and 8 threads (runs b-power-3 and b-power-4). Release runs
-  and the records' figures use 8 threads unless a record says otherwise.
+  and the records' figures use 8 threads unless a record says otherwise; run rx-check
+  used 7.
 - The clock-pin slew at TT is 50.8 ps against the limit of 60 ps, because each gate now
   drives its flops directly. Groups over 30 fF get leaf buffers for that reason (design
   review, row P-1).
