@@ -37,8 +37,9 @@ Revision A
 ----------
 
 Synthesis to GDS took 1 h 09 min (12:09 to 13:18), 28.6 minutes of it in detailed
-routing (peak 11.0 GiB). Synthesis gives 50,064 cells (49,843 before, 4 new flops and
-their logic). Placement, tree and global routing::
+routing (peak 11.0 GiB). Synthesis gives 50,064 cells where release 1.5 had 49,843.
+The flag adds 4 flops and a few gates; where the rest of the difference comes from was
+not traced. Placement, tree and global routing::
 
    3_5_place_dp   setup +27.4 ps (release 1.4: +39.1)
    4_1_cts        setup -58.5 ps, hold -427.1 ps before repair
