@@ -280,12 +280,13 @@ sends a start flit in every cycle, carrying its current SEEN, its own session an
 SEEN = 1, the partner session. It goes to UP once it has received a good start flit with
 SEEN = 1 that answers its own session (payload bits 15:8 equal to its SESSION) and has
 itself sent at least one start flit with SEEN = 1 since the partner session last changed.
-Only a start with SEEN = 1 whose bits 15:8 carry the current partner session counts as
-sent. Its last start is on ``txP_flit`` in the fourth cycle after that answer is on
-``rxP_flit``, or in the cycle after its first counted start if that is later. From the
-cycle after the answer, or from its first counted start if that is later, the receive
-half handles every flit by the rules of UP, and the port's remaining starts answer a
-start with SEEN = 1 of the partner session.
+Only a start with SEEN = 1 whose bits 15:8 carry the current partner session, on
+``txP_flit`` from the fourth cycle after the start that set that session is on
+``rxP_flit``, counts as sent. Its last start is on ``txP_flit`` in the fourth cycle
+after that answer is on ``rxP_flit``, or in the cycle after its first counted start if
+that is later. From the cycle after the answer, or from its first counted start if that
+is later, the receive half handles every flit by the rules of UP, and the port's
+remaining starts answer a start with SEEN = 1 of the partner session.
 
 The port decides to go UP from the flits on ``rxP_flit`` up to three cycles before its
 first counted start with SEEN = 1 is on ``txP_flit``. A data flit that arrives in the
@@ -864,7 +865,7 @@ Collisions and ordering
        more than 4 ``clk`` cycles before the write's address handshake is cleared, and one
        seen after its BVALID handshake is counted. Events in between fall either way.
        A replay is seen at the pins with the nak on ``rxP_flit`` that starts it, and a
-       timeout replay with its first flit on ``txP_flit``.
+       timeout replay 5 cycles before its first flit on ``txP_flit``.
    * - Counter event and a read of the counter
      - The read counts every event seen at the pins more than 4 ``clk`` cycles before
        its address handshake and none seen after its RVALID handshake. Events in between
