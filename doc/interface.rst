@@ -311,8 +311,8 @@ data follows that start on the link. B goes UP when that start arrives, so no da
 from A reaches B before B is UP.
 
 On entering UP the transmit half starts at sequence number 0 with nothing
-unacknowledged and every output VC at full credit, and the receive half expects
-sequence number 0 with a last accepted number of 255.
+unacknowledged, every output VC at full credit and the replay counter at 0, and the
+receive half expects sequence number 0 with a last accepted number of 255.
 
 The start with SEEN = 1 that lets a port go UP is sent once and can be corrupted on the
 link. So a port in STARTING that has SEEN = 1 and has sent at least one start with

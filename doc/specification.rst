@@ -1850,7 +1850,10 @@ the RTL's author. Its runs are selected by plusarg and take under 40 s together.
        control flit and repeated acks.
    * - ``+test=retry_limit``
      - acks withheld until the retry buffer fills (at most 255 unacknowledged), then the
-       retry limit is reached and the port fails, then restart.
+       retry limit is reached and the port fails, then restart. After the restart the port
+       makes one replay at limit 1 without failing, and another port at limit 2, disabled
+       after two replays and restarted, makes two more and fails at the third, since the
+       replay counter starts from 0 on entering UP.
    * - ``+test=backpressure``
      - credit back-pressure from the partners, with reserved entries always usable and no
        input holding more than 64 flits.

@@ -1240,11 +1240,31 @@ module xbar_tb;
     pass();
   endtask
 
+  // Waits until the partner of a port has seen the given count of replays since its
+  // counters were cleared, while STATUS keeps the port UP.
+  task automatic wait_replays(int port, int count, int limit, string when);
+    bit [31:0] value;
+    longint start;
+    start = cycle;
+    while (partner[port].pin_replays < count) begin
+      reg_read(port_reg(port, OFS_STATUS), value);
+      if (int'(value[2:0]) != LINK_UP)
+        fail($sformatf("port %0d failed at its %s replay %s, which retry limit %0d allows (STATUS %h)",
+                       port, partner[port].pin_replays == 0 ? string'("first") : string'("second"),
+                       when, model.retry[port][7:0], value));
+      if (cycle - start > limit)
+        fail($sformatf("port %0d made %0d of %0d replays %s", port, partner[port].pin_replays,
+                       count, when));
+      clocks(4);
+    end
+  endtask
+
   // Acks withheld until the retry buffer is full, then the retry limit.
   task automatic run_retry_limit();
     longint start;
     longint progress;
     longint first_replay;
+    ref_packet packet;
     start_bench(3);
     check_reset_values();
     reg_write(port_reg(1, OFS_RETRY), 32'h012C_0001);
@@ -1291,10 +1311,10 @@ module xbar_tb;
 
     // the failed output drains the input that feeds it
     traffic_on[0] = 0;
+    traffic_on[1] = 0;
     clocks(200);
     wait_rx_empty(0, 600);
     partner[1].restart(0);
-    partner[1].hold_acks = 0;
     clocks(30);
     wait_rx_empty(1, 2000);
     quiet_from[1] = -1;
@@ -1308,12 +1328,79 @@ module xbar_tb;
     model.port_clean(1);
     clear_counters(1);
 
+    // The partner still holds its acks, so the first line to socket 1 after the restart
+    // is replayed on the ack timeout. The replay counter starts from 0 again on entering
+    // UP, so limit 1 allows this replay.
+    start = cycle;
+    while (!partner[1].idle()) begin
+      if (cycle - start > 400)
+        fail("the partner of port 1 did not finish its own traffic");
+      clocks(1);
+    end
+    packet = make_packet(0, 1, 3, 0);
+    wait_replays(1, 1, 600, "after restart");
+    first_replay = partner[1].last_replay_pin_cycle - packet.pin_out_cycle;
+    if (first_replay < 300 - 8 || first_replay > 300 + 16)
+      fail($sformatf("timeout replay %0d cycles after the first send, TIMEOUT 300", first_replay));
+    start = cycle;
+    while (partner[1].pin_last_seq != mod256(partner[1].pin_new_total - 1)) begin
+      if (cycle - start > 100)
+        fail("the replay of port 1 did not finish");
+      clocks(1);
+    end
+
+    // acks again, and the port stays up
+    partner[1].hold_acks = 0;
+    start = cycle;
+    while (partner[1].acked_at_pin != partner[1].pin_new_total) begin
+      if (cycle - start > 100)
+        fail("port 1 was not acked after its replay");
+      clocks(1);
+    end
+    if (partner[1].pin_replays != 1)
+      fail($sformatf("port 1 made %0d replays after restart, expected 1", partner[1].pin_replays));
+    expect_status(1, status_value(LINK_UP, 1, 0), 32'hFFFF_FFF7);
+    expect_counter(1, OFS_REPLAYS, 1, "REPLAYS");
+
     // traffic resumes through port 1 in both directions
     traffic_dest[0] = '{1, 2};
     traffic_dest[1] = '{0, 6};
     for (int p = 0; p < 4; p++)
       traffic_on[p] = 1;
     clocks(600);
+    drain(3000);
+
+    // Port 2 at retry limit 2 is disabled after two replays without progress. Once it is
+    // UP again, two more are allowed and the third fails it.
+    reg_write(port_reg(2, OFS_RETRY), 32'h0096_0002);
+    clear_counters(2);
+    partner[2].hold_acks = 1;
+    void'(make_packet(0, 2, 3, 0));
+    wait_replays(2, 2, 500, "before it is disabled");
+    expect_status(2, status_value(LINK_UP, 1, 0), 32'hFFFF_FFF7);
+    expect_counter(2, OFS_REPLAYS, 2, "REPLAYS");
+    expect_failure(2);
+    reg_write(port_reg(2, OFS_CTRL), ctrl_value(2, 0, 0));
+    expect_status(2, status_value(LINK_FAILED, 0, 1 << CAUSE_DISABLED), 32'hFFFF_FFF7);
+    recover_port(2, CAUSE_DISABLED);
+    clear_counters(2);
+    void'(make_packet(0, 2, 3, 0));
+    wait_replays(2, 2, 500, "after restart");
+    expect_status(2, status_value(LINK_UP, 1, 0), 32'hFFFF_FFF7);
+    expect_counter(2, OFS_REPLAYS, 2, "REPLAYS");
+    expect_failure(2);
+    wait_state(2, LINK_FAILED, 400);
+    expect_status(2, status_value(LINK_FAILED, 0, 1 << CAUSE_RETRY_LIMIT), 32'hFFFF_FFF7);
+    expect_counter(2, OFS_REPLAYS, 2, "REPLAYS");
+    if (partner[2].pin_replays != 2)
+      fail($sformatf("port 2 made %0d replays before failing at retry limit 2",
+                     partner[2].pin_replays));
+    partner[2].hold_acks = 0;
+    recover_port(2, CAUSE_RETRY_LIMIT);
+    clear_counters(2);
+
+    // one more line through port 2 after the failure
+    void'(make_packet(0, 2, 3, 0));
     drain(3000);
     final_checks(4'hF);
     pass();
