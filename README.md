@@ -410,6 +410,11 @@ to 378.9 ps and the ungated ones 317.0 to 363.2 ps. The SRAM clock pins came at 
   `partner_clear` of port 0's receive side) was proved equivalent in revision C's
   sign-off and counted as a survivor in the CI run of commit 83c42ee (4 threads); why
   the outcome differs between the runs was not traced. The mutants check passed in both.
+- The interface document does not say whether a restart clears REPLAYS, and the bench
+  clears the counters by a write after every restart, so that is not checked. In the
+  retry_limit run, the failures at the retry limit on an ack timeout are allowed up to
+  1,200 cycles (port 1) and 400 cycles (port 2, TIMEOUT 150) to show FAILED, and their
+  cycle against TIMEOUT is not checked.
 - The bench reads STATUS in every cycle of the start exchange's window by repeating each
   case with the read one cycle later, and checks at most two UP reads before FAILED with
   the cause. The pins do not show in which cycle the flit that waits for the port is
